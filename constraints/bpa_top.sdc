@@ -2,11 +2,20 @@
 
 source /opt/signoff/sdc.tcl
 
-set mode func
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# The flow reads this file without a mode. It then times the functional
+# clocks with scan_en free, so the chain paths get hold repair along with the
+# function.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
 }
-set functional [expr {$mode in {func baoff}}]
+if {$mode ni {func baoff shift flow}} {
+  error "bpa_top.sdc: unknown mode $mode"
+}
+set functional [expr {$mode in {func baoff flow}}]
 
 # Clocks
 set core_period 888.9
@@ -28,10 +37,13 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# Mode: test_mode and scan_en are static in each mode
+# Mode: test_mode and scan_en are static in each sign-off mode; the flow
+# holds test_mode only
 if {$functional} {
   set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  if {$mode ne "flow"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]

@@ -50,7 +50,8 @@ part-fill: $(PART_BUILD)/fill.odb
 part-eco: $(PART_BUILD)/eco.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
-part-views: $(PART_BUILD)/views/bpa_part_slow.lib $(PART_BUILD)/views/bpa_part_fast.lib $(PART_BUILD)/views/insertion_ps.txt
+part-views: $(PART_BUILD)/views/bpa_part_slow.lib $(PART_BUILD)/views/bpa_part_fast.lib \
+  $(PART_BUILD)/views/bpa_part_typical.lib $(PART_BUILD)/views/insertion_ps.txt
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/place.odb flow/part/cts.tcl flow/common/clock.tcl flow/common/ports.tcl $(PART_SDC)
 	$(call part_stage,flow/part/cts.tcl,8_cts)

@@ -49,7 +49,7 @@ $(TOP_BUILD)/synth.v: $(wildcard rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv) $(T
   flow/top/config.mk flow/common/synth.mk
 	$(call orfs_synth,bpa_top,flow/top/config.mk)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/libs.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/libs.tcl flow/common/scan.tcl
 	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl
@@ -61,7 +61,7 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/bumps.tcl
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pdn.odb flow/top/pins.tcl
 	$(call top_stage,flow/top/pins.tcl,4_pins)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/common/scan.tcl $(TOP_SDC)
 	$(call top_stage,flow/top/place.tcl,5_place,PLACE_DENSITY=0.6)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \

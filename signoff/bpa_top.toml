@@ -343,12 +343,12 @@ VDD_BA = [
   ["M9", 362.134, 16.002],
 ]
 
-# scan_out is tied low in the RTL and rewired in the layout
+# The top's own chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan_out[7:0] take the partitions' clamped chain ends and scan_in/scan_out[9:8] the top's own two chains, stitched by location after synthesis; scan_en and test_mode hold the functional modes"
+reason = "scan_in/scan_out[9:8] carry the top's own two chains, stitched by location after global placement (scan_out[9:8] are tied low in the RTL); scan_out[7:0] show the partitions' clamped chain ends, which the partitions' own runs list as inserted; scan_en and test_mode hold the functional modes"
 
 # Hardened channel partition, views from its own run
 [[macro]]

@@ -43,7 +43,7 @@ proc read_kit_libs {macros} {
 # One corner alone, for sessions that write a corner's timing view
 proc read_kit_corner_libs {macros corner} {
   global library_dir vt_flavours
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS fast FF typical TT} $corner]
   define_corners $corner
   foreach flavour $vt_flavours {
     foreach group {AO_%VT_%_nldm_211120.lib.gz INVBUF_%VT_%_nldm_220122.lib.gz

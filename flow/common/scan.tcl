@@ -2,14 +2,24 @@
 
 # ASAP7 scan flops have only QN, so every chain inverts at each stage. No
 # scan flop has an asynchronous reset, so those flops are left unswapped.
-proc swap_scan_flops {scan_enable_port} {
+# Flops whose names match a pattern in exclude stay out of the chains.
+proc swap_scan_flops {scan_enable_port {exclude {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm $scan_enable_port] getNet]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} continue
+    set left_out 0
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} { set left_out 1 }
+    }
+    if {$left_out} {
+      incr kept
+      continue
+    }
     set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
 
     set name [$inst getName]
@@ -35,7 +45,7 @@ proc swap_scan_flops {scan_enable_port} {
     $scan_flop setPlacementStatus $status
     incr swapped
   }
-  puts "Scan: $swapped flops swapped"
+  puts "Scan: $swapped flops swapped, $kept left out by name"
   return $swapped
 }
 
@@ -49,6 +59,37 @@ proc chain_order {flops} {
   return [concat $down $up]
 }
 
+# Flops in stitching order for a wide, low region: out along its upper half
+# and back along its lower half in narrow columns, each column walked in turn
+# down and up, so both ends of the chain are at the region's east end.
+proc snake_order {flops {column 4000}} {
+  set ys [lsort -real [lmap entry $flops {lindex $entry 2}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set upper {}
+  set lower {}
+  foreach entry $flops {
+    if {[lindex $entry 2] >= $middle} {
+      lappend upper $entry
+    } else {
+      lappend lower $entry
+    }
+  }
+  set order {}
+  foreach half [list $upper $lower] direction {-decreasing -increasing} {
+    set columns [dict create]
+    foreach entry $half {
+      dict lappend columns [expr {int([lindex $entry 1] / $column)}] $entry
+    }
+    set k 0
+    foreach key [lsort -integer $direction [dict keys $columns]] {
+      set sense [expr {$k % 2 ? "-increasing" : "-decreasing"}]
+      lappend order {*}[lsort -real $sense -index 2 [dict get $columns $key]]
+      incr k
+    }
+  }
+  return $order
+}
+
 # Net on a port, created if the netlist left the port unconnected
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -59,9 +100,10 @@ proc port_net {name} {
   return [$term getNet]
 }
 
-# One chain for each scan_in/scan_out bit, over equal shares of the flops,
-# split west to east.
-proc stitch_scan_chains {scan_in_port scan_out_port chains} {
+# One chain for each scan_in/scan_out bit from first on, over equal shares
+# of the flops, split west to east, each in the order that the named
+# procedure gives.
+proc stitch_scan_chains {scan_in_port scan_out_port chains {first 0} {order chain_order}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -73,10 +115,11 @@ proc stitch_scan_chains {scan_in_port scan_out_port chains} {
   set share [expr {int(ceil(double([llength $flops]) / $chains))}]
 
   set lengths {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  for {set k 0} {$k < $chains} {incr k} {
+    set chain [expr {$first + $k}]
+    set members [lrange $flops [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
     set previous [port_net "$scan_in_port\[$chain\]"]
-    foreach entry [chain_order $members] {
+    foreach entry [$order $members] {
       set flop [lindex $entry 0]
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }

@@ -124,4 +124,9 @@ puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3
   [expr {$die_width * $um}] [expr {$die_height * $um}] [expr {$part_width * $um}] [expr {$part_height * $um}] \
   [expr {($die_height - $part_height) * $um}] $rows]
 
+# Scan flops for the top's own two chains, stitched after global placement.
+# The TAP stays out: it runs the chains' test on tck's own tree.
+source flow/common/scan.tcl
+swap_scan_flops scan_en {u_tap.*}
+
 write_db $::env(TOP_DIR)/floorplan.odb

@@ -63,17 +63,21 @@ proc blocked {layer y_low y_high} {
   return $ranges
 }
 
-# Each pin goes on the track nearest its target that is 1 um clear of the
-# supply straps and east of the pin before
+# Each pin goes on the track nearest its target that is 0.25 um clear of the
+# supply straps and east of the pin before. The straps are looked for over
+# 20 um from the edge, since the partitions' straps start about 1 um in: a pin
+# beside one had its track blocked by the strap and its wire turned off into
+# a channel along the die edge, where no horizontal layer is left.
 proc place_row {names targets layer y_edge} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grid [[ord::get_db_block] findTrackGrid $layer]
   lassign [$grid getGridPatternX 0] origin lines step
   set width [$layer getWidth]
-  set clearance [expr {$dbu + $width / 2}]
+  set clearance [expr {$dbu / 4 + $width / 2}]
   set length [expr {$dbu / 2}]
+  set band [expr {20 * $dbu}]
   set low [expr {$y_edge == 0 ? 0 : $y_edge - $length}]
-  set ranges [blocked $layer $low [expr {$low + $length}]]
+  set ranges [expr {$y_edge == 0 ? [blocked $layer 0 $band] : [blocked $layer [expr {$y_edge - $band}] $y_edge]}]
   set last -1
   foreach name $names target $targets {
     set nearest [expr {$origin + round(double($target - $origin) / $step) * $step}]

@@ -81,7 +81,7 @@ proc channel_cells {partition} {
       if {$next eq "" || $next eq "NULL"} continue
       foreach far [$next getITerms] {
         set far_inst [$far getInst]
-        if {$far_inst ne $inst && [string match DFF* [[$far_inst getMaster] getName]]} {
+        if {$far_inst ne $inst && [regexp {^(DFF|SDF)} [[$far_inst getMaster] getName]]} {
           lappend cells [list $far_inst $pin_x]
         }
       }
@@ -146,6 +146,11 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 foreach buffer $anchored {
   $buffer setPlacementStatus PLACED
 }
+
+# The top's own chains, scan_in/scan_out[8] west and [9] east, stitched by
+# location ahead of electrical repair, which buffers their long hops
+source flow/common/scan.tcl
+stitch_scan_chains scan_in scan_out 2 8 snake_order
 
 # Electrical repair, then legal placement
 estimate_parasitics -placement

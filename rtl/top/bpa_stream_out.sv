@@ -104,16 +104,28 @@ module bpa_stream_out (
   assign pop = res_tvalid && res_tready;
   assign after_pop = count - {1'b0, pop};
 
+  // Next value of each entry with and without a pop, so that res_tready
+  // only selects between the two at the end of the path
+  logic [2:0][66:0] queue_pop;
+  logic [2:0][66:0] queue_hold;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      queue_hold[k] = (return_valid && (count == 2'(k))) ? incoming : queue[k];
+      if (return_valid && (count == 2'(k + 1))) begin
+        queue_pop[k] = incoming;
+      end else if (k < 2 && count > 2'(k + 1)) begin
+        queue_pop[k] = queue[(k < 2) ? k + 1 : k];
+      end else begin
+        queue_pop[k] = queue[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     // Only valid entries move up, so the port never shows an unknown word
-    if (pop && (count > 2'd2)) begin
-      queue[1] <= queue[2];
-    end
-    if (pop && (count > 2'd1)) begin
-      queue[0] <= queue[1];
-    end
-    if (return_valid) begin
-      queue[after_pop] <= incoming;
+    for (int k = 0; k < 3; k++) begin
+      queue[k] <= pop ? queue_pop[k] : queue_hold[k];
     end
     if (!rst_n) begin
       queue[0] <= '0;

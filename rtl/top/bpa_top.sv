@@ -830,14 +830,15 @@ module bpa_top (
     .bist_start  (tap_bist_start)
   );
 
-  // Scan chains are stitched after synthesis. Until then the outputs are tied
-  // low, and the top's own chain inputs and the clamped partition chain
-  // outputs are left for the stitching.
-  assign scan_out = '0;
+  // Each partition's two chains end at their clamps, which pass in test mode.
+  // The top's own two chains are stitched after synthesis: until then their
+  // outputs are tied low and their inputs are left for the stitching.
+  assign scan_out[7:0] = scan_clamped;
+  assign scan_out[9:8] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
-  assign scan_unused = ^{scan_in[9:8], scan_clamped};
+  assign scan_unused = ^scan_in[9:8];
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
