@@ -30,5 +30,6 @@ bench-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench --out build/signoff/bench_top
 
 include flow/part.mk
+include scripts/checks.mk
 include flow/top.mk
 include sim/sims.mk

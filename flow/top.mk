@@ -61,7 +61,7 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/bumps.tcl
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pdn.odb flow/top/pins.tcl
 	$(call top_stage,flow/top/pins.tcl,4_pins)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/common/scan.tcl $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/top/clamp_nets.tcl flow/common/scan.tcl $(TOP_SDC)
 	$(call top_stage,flow/top/place.tcl,5_place,PLACE_DENSITY=0.6)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \

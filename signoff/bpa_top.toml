@@ -368,3 +368,66 @@ model = ["sim/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/models/fakeram7_64x28.v"]
+
+# Clock-domain crossings of the top, each bit into its own two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ba_good"]
+to = ["u_seq.u_good_sync.meta"]
+reason = "the regulator's power-good is asynchronous to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_req"]
+to = ["u_tap.u_req_sync.meta"]
+reason = "the TAP's BIST start request is held on tck until the core's acknowledge comes back synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_ack"]
+to = ["u_tap.u_ack_sync.meta"]
+reason = "the core's acknowledge of the BIST start, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_clamps.data_q", "u_mbist.busy", "u_mbist.done", "u_mbist.untested", "u_pingpong.bist_fail"]
+to = ["u_tap.g_status_sync[*].u_sync.meta"]
+reason = "BIST status bits read through the TAP; each is static once the BIST run is done, which the TAP reads first"
+
+# Resets assert asynchronously and release through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clk_rst.u_core_rst.meta", "u_clk_rst.u_core_rst.rst_out_n"]
+reason = "reset of the clk_core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clk_rst.u_cfg_rst.meta", "u_clk_rst.u_cfg_rst.rst_out_n"]
+reason = "reset of the clk_cfg domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_clk_rst.u_tap_rst.meta", "u_clk_rst.u_tap_rst.rst_out_n"]
+reason = "reset of the TAP domain"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_ba_good"]
+to = ["u_seq.clamp_en"]
+reason = "a falling power-good sets the clamp-enable flops asynchronously, so the clamps close while the rail is lost; the sequencer reads the flops only through g_clamp_sync"
+
+# Scan paths, shifted only in shift mode, where every register runs on tck
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan_in reaches the partitions' chains, used only with scan_en high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out", "u_regfile.cfg_coef", "u_seq.clamp_en"]
+to = ["scan_out"]
+reason = "chain ends and the clamps' enables on scan_out, read only in shift mode"

@@ -13,6 +13,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TOP_FLOW)/layers.tcl
 set block [ord::get_db_block]
 
+source $::env(TOP_FLOW)/clamp_nets.tcl
+protect_clamp_nets
+
 # The tree runs on M5 and above, so it is estimated at M5's resistance
 set_wire_rc -clock -layer M5
 

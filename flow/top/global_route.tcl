@@ -11,6 +11,15 @@ set_kit_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TOP_FLOW)/layers.tcl
 
+source $::env(TOP_FLOW)/clamp_nets.tcl
+protect_clamp_nets
+
+# tck's pin is on the south edge, and its wire crosses u_part3 on M7, where
+# the global router sees two or three tracks a routing cell. With the tree's
+# double-spaced rule it did not fit there and ran along the die edge instead,
+# 6,800 of 7,000 overflows (T4). It takes the default rule.
+[[[ord::get_db_block] findBTerm tck] getNet] setNonDefaultRule NULL
+
 # Few rip-up rounds: over the SRAMs each round took about 40 s and gained
 # little, so what is left there goes to the detailed router
 pin_access

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 # Cells the resizer may not use: the platform's list, and DFFHQx4, which has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+source $::env(TOP_FLOW)/clamp_nets.tcl
+protect_clamp_nets
+
 # Port buffers. buffer_ports leaves out the inputs under case analysis.
 buffer_ports -inputs -outputs
 foreach port {test_mode scan_en} {

@@ -1,0 +1,119 @@
+# Checks of our own on the final netlists and the top's final database
+
+CHECKS_BUILD = build/checks
+CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads 2
+FINAL_PART_NETLIST ?= build/bpa_part/final.v
+FINAL_TOP_NETLIST ?= build/bpa_top/final.v
+FINAL_TOP_DB ?= build/bpa_top/final.odb
+
+.PHONY: final-checks final-checks-selftest
+
+# The final files are not prerequisites, so that a check never starts a
+# level's flow. A missing file fails its check.
+final-checks: | $(CHECKS_BUILD)
+	status=0; \
+	scripts/check_vt_share.py $(FINAL_PART_NETLIST) $(FINAL_TOP_NETLIST) > $(CHECKS_BUILD)/vt_share.log || status=1; \
+	cat $(CHECKS_BUILD)/vt_share.log; \
+	CHECK_DB=$(FINAL_TOP_DB) $(CHECKS_OPENROAD) scripts/check_clamps.tcl > $(CHECKS_BUILD)/clamps.log 2>&1 || status=1; \
+	cat $(CHECKS_BUILD)/clamps.log; \
+	exit $$status
+
+$(CHECKS_BUILD):
+	mkdir -p $@
+
+# Each check runs on a bad copy of its inputs and must fail there, on the
+# item that the defect aims at, with a line that the run on the good inputs
+# does not print. The good inputs may fail already (an early database), so a
+# plain failure would prove nothing.
+
+# $(call new_failure,CHECK,ITEM)
+define new_failure
+grep -F 'FAIL  $(2)' $(CHECKS_BUILD)/$(1)_bad.log | grep -vxF -f $(CHECKS_BUILD)/$(1)_good.log \
+  || { echo "selftest: $(2) does not fail on the bad input"; exit 1; }
+endef
+
+# $(call slvt_past_limit,NETLIST,COPY): RVT cells renamed to their SLVT twins
+# until the SLVT count is one cell past 28% of the counted cells
+define slvt_past_limit
+awk 'FNR == NR { if ($$1 ~ /_ASAP7_75t_(L|R|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/) { cells++; if ($$1 ~ /_SL$$/) slvt++ } next } \
+  FNR == 1 { swaps = int(28 * cells / 100) + 1 - slvt; if (swaps < 1) swaps = 1 } \
+  swaps > 0 && $$1 ~ /_ASAP7_75t_R$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL "); swaps-- } \
+  { print }' $(1) $(1) > $(2)
+endef
+
+# One defect in each partition, so that each item of the clamp check sees
+# exactly one
+define clamp_defects
+read_db $(FINAL_TOP_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc direct_clamp {name} {
+  foreach iterm [[[ord::get_db_block] findInst $$name] getITerms] {
+    if {![$$iterm isOutputSignal] || [$$iterm getNet] eq "NULL"} continue
+    foreach load [[$$iterm getNet] getITerms] {
+      if {[regexp {u_clamp[./]u_(and|or)$$} [[$$load getInst] getName]]} {
+        return [list [$$iterm getNet] $$load]
+      }
+    }
+  }
+  error "no output of $$name drives a clamp"
+}
+
+# u_part0: an output also drives an inverter
+lassign [direct_clamp u_part0] net data
+set inverter [odb::dbInst_create $$block [$$db findMaster INVx1_ASAP7_75t_R] defect_inverter]
+[$$inverter findITerm A] connect $$net
+puts "defect: [$$net getName] also drives defect_inverter/A"
+
+# u_part1: a clamp on VDD_BA
+lassign [direct_clamp u_part1] net data
+set vdd [[$$data getInst] findITerm VDD]
+$$vdd disconnect
+$$vdd connect [$$block findNet VDD_BA]
+puts "defect: [[$$data getInst] getName] on VDD_BA"
+
+# u_part2: a clamp inside the partition
+lassign [direct_clamp u_part2] net data
+set clamp [$$data getInst]
+$$clamp setLocation [lindex [$$clamp getLocation] 0] [expr {10 * [$$block getDbUnitsPerMicron]}]
+puts "defect: [$$clamp getName] at y 10 um"
+
+# u_part3: a clamp enabled from a tie cell on VDD_BA
+lassign [direct_clamp u_part3] net data
+set tie [odb::dbInst_create $$block [$$db findMaster TIEHIx1_ASAP7_75t_R] defect_tie]
+[$$tie findITerm VDD] connect [$$block findNet VDD_BA]
+set enable [odb::dbNet_create $$block defect_enable]
+[$$tie findITerm H] connect $$enable
+foreach input [[$$data getInst] getITerms] {
+  if {$$input ne $$data && [$$input isInputSignal]} {
+    $$input disconnect
+    $$input connect $$enable
+  }
+}
+puts "defect: [[$$data getInst] getName] enabled from defect_tie on VDD_BA"
+
+write_db $(CHECKS_BUILD)/clamps_bad.odb
+endef
+
+final-checks-selftest: | $(CHECKS_BUILD)
+	$(call slvt_past_limit,$(FINAL_PART_NETLIST),$(CHECKS_BUILD)/part_slvt.v)
+	$(call slvt_past_limit,$(FINAL_TOP_NETLIST),$(CHECKS_BUILD)/top_slvt.v)
+	scripts/check_vt_share.py $(FINAL_PART_NETLIST) $(FINAL_TOP_NETLIST) > $(CHECKS_BUILD)/vt_good.log || true
+	! scripts/check_vt_share.py $(CHECKS_BUILD)/part_slvt.v $(CHECKS_BUILD)/top_slvt.v > $(CHECKS_BUILD)/vt_bad.log \
+	  || { echo "selftest: the SLVT check passes the bad netlists"; exit 1; }
+	$(call new_failure,vt,bpa_part SLVT at most 28%)
+	$(call new_failure,vt,bpa_top SLVT at most 28%)
+	$(call new_failure,vt,chip SLVT at most 28%)
+	$(file >$(CHECKS_BUILD)/clamp_defects.tcl,$(clamp_defects))
+	$(CHECKS_OPENROAD) $(CHECKS_BUILD)/clamp_defects.tcl > $(CHECKS_BUILD)/clamp_defects.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/clamp_defects.log; exit 1; }
+	grep '^defect:' $(CHECKS_BUILD)/clamp_defects.log
+	CHECK_DB=$(FINAL_TOP_DB) $(CHECKS_OPENROAD) scripts/check_clamps.tcl > $(CHECKS_BUILD)/clamps_good.log 2>&1 || true
+	! CHECK_DB=$(CHECKS_BUILD)/clamps_bad.odb $(CHECKS_OPENROAD) scripts/check_clamps.tcl > $(CHECKS_BUILD)/clamps_bad.log 2>&1 \
+	  || { echo "selftest: the clamp check passes the bad database"; exit 1; }
+	$(call new_failure,clamps,u_part0 outputs drive one clamp each and nothing else)
+	$(call new_failure,clamps,u_part1 clamps on VDD_AON)
+	$(call new_failure,clamps,u_part2 clamps in the spine)
+	$(call new_failure,clamps,u_part3 clamp enables from VDD_AON)
+	@echo "selftest: every bad input fails its check"
