@@ -3,6 +3,8 @@
 TOP_BUILD = build/bpa_top
 TOP_SDC = constraints/bpa_top.sdc
 TOP_OPENROAD = openroad -exit -no_init -threads 4
+# Detailed routing is most of the top's run time: it gets twice the threads
+TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 8
 PART_VIEWS = build/bpa_part/views
 
 # Estimated peak loads for the floorplan IR run, in mW
@@ -22,11 +24,11 @@ PART_GDS = build/bpa_part/final.gds
 need_views = test -f $(PART_VIEWS)/bpa_part.lef -a -f $(PART_VIEWS)/insertion_ps.txt \
   || { echo "no partition views in $(PART_VIEWS)"; exit 1; }
 
-# $(call top_stage,SCRIPT,LOG[,ENVIRONMENT]): one OpenROAD stage, logged
+# $(call top_stage,SCRIPT,LOG[,ENVIRONMENT[,OPENROAD]]): one OpenROAD stage, logged
 define top_stage
 $(need_views)
 mkdir -p $(TOP_BUILD)/logs
-$(TOP_ENV) $(3) $(TOP_OPENROAD) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+$(TOP_ENV) $(3) $(or $(4),$(TOP_OPENROAD)) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
   || { tail -40 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
@@ -73,7 +75,7 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl fl
 	$(call top_stage,flow/top/global_route.tcl,7_global_route)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
-	$(call top_stage,flow/top/route.tcl,8_route)
+	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	test -f $(PART_GDS) || { echo "no partition GDS at $(PART_GDS)"; exit 1; }
