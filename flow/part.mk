@@ -9,7 +9,7 @@ PART_OPENROAD = openroad -exit -no_init -threads 4
 
 # $(call part_stage,SCRIPT,LOG[,ENVIRONMENT]): one OpenROAD stage, logged
 define part_stage
-mkdir -p $(PART_BUILD)/logs
+mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports
 $(3) $(PART_OPENROAD) $(1) > $(PART_BUILD)/logs/$(2).log 2>&1 \
   || { tail -40 $(PART_BUILD)/logs/$(2).log; exit 1; }
 endef
