@@ -104,7 +104,16 @@ set rows [expr {($core_top - $core_bottom) / $row_height}]
 set sram_y [expr {$core_bottom + (($rows * $row_height - $sram_height) / 2 / $row_height) * $row_height}]
 set centre [expr {$die_width / 2}]
 set west_x [expr {(($centre - $pin_channel / 2 - $sram_width) / 54) * 54}]
-set east_x [expr {(($centre + $pin_channel / 2 + 53) / 54) * 54}]
+
+# The east SRAM's pins stand on the vertical track grids exactly as the west
+# one's do. On the site grid alone they were a quarter M3 pitch off, and
+# detailed routing found no path into six of them (DRT-0255).
+set m3_pitch [[[ord::get_db_tech] findLayer M3] getPitch]
+set track_period [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
+set pin_width [[[$sram_master findMTerm {addr_in[0]}] getBBox] dx]
+set phase [expr {($west_x + $sram_width - $pin_width) % $track_period}]
+set east_x [expr {$centre + $pin_channel / 2}]
+set east_x [expr {$east_x + ($phase - $east_x) % $track_period}]
 set west [lindex $srams 0]
 $west setOrient MY
 $west setLocation $west_x $sram_y
