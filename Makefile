@@ -32,4 +32,5 @@ bench-top:
 include flow/part.mk
 include scripts/checks.mk
 include flow/top.mk
+include flow/flat/flat.mk
 include sim/sims.mk
