@@ -34,3 +34,4 @@ include scripts/checks.mk
 include flow/top.mk
 include flow/flat/flat.mk
 include sim/sims.mk
+include sim/scan/scan.mk
