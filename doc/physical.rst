@@ -101,7 +101,11 @@ same drive and flavour and ties its SE to ``scan_en``. After global placement
 the flops are split by x into two equal halves, one chain each. A chain runs
 down the west half of its share and back up the east half, so both ends are at
 the north edge next to ``scan_in`` and ``scan_out``. The scan flop has only QN,
-so every stage of a chain inverts. With the latest netlist the two chains hold 1,128 and 1,127 flops.
+so every stage of a chain inverts, and a chain of even length passes its
+input unchanged. The routed netlist of run C has two chains of 1,128 flops.
+Each chain runs from a top port to a top port through the partition's own
+pins, so no chain crosses a clock tree of the other level and none needs a
+lockup latch.
 
 Vt mix
 ~~~~~~
@@ -390,7 +394,7 @@ die height                        width / 2            183.384 um
 spine height                      die height - h       46.764 um
 partition origins (x)             k (w + c)            0, 94.176, 188.352,
                                                        282.528
-ping-pong SRAMs (x)               20 um apart at the   156.654 and 193.428,
+ping-pong SRAMs (x)               20 um apart at the   156.654 and 193.510,
                                   centre               y = 138.78
 ================================= ==================== ==========================
 
@@ -411,7 +415,10 @@ of the spine, below the result pins and vertically centred in its rows. The
 west one is mirrored (MY) so that the pins of both face a 20 um logic channel
 between them. The readout writes and the stream reads both halves, so their
 address, data and hold buffers meet in that one channel, straight under the
-result pins. Rows are cut 2 um around each SRAM, and taps
+result pins. The east SRAM's pins stand on the same phase of the M3 and M5
+tracks (0.144 um) as the west one's, which puts it 82 nm east of the site
+grid. On the site grid its pins were a quarter M3 pitch off, and detailed
+routing found no path into six of them. Rows are cut 2 um around each SRAM, and taps
 (``TAPCELL_ASAP7_75t_R``) go at the row ends and every 25 um.
 
 Pins
@@ -440,8 +447,11 @@ south          M7    ``trig_ext``, ``trig_slot``, ``pwr_ba_req``,
 Both edges use one pitch, 1.664 um (26 M7 tracks), which spreads the 203
 north pins over the die less 10 um at each corner. The result group is
 centred on the die, and so is the AXI group. Each pin then moves to the
-nearest track that is 1 um clear of the supply straps on its layer, so the
-centre of each group stays within a track of the die centre.
+nearest track that is 0.25 um clear of the supply straps on its layer
+within 20 um of the edge, so the centre of each group stays within a few
+tracks of the die centre. The partitions' M7 straps begin about 1 um in from
+the south edge, and a pin beside one had its track blocked and its wire
+turned off along the edge into a channel.
 
 A south pin's wire crosses its partition on M7 alone, because there is no
 horizontal layer over the partitions below M8. Each port buffer is therefore
@@ -451,6 +461,24 @@ under the ping-pong SRAMs, so the south pins step out from the centre and
 skip the x range of each SRAM and its 2 um halo. Without that, a pin under
 an SRAM had its buffer several microns to the side, and the router made the
 jog over the partition, where every horizontal track counts as overflow.
+
+Top scan
+~~~~~~~~
+
+The top's own flops without an asynchronous reset are swapped to ``SDFH``
+flops after the floorplan, all but the TAP's, which runs the test on tck's own
+tree. After global placement they are split by x into two halves, the west
+one on ``scan_in[8]``/``scan_out[8]`` and the east one on ``[9]``. Each chain
+runs out along the upper half of the spine and back along the lower half, in
+columns 4 um wide walked down and up in turn, so both ends are at the east end
+of its half. T5 has chains of 1,741 and 1,740 flops. The partitions' chains
+go from ``scan_in[2n+1:2n]`` straight to partition n and from its clamps to
+``scan_out[2n+1:2n]``.
+
+The flow reads the top's SDC in its own mode, with the functional clocks,
+``test_mode`` held at 0 and ``scan_en`` free, so the chain paths are timed
+between the functional trees and get hold repair. In T5 the repair reported
+3,237 hold buffers inserted at the tree and 142 at global route.
 
 Spine and channels
 ------------------
@@ -560,6 +588,20 @@ edge from their pins to the channels. The same netlist placed on the
 partition's previous views gave 77, in the same place. The fifth placement lost setup slack on
 ``res_tready``, which fans out to the enables of all 64 ``res_tdata`` flops
 spread under their pins. The repair after the clock tree took that back.
+
+Those south-edge overflows came from M7. Over the partitions the global
+router leaves it two or three tracks in each routing cell, and it is the only
+vertical layer there, so the 10% adjustment took the last track from some
+columns and the wires turned off along the edge into the channels. M7 now
+has no adjustment (133 overflows at placement down to none, T4), the south
+pins keep clear of the partitions' straps, and tck's pin net, which crosses
+``u_part3``, takes the default rule instead of the tree's double spacing (225
+overflows at global route down to 74, T4). What is left lies over the two
+SRAMs on M6.
+
+The nets from each partition output to its clamp are kept from every repair
+(dont-touch). A buffer there would sit on VDD_AON with a floating input while
+VDD_BA is off, and the hold repair had put 134 on them in T3.
 
 Top power grid and bumps
 ------------------------

@@ -82,13 +82,16 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/9_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
 
-# Slack of the routed top in each sign-off mode
+# Slack of the routed top in each sign-off mode, one corner a session
 top-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl
 	for mode in func baoff shift; do \
-	  $(TOP_ENV) SIGNOFF_MODE=$$mode $(TOP_OPENROAD) flow/top/timing.tcl > $(TOP_BUILD)/logs/10_timing_$$mode.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/10_timing_$$mode.log; exit 1; }; \
-	  cat $(TOP_BUILD)/reports/final_timing_$$mode.txt; \
+	  for corner in slow fast; do \
+	    $(TOP_ENV) SIGNOFF_MODE=$$mode CORNER=$$corner $(TOP_OPENROAD) flow/top/timing.tcl \
+	      > $(TOP_BUILD)/logs/10_timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(TOP_BUILD)/logs/10_timing_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
+	cat $(TOP_BUILD)/reports/final_timing_*.txt
 
 # Interim partition views from a partition database, for a top that runs
 # ahead of the partition: make top-part-views PART_DB=... PART_VIEWS=...

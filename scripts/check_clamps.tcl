@@ -7,19 +7,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 set checks 0
 
-proc check {name ok detail} {
-  incr ::checks
-  if {$ok} {
-    puts "pass  $name"
-  } else {
-    incr ::failures
-    puts "FAIL  $name: $detail"
-  }
-}
-
-proc um {value} {
-  return [format %.3f [expr {$value / $::dbu}]]
-}
+source scripts/check_items.tcl
 
 # Offenders in a detail, the first few by name
 proc listed {items} {

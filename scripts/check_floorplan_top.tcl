@@ -7,19 +7,7 @@ set die [$block getDieArea]
 set failures 0
 set checks 0
 
-proc check {name ok detail} {
-  incr ::checks
-  if {$ok} {
-    puts "pass  $name"
-  } else {
-    incr ::failures
-    puts "FAIL  $name: $detail"
-  }
-}
-
-proc um {value} {
-  return [format %.3f [expr {$value / $::dbu}]]
-}
+source scripts/check_items.tcl
 
 # Die and partitions
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
