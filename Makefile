@@ -11,6 +11,7 @@ all: part-signoff top-gds
 # the project's own simulations. The partition's run comes first, because the
 # top's check of its levels reads it.
 signoff: part-signoff sim-reset4 sim-poweroff top-gds
+	$(MAKE) final-checks flat-timing sim-scan
 	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4
 
 # Continuous integration, the test command

@@ -94,8 +94,11 @@ if {$functional} {
   # nobody reads there. Only the shift mode times these pins.
   set_false_path -from [get_clocks {clk_core clk_cfg}] -to [get_ports scan_out*]
 
-  # Likewise scan_in reaches only scan inputs, which scan_en = 0 deselects
-  set_false_path -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
+  # Likewise scan_in reaches only scan inputs, which scan_en = 0 deselects.
+  # The wire to the partitions' chains is still bounded by one clk_core
+  # period, as a crossing from tck, and has no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
 
   # The TAP crosses to clk_core and back through two-flop synchronizers. We
   # bound each crossing to one clk_core period and take hold off.

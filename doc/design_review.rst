@@ -45,8 +45,10 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - serious
      - Clamp enable AND NOT ``test_mode``, ``pwr_ba_req`` held at 1 in test
        mode, clamp-enable flops not on a chain.
-     - scan shift simulation of 0101 and 0011 through all ten chains on the
-       final netlists (not built yet, listed in signoff/pending)
+     - ``make sim-scan``: 0101 and 0011 through all ten chains on the final
+       netlists, with ``pwr_ba_req`` checked high in every shift cycle
+       (passes on T5 with run C); ``make sim-scan-selftest`` breaks a chain
+       twice and sees both fail
    * - DR-4
      - PRETRIG = 63 and a trigger ten slots after arming takes 53 ring words
        that were never written.
@@ -85,8 +87,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - serious
      - Pads are not drawn, M9 straps stay within 2 um, and the rails are fed
        at the strap points under each bump footprint.
-     - top DRC and the power sources that follow the bump map (not run yet,
-       listed)
+     - the top's DRC in its sign-off run, and the power sources that follow
+       the bump map (its ir check)
    * - DR-9
      - Seven bump columns symmetric about the die fall inside the channels.
      - serious

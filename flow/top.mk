@@ -34,7 +34,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-pins top-place top-ir top-image
 .PHONY: top-check top-early top-part-views top-cts top-global-route top-route top-gds
-.PHONY: top-congestion-image top-timing
+.PHONY: top-congestion-image top-timing top-final
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -44,7 +44,8 @@ top-pins: $(TOP_BUILD)/pins.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
-top-route: $(TOP_BUILD)/final.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/synth.v: $(wildcard rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv) $(TOP_SDC) \
@@ -74,13 +75,16 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/layers.tcl
 	$(call top_stage,flow/top/global_route.tcl,7_global_route)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl
+	$(call top_stage,flow/top/final.tcl,9_final)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	test -f $(PART_GDS) || { echo "no partition GDS at $(PART_GDS)"; exit 1; }
-	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/9_gds.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
+	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/10_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/10_gds.log; exit 1; }
 
 # Slack of the routed top in each sign-off mode, one corner a session
 top-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl

@@ -132,6 +132,28 @@ was not measured in that run.
      - -
      - -
      - top-congestion
+   * - T4
+     - bpa_top
+     - clock tree, global route
+     - 22,831
+     - -1.6
+     - -1.6
+     - +1.7 (FF)
+     - 74
+     - -
+     - 3,089.5
+     - top-backend
+   * - T5
+     - bpa_top
+     - detailed route, GDS, sign-off
+     - 22,685
+     - -5.4
+     - -5.6
+     - -45.1 (FF)
+     - 79
+     - 2,394
+     - 3,077.3
+     - top-backend
    * - S1
      - bpa_part
      - synthesis

@@ -144,13 +144,29 @@ copy with three clamp VDD pins disconnected. It passed with the design's own
 global connections and failed once a second connection to VDD_BA matched two
 of those pins.
 
+On the final files of T5
+------------------------
+
+``make final-checks`` on the routed top of T5 (commit 50811e9 flow, final
+files of the T5 route) and the partition of run C passes every item:
+
+======================================= ========= ======= ======== ======= ======
+netlist                                 cells     LVT     RVT      SLVT    share
+======================================= ========= ======= ======== ======= ======
+bpa_part, run C ``final.v``             26,917    4,846   16,988   5,083   18.88%
+bpa_top, T5 ``final.v``                 22,685    6,092   15,386   1,207   5.32%
+======================================= ========= ======= ======== ======= ======
+
+The clamp check passes 17 of 17 on ``build/bpa_top/final.odb``: each of the
+604 partition outputs (151 a partition) drives exactly one clamp, and every
+clamp is on VDD_AON, in the spine and enabled from VDD_AON. The nets from the
+partition pins to the clamps have been kept from repair since T4.
+
 Not checked
 -----------
 
-``make final-checks`` on its default files fails, because
-``build/bpa_top/final.v`` and ``build/bpa_top/final.odb`` are not written yet.
-So neither check has been run on the top's final files. The clamp check does
-not trace a clamp's enable back to the clamp-enable flop and ``test_mode``. It
-only checks the supply of the enable's driver. It also does not check that a
-clamp stands at its own partition's pins, only that it is in the spine.
-Whether the rails hold in the layout is left to LVS in the sign-off command.
+The clamp check does not trace a clamp's enable back to the clamp-enable flop
+and ``test_mode``. It only checks the supply of the enable's driver. It also
+does not check that a clamp stands at its own partition's pins, only that it
+is in the spine. Whether the rails hold in the layout is left to LVS in the
+sign-off command.

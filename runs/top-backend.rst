@@ -1,5 +1,5 @@
 Top back end: scan, routing and the ping-pong SRAM pins
-======================================================
+=======================================================
 
 T4 took the top from synthesis again with three changes from the RTL and
 the flow, and T5 repeated it from the floorplan with one more.
@@ -57,3 +57,83 @@ such error. The floorplan now puts the east SRAM on the west one's phase of
 the M3 and M5 tracks. T5's placement differs from T4's because of that move,
 and its worst path at placement (-29.5 ps, the divider's remainder) was
 repaired at the tree.
+
+T5 was routed in five passes of the detailed router. A first full run of
+T5 stalled at about 2,400 violations (2,920, 2,460, 2,394 and 2,338 after
+the third to sixth passes) and was stopped, and the route stage now ends
+after the passes below.
+
+=================== ======== ======== ======== ======== ======== ========
+pass                0        1        2        3        4        5
+=================== ======== ======== ======== ======== ======== ========
+violations          15,225   5,630    4,730    2,920    2,460    2,394
+=================== ======== ======== ======== ======== ======== ========
+
+The 2,394 violations left are end-of-line keep-outs (801), shorts (745) and
+metal spacing (464), mostly on M4, M2 and M3. 1,460 of them lie in one
+spot of about 8 x 8 um just east of the east ping-pong SRAM and its halo
+(x = 214 to 222 um, y = 140 to 148 um), between the SRAM's foot and the
+partitions' top edge, and most of the rest along the foot of both SRAMs. The
+cells there are packed at the spine's 75% utilization next to the SRAM's
+halo, and the horizontal wires that pass under the SRAMs through the 2 um
+gap above the partitions meet them there. The route is therefore not clean,
+and the fix is for the next run: less density beside the SRAMs' feet and no
+M2 to M4 traffic in that gap.
+
+Timing of the routed T5 on its extracted parasitics, one corner a session
+(``make top-timing``):
+
+====== ====== ============ =========== ============ ============
+mode   corner setup WNS    setup TNS   hold WNS     hold TNS
+====== ====== ============ =========== ============ ============
+func   slow   -5.4 ps      -5.6 ps     -42.4 ps     -421.6 ps
+func   fast   +217.4 ps    0           -45.1 ps     -2,574.1 ps
+baoff  slow   -5.4 ps      -5.6 ps     -42.4 ps     -421.6 ps
+baoff  fast   +217.4 ps    0           -45.1 ps     -2,574.1 ps
+shift  slow   +654.2 ps    0           -10.5 ps     -152.0 ps
+shift  fast   +755.0 ps    0           -20.9 ps     -492.4 ps
+====== ====== ============ =========== ============ ============
+
+The hold misses are scan paths. In the functional modes the timer still
+checks the scan flops' SI pins, and the worst run from the sample registers
+on the gated sample clock to the register file's flops on clk_cfg, which
+after routing arrive about 65 ps apart at FF. They were met at global route
+(+10.1 ps at FF) and need an ECO of hold buffers on the routed database,
+which T5 has not had. In shift mode the same chains miss by up to 20.9 ps.
+The own timing reports leave out the registers behind the top's clock
+gates in shift mode, where test_mode holds the gates' SE high and OpenSTA
+then passes no rising edge. The sign-off command times them.
+
+Own checks on T5's final files
+------------------------------
+
+``make sim-scan`` shifted 0101 and 0011 (256 bits each) through all ten
+chains of T5's final netlist with the partition netlist of run C in Icarus:
+every chain passes both patterns, chains 0 to 7 with 1,128 flops each, chain
+8 with 1,741 (inverting) and chain 9 with 1,740, and ``pwr_ba_req`` stays high
+in all 2,253 shift cycles. 116 flops of the top are in no chain: those with an
+asynchronous reset and the TAP's one other flop. ``make final-checks`` passes
+(runs/own-checks.rst).
+
+``make flat-timing`` read T5's netlist and SPEF with four copies of the
+partition's netlist and SPEF of run C, one OpenSTA session a mode and corner
+(76 to 89 s each):
+
+====== ====== ========== ========== ========== ========== ===========
+mode   corner setup WNS  setup TNS  hold WNS   hold TNS   hold fails
+====== ====== ========== ========== ========== ========== ===========
+func   slow   +6.8 ps    0          +4.1 ps    0          0
+func   fast   +214.0 ps  0          -9.6 ps    -262.3 ps  131
+baoff  slow   +6.8 ps    0          +4.1 ps    0          0
+baoff  fast   +214.0 ps  0          -9.6 ps    -190.4 ps  82
+shift  slow   +654.2 ps  0          -9.0 ps    -105.1 ps  32
+shift  fast   +755.0 ps  0          -18.4 ps   -498.9 ps  110
+====== ====== ========== ========== ========== ========== ===========
+
+Inside the partitions the flat figures equal the partition's own sign-off
+(setup +7.9 ps at SS, hold +31.8 ps at SS and +9.0 ps at FF). At the top the
+flat setup at SS is +6.8 ps where the top's own timing on the partition's
+views reads -5.4 ps, and the flat hold at FF is -9.6 ps where its own reads
+-45.1 ps. The two read the same SPEF but differ on the sample registers'
+partly routed clock trees, whose nets the sign-off's extraction also found
+incomplete, so neither figure is final for those paths.

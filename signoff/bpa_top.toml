@@ -428,6 +428,12 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_regfile.cfg_coef", "u_seq.clamp_en"]
+from = ["u_part*.scan_out", "u_regfile.cfg_coef", "g_channel[*].u_sample.smp_q", "u_seq.clamp_en"]
 to = ["scan_out"]
 reason = "chain ends and the clamps' enables on scan_out, read only in shift mode"
+
+# AXI4-Lite byte offsets
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the slave decodes address bits 15 to 2 only"

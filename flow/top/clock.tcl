@@ -50,7 +50,7 @@ proc attach_to_leaf {detached leaves} {
       lassign [$leaf getLocation] x y
       list [expr {abs(double($x) - $pin_x) + abs(double($y) - $pin_y)}] $leaf
     }]] 0 1]
-    set name "clkbuf_[regsub -all {[.\[\]]} $inst_name _]"
+    set name "clkbuf_[regsub -all {[.\[\]\\]} $inst_name _]"
     set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK

@@ -10,13 +10,14 @@ VDD_BA. The top (`bpa_top`, on VDD_AON) holds the AXI4-Lite registers, the
 power sequencer and clamps, the readout that turns sums into dB, the
 ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
-![Top after the clock tree](runs/images/bpa_top_cts.png)
+![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block after the top's clock tree (run T2): the spine
-with the top's logic along the north edge, the two ping-pong SRAMs at its
-centre, and the four partitions below it, drawn as their abstracts, with the
-three routing channels between them. The partition's own placement is in
-runs/images/bpa_part_place.png.
+The picture is the whole block after detailed routing (run T5): the spine
+with the top's logic and the two ping-pong SRAMs along the north edge, and
+the four partitions below it, drawn as their abstracts, with the three
+routing channels between them and the south pins' M7 wires crossing them.
+The top after its clock tree is in runs/images/bpa_top_cts.png, and the
+partition's own placement in runs/images/bpa_part_place.png.
 
 The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
@@ -24,9 +25,13 @@ off.
 
 **The design is not signed off.** The channel partition is: its full
 sign-off run on the routed layout of run C gives SIGNOFF PASS (29 checks
-pass). The top has its clock tree and a global route with 276 overflows left
-and setup 7.8 ps short, and it has no detailed route, GDS or full sign-off
-run yet. Every open item is listed in signoff/pending.
+pass), and a rebuild of the partition from a clean clone with `make part-gds
+part-views` gave the same final netlist and DEF. The top has been carried to
+a detailed route, GDS and a full sign-off run (T5), but its route still has
+2,394 violations, scan paths miss hold after routing and some of its clock
+nets are only partly routed. Every open item is listed in signoff/pending.
+The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -44,10 +49,12 @@ described in runs/.
 | SLVT share | 28% at most | 18.9% of the routed partition (5,083 of 26,917 cells, counted from its netlist) | run C, f294472 |
 | partition IR drop | 0.3% | 0.234% | run C, f294472 |
 | partition DRC, LVS, routing | clean | clean | run C, f294472 |
-| top cells | 14,000 planned, 28,000 at most | 19,324 at synthesis | T3, f294472 |
-| top setup at SS | 888.9 ps | -7.8 ps after global route (open) | T3, f294472 |
-| top hold at FF | 8 ps uncertainty | +10.4 ps after global route, shift mode +4.8 ps at the tree | T3, f294472 |
-| top routing | no overflow, no DRC | overflow 276 after global route, not detail-routed (open) | T3, f294472 |
+| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,685 routed | T5, 50811e9 |
+| top setup at SS | 888.9 ps | -5.4 ps routed and extracted, func mode (open) | T5, 50811e9 |
+| top hold at FF | 8 ps uncertainty | -45.1 ps func, -20.9 ps shift, on scan paths (open) | T5, 50811e9 |
+| top routing | no overflow, no DRC | 79 overflows at global route, 2,394 violations after five detailed-route passes (open) | T5, 50811e9 |
+| SLVT share, whole chip | 28% at most | 16.5% of 130,353 cells (top 5.3%, partition 18.9%), `make final-checks` | T5 and run C |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T5, 50811e9 |
 | top IR drop | 2.1% | 1.46% worst, floorplan estimate with estimated loads | floorplan IR run, T2, e511448 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
@@ -70,7 +77,9 @@ standard library.
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make signoff` | every level to GDS and the full sign-off run at each (stops today at the top's detailed routing) |
+| `make top-route`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, fill and final files, GDS, and its slack per mode and corner |
+| `make final-checks`, `make flat-timing`, `make sim-scan` | own checks on the final files: SLVT share and clamps, flat timing of the top with the partitions' netlists, scan shift through all ten chains |
+| `make signoff` | every level to GDS and the full sign-off run at each |
 
 ## Layout of the repository
 
