@@ -121,7 +121,7 @@ def main():
         return None if value is None else f"{value * 1000.0:.1f}{signoff_mark}"
 
     def top_own(mode, corner, side):
-        path = os.path.join(arguments.top_reports, f"final_timing_{mode}.txt")
+        path = os.path.join(arguments.top_reports, f"final_timing_{mode}_{corner}.txt")
         if not os.path.exists(path):
             return "not run", ""
         figures = own_line_figures(path, mode, corner)
@@ -180,7 +180,7 @@ def main():
     if any(partition_own(mode, corner, "setup")[1] for mode in PARTITION_MODES for corner in CORNERS):
         notes.append(f"[p] {arguments.part_reports}/timing_*.txt is older than {arguments.part_netlist}.")
     if any(top_own(mode, corner, "setup")[1] for mode in MODES for corner in CORNERS):
-        notes.append(f"[t] {arguments.top_reports}/final_timing_*.txt is older than {arguments.top_netlist}.")
+        notes.append(f"[t] {arguments.top_reports}/final_timing_*_*.txt is older than {arguments.top_netlist}.")
     for mode, corner in sorted(runs):
         run = runs[mode, corner]
         problems = [text for text in run.get("check_setup", "clean").split("Warning: ")
