@@ -137,3 +137,19 @@ views reads -5.4 ps, and the flat hold at FF is -9.6 ps where its own reads
 -45.1 ps. The two read the same SPEF but differ on the sample registers'
 partly routed clock trees, whose nets the sign-off's extraction also found
 incomplete, so neither figure is final for those paths.
+
+Sign-off run on T5
+------------------
+
+``signoff run signoff/bpa_top.toml`` on T5's final files (27 checks, 25
+minutes at -j 6, the DRC alone 1,503 s) ended in SIGNOFF FAIL. Lock, size,
+design, bench, coverage, mutants, sdc, exceptions and goals passed. Equiv,
+rtl, structure, crossings, placement, macros, grid, corners and levels
+failed only because signoff/pending still listed them from T2, so their
+items all passed. Constrained failed on the wire from ``scan_in`` to the
+partitions' chains, which had a false path and no bound. The SDC now bounds
+it by one clk_core period, and a run of constrained, sdc and exceptions
+alone passed (26 of 26). The rest is open and listed with its figures:
+routing, drc, lvs, parasitics, power, ir, slack, clocks, electrical, gatesim
+and record. The sign-off's own figures: setup +7.8 ps at SS, hold -46.7 ps
+(TT), 25,213 timed endpoints, cell area 3,077.3 um2, wire length 266,740 um.

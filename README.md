@@ -40,7 +40,8 @@ described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition sign-off on run C, f294472 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (again this session, 12.6 minutes) | partition sign-off on run C, f294472 and c3f9534 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 9 checks pass, every failure is listed in signoff/pending except the scan_in bound, since set in the SDC | top sign-off on T5, c3cd562 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
 | partition clock slew at TT | 60 ps | 18.8 ps | run C, f294472 |
@@ -50,8 +51,8 @@ described in runs/.
 | partition IR drop | 0.3% | 0.234% | run C, f294472 |
 | partition DRC, LVS, routing | clean | clean | run C, f294472 |
 | top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,685 routed | T5, c3cd562 |
-| top setup at SS | 888.9 ps | -5.4 ps routed and extracted, func mode (open) | T5, c3cd562 |
-| top hold at FF | 8 ps uncertainty | -45.1 ps func, -20.9 ps shift, on scan paths (open) | T5, c3cd562 |
+| top setup at SS | 888.9 ps | +7.8 ps in the sign-off run (the top's own timing on the partition views reads -5.4 ps) | T5, c3cd562 |
+| top hold at FF | 8 ps uncertainty | -45.1 ps func, -20.9 ps shift, on scan paths, -46.7 ps at TT (open) | T5, c3cd562 |
 | top routing | no overflow, no DRC | 79 overflows at global route, 2,394 violations after five detailed-route passes (open) | T5, c3cd562 |
 | SLVT share, whole chip | 28% at most | 16.5% of 130,353 cells (top 5.3%, partition 18.9%), `make final-checks` | T5 and run C |
 | clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T5, c3cd562 |
