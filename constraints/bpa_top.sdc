@@ -95,9 +95,9 @@ if {$functional} {
   set_false_path -from [get_clocks {clk_core clk_cfg}] -to [get_ports scan_out*]
 
   # Likewise scan_in reaches only scan inputs, which scan_en = 0 deselects.
-  # The wire to the partitions' chains is still bounded by one clk_core
-  # period, as a crossing from tck, and has no hold check.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
+  # The wire to the partitions' chains is still bounded, as a crossing from
+  # tck: the tester's 40% of tck plus one clk_core period, and no hold check.
+  set_max_delay [expr {0.4 * $tck_period + $core_period}] -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
   set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
 
   # The TAP crosses to clk_core and back through two-flop synchronizers. We

@@ -153,3 +153,15 @@ alone passed (26 of 26). The rest is open and listed with its figures:
 routing, drc, lvs, parasitics, power, ir, slack, clocks, electrical, gatesim
 and record. The sign-off's own figures: setup +7.8 ps at SS, hold -46.7 ps
 (TT), 25,213 timed endpoints, cell area 3,077.3 um2, wire length 266,740 um.
+
+A second full run with ``--record`` (build/signoff/bpa_top_record, 24
+minutes at -j 8) on the same files and the mended pending list passed 19
+checks, left the ten above open, and failed only ``record``, whose pending
+row it had just made stale (removed since). Its figures are in
+runs/signoff.csv. Its setup slack there, -7.98 ns, is not the layout's: the
+first bound on the ``scan_in`` wire (one clk_core period) was measured from
+the port's tester delay of 8 ns. The bound now adds that delay, and the
+slack of the run before (+7.8 ps at SS) stands for the layout.
+A run of constrained, sdc, exceptions and slack alone with the mended bound
+(build/signoff/top_slack) passed the first three and gave setup +7.8 ps at
+SS, with slack open on the hold misses only.

@@ -41,7 +41,7 @@ described in runs/.
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (again this session, 12.6 minutes) | partition sign-off on run C, f294472 and c3f9534 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 9 checks pass, 11 open (listed in signoff/pending); the other failures were pending rows left from T2 and the scan_in bound, both mended since | top sign-off on T5, c3cd562 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, 10 open (listed in signoff/pending), and record failed only on its own pending row, removed since | top sign-off with --record on T5, c3cd562 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
 | partition clock slew at TT | 60 ps | 18.8 ps | run C, f294472 |
