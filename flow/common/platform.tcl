@@ -67,3 +67,14 @@ proc set_kit_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 }
+
+# Plain fillers in each flavour, because a filler must match the implant of
+# its neighbours
+proc kit_fillers {} {
+  global vt_flavours
+  set fillers {}
+  foreach flavour $vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  return $fillers
+}

@@ -11,11 +11,7 @@ global_connect
 
 write_db build/bpa_part/final.odb
 write_def build/bpa_part/final.def
-set physical_only {TAPCELL_ASAP7_75t_L}
-foreach flavour {L R SL} {
-  lappend physical_only FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-write_verilog -remove_cells $physical_only build/bpa_part/final.v
+write_verilog -remove_cells [concat [kit_fillers] TAPCELL_ASAP7_75t_L] build/bpa_part/final.v
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.

@@ -18,9 +18,11 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 
 # The sample clocks' tree nets carry the gate's hierarchical name, with an
-# escaped index ahead of a dot (g_channel\[0\].u_sample.clk), and the
-# sign-off's parasitics and power found none of those 32 nets. They take
-# plain names.
+# escaped index ahead of a dot (g_channel\[0\].u_sample.clk). They take plain
+# names here. That did not cure what it was aimed at: the sign-off still finds
+# the same 32 nets without full parasitics, under their new names, and its
+# power run still stops on a buffer net of these trees. The lasting fix
+# belongs in the tree builder's naming, not here.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -31,12 +33,7 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed"
 
-# Plain fillers in each flavour, because a filler must match the implant of
-# its neighbours
-set fillers {}
-foreach flavour {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
+set fillers [kit_fillers]
 filler_placement $fillers
 check_placement -verbose
 global_connect
