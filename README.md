@@ -54,10 +54,10 @@ described in runs/.
 | top setup at SS | 888.9 ps | +7.8 ps in the sign-off run (the top's own timing on the partition views reads -5.4 ps) | T5, c3cd562 |
 | top hold at FF | 8 ps uncertainty | -45.1 ps func, -20.9 ps shift, on scan paths, -46.7 ps at TT (open) | T5, c3cd562 |
 | top routing | no overflow, no DRC | 79 overflows at global route, 2,394 violations after five detailed-route passes (open) | T5, c3cd562 |
-| SLVT share, whole chip | 28% at most | 16.5% of 130,353 cells (top 5.3%, partition 18.9%), `make final-checks` | T5 and run C |
+| SLVT share, whole chip | 28% at most | 16.5% of 130,353 cells (top 5.3%, partition 18.9%), `make final-checks` | T5, c3cd562, and run C, f294472 |
 | clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T5, c3cd562 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T5 with run C |
-| flat timing | met in every mode and corner | setup +6.8 ps SS, hold -9.6 ps FF func and -18.4 ps shift (open), `make flat-timing` | T5 with run C |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T5, c3cd562, with run C, f294472 |
+| flat timing | met in every mode and corner | setup +6.8 ps SS, hold -9.6 ps FF func and -18.4 ps shift (open), `make flat-timing` | T5, c3cd562, with run C, f294472 |
 | top IR drop | 2.1% | 1.46% worst, floorplan estimate with estimated loads | floorplan IR run, T2, e511448 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
