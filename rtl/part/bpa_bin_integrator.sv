@@ -233,12 +233,20 @@ module bpa_bin_integrator
     end
   end
 
-  // Checks
+  // Checks, for simulation only, from the first edge after reset_n has
+  // acted: until then the registers may hold any value
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+    if (reset_n && checks_on) begin
       assert (!(cap_vld && a1_vld));
       assert (!(sum_read && sum_write));
     end
   end
+`endif
 
 endmodule

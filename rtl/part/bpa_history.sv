@@ -66,11 +66,19 @@ module bpa_history
     end
   end
 
-  // Checks
+  // Checks, for simulation only, from the first edge after reset_n has
+  // acted: until then the registers may hold any value
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+    if (reset_n && checks_on) begin
       assert (!(p_vld && read_pending));
     end
   end
+`endif
 
 endmodule

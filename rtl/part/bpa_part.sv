@@ -387,12 +387,20 @@ module bpa_part
     .hist_rdata (hist_rdata)
   );
 
-  // Checks
+  // Checks, for simulation only, from the first edge after reset_n has
+  // acted: until then the registers may hold any value
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+    if (reset_n && checks_on) begin
       assert (out_vld == p_vld);
       assert (!(cap_vld && !(d_vld && d_clean)));
     end
   end
+`endif
 
 endmodule

@@ -311,11 +311,19 @@ module bpa_part_ctrl
     end
   end
 
-  // Checks
+  // Checks, for simulation only, from the first edge after reset_n has
+  // acted: until then the registers may hold any value
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+    if (reset_n && checks_on) begin
       assert (!(run_done && state != ST_CAPTURE));
     end
   end
+`endif
 
 endmodule

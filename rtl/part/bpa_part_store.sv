@@ -158,14 +158,22 @@ module bpa_part_store (
     end
   end
 
-  // Checks
+  // Checks, for simulation only, from the first edge after reset_n has
+  // acted: until then the registers may hold any value
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+    if (reset_n && checks_on) begin
       assert (!(sum_write && (sum_read || host_sum_read)));
       assert (!(sum_read && host_sum_read));
       assert (!(mask_read && (host_mask_read || host_mask_write)));
       assert (!(readout && (|op_ce)));
     end
   end
+`endif
 
 endmodule
