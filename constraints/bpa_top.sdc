@@ -96,8 +96,17 @@ if {$functional} {
 
   # Likewise scan_in reaches only scan inputs, which scan_en = 0 deselects.
   # The wire to the partitions' chains is still bounded, as a crossing from
-  # tck: the tester's 40% of tck plus one clk_core period, and no hold check.
-  set_max_delay [expr {0.4 * $tck_period + $core_period}] -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
+  # tck: the tester's 40% of tck after tck's mean arrival at its registers,
+  # from which the input delay below counts, plus one clk_core period, and no
+  # hold check. In T6 tck's arrival was 681 ps at SS after the tree, and a
+  # bound without it was missed by 54 ps.
+  if {[info exists ::latency_corner]} {
+    set tck_arrival [mean_clock_arrival tck $::latency_corner]
+  } else {
+    set tck_arrival [mean_clock_arrival tck]
+  }
+  set_max_delay [expr {0.4 * $tck_period + $tck_arrival + $core_period}] -ignore_clock_latency \
+    -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
   set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_core clk_cfg}]
 
   # The TAP crosses to clk_core and back through two-flop synchronizers. We

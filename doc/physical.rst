@@ -394,8 +394,10 @@ die height                        width / 2            183.384 um
 spine height                      die height - h       46.764 um
 partition origins (x)             k (w + c)            0, 94.176, 188.352,
                                                        282.528
-ping-pong SRAMs (x)               20 um apart at the   156.654 and 193.510,
-                                  centre               y = 138.78
+ping-pong SRAMs                   pin columns 20 um    pin columns at x =
+                                  apart at the centre, 174.670 and 193.366,
+                                  then moved clear of  y = 138.960
+                                  the M5 straps
 ================================= ==================== ==========================
 
 The channel is a multiple of 0.432 um, the least common multiple of the site
@@ -416,9 +418,20 @@ west one is mirrored (MY) so that the pins of both face a 20 um logic channel
 between them. The readout writes and the stream reads both halves, so their
 address, data and hold buffers meet in that one channel, straight under the
 result pins. The east SRAM's pins stand on the same phase of the M3 and M5
-tracks (0.144 um) as the west one's, which puts it 82 nm east of the site
-grid. On the site grid its pins were a quarter M3 pitch off, and detailed
-routing found no path into six of them. Rows are cut 2 um around each SRAM, and taps
+tracks (0.144 um) as the west one's had on the site grid. On the site grid
+its pins were a quarter M3 pitch off, and detailed routing found no path into
+six of them (T4).
+
+Each SRAM's pin column then keeps 1.2 um from the spine's M5 straps (a
+VDD_AON and a VSS strap every 5.4 um): from its nominal place the column
+moves by whole track periods to the nearest clear place. In T5 the west
+SRAM's pin column lay under a VSS strap with a VDD_AON strap beside it, and
+374 of the router's last violations sat on that column, most of them
+involving those straps. Both columns moved toward the channel's centre (the
+channel is now 18.7 um), and each SRAM covers fewer of the partition pins
+below it. The SRAMs' origin y is a whole number of M4 pitches, which puts the
+centre of every M4 pin on an M4 track; in T5 the pins sat 12 nm off their
+tracks. Rows are cut 2 um around each SRAM, and taps
 (``TAPCELL_ASAP7_75t_R``) go at the row ends and every 25 um.
 
 Pins
@@ -493,21 +506,32 @@ enter the channels.
 The strips are made before global placement. For each partition the script
 takes the cells on nets that reach only that partition (the clamp AND cells
 and the flops behind them, and the flops or inverters that drive its inputs),
-leaving out the sample registers and the clock gates. They are laid out in x
-order at their pins' x over enough rows for the strip to be a third full,
-starting one row above the port buffers, and held there during global
-placement. Legalization then moves them by a few microns at most.
+leaving out the sample registers and the clock gates. They go in x order
+over enough rows for the strip to be a third full, starting one row above the
+port buffers, and are held there during global placement. Each cell stands
+as near its pin's x as the strip allows at a third full: it takes three
+times its width divided by the rows, so that a cell is pushed east past the
+cells before it, and back west where the strip ends. Legalization then moves
+them by a few microns at most.
+
+Until T5 each cell took its pin's x, clipped to the strip. The strip of
+``u_part2`` begins east of the east SRAM's halo, so the cells of all the
+pins under that SRAM stood at that one x, over 100% dense. The router left
+1,460 of its 2,394 violations in an 8 x 8 um spot there. Spread (T6), the
+densest 4 x 4 um bin of the spine after placement holds 69% of cells, against
+105% in T5.
 
 ========= ======= ========== ======================= ======
 partition cells   area (um2) strip x (um)            rows
 ========= ======= ========== ======================= ======
-u_part0   863     144.3      0 to 84.24              20
-u_part1   864     144.4      94.18 to 154.65         27
-u_part2   863     144.3      212.15 to 272.59        27
-u_part3   864     144.4      282.53 to 366.77        20
+u_part0   868     171.6      0 to 84.24              23
+u_part1   867     171.4      94.18 to 155.95         31
+u_part2   866     171.2      212.09 to 272.59        32
+u_part3   867     171.3      282.53 to 366.77        23
 ========= ======= ========== ======================= ======
 
-The strips of ``u_part1`` and ``u_part2`` stop 2 um short of the SRAMs.
+The strips of ``u_part1`` and ``u_part2`` stop 2 um short of the SRAMs
+(run T6).
 
 The 9.936 um channels between the partitions are for routing only. Each holds a
 hard placement blockage over its full height, and the spine's M5 and M6

@@ -52,10 +52,11 @@ $(TOP_BUILD)/synth.v: $(wildcard rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv) $(T
   flow/top/config.mk flow/common/synth.mk
 	$(call orfs_synth,bpa_top,flow/top/config.mk)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/libs.tcl flow/common/scan.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/straps.tcl flow/top/libs.tcl \
+  flow/common/scan.tcl
 	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/straps.tcl
 	$(call top_stage,flow/top/pdn.tcl,3_pdn)
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/bumps.tcl
@@ -64,15 +65,17 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/bumps.tcl
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pdn.odb flow/top/pins.tcl
 	$(call top_stage,flow/top/pins.tcl,4_pins)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/top/clamp_nets.tcl flow/common/scan.tcl $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/top/clamp_nets.tcl flow/top/repair.tcl \
+  flow/common/scan.tcl $(TOP_SDC)
 	$(call top_stage,flow/top/place.tcl,5_place,PLACE_DENSITY=0.6)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \
-  flow/top/clock.tcl flow/top/layers.tcl flow/common/clock.tcl $(TOP_SDC)
+  flow/top/clock.tcl flow/top/layers.tcl flow/top/repair.tcl flow/common/clock.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,flow/top/cts.tcl,6_cts)
 
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/layers.tcl
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/layers.tcl \
+  flow/top/repair.tcl
 	$(call top_stage,flow/top/global_route.tcl,7_global_route)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl

@@ -107,7 +107,8 @@ puts "cts: $sync_buffers hold buffers at the TAP's synchronizers"
 detailed_placement
 estimate_parasitics -placement
 read_built_sdc bpa_top slow
-repair_design
+source $::env(TOP_FLOW)/repair.tcl
+repair_design_all
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 read_built_sdc bpa_top fast
 repair_timing -hold -hold_margin 15 -skip_vt_swap

@@ -100,20 +100,69 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 set pin_channel [expr {20 * $dbu}]
+set pin_width [[[$sram_master findMTerm {addr_in[0]}] getBBox] dx]
+
+# The SRAM's pins are M4 squares on one edge, their centres 0.012 um plus a
+# whole number of M4 pitches above its origin, as the M4 tracks stand above
+# the die's. So an origin on a whole number of pitches puts every pin's
+# centre on a track. In T5 they sat half a wire width off.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set rows [expr {($core_top - $core_bottom) / $row_height}]
-set sram_y [expr {$core_bottom + (($rows * $row_height - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_y [expr {$core_bottom + ($rows * $row_height - $sram_height) / 2}]
+set sram_y [expr {(($sram_y + $m4_pitch / 2) / $m4_pitch) * $m4_pitch}]
 set centre [expr {$die_width / 2}]
-set west_x [expr {(($centre - $pin_channel / 2 - $sram_width) / 54) * 54}]
 
 # The east SRAM's pins stand on the vertical track grids exactly as the west
-# one's do. On the site grid alone they were a quarter M3 pitch off, and
-# detailed routing found no path into six of them (DRT-0255).
+# one's did on the site grid, which every pin could be reached on. Off that
+# phase by a quarter M3 pitch, detailed routing found no path into six of
+# them (DRT-0255).
 set m3_pitch [[[ord::get_db_tech] findLayer M3] getPitch]
 set track_period [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
-set pin_width [[[$sram_master findMTerm {addr_in[0]}] getBBox] dx]
+set west_x [expr {(($centre - $pin_channel / 2 - $sram_width) / 54) * 54}]
 set phase [expr {($west_x + $sram_width - $pin_width) % $track_period}]
+
+# Each pin column keeps 1.2 um from the spine's M5 straps. In T5 a VSS strap
+# lay on the west SRAM's pin column and a VDD_AON one beside it, and 374
+# violations that the router left there involved its pins.
+source $::env(TOP_FLOW)/straps.tcl
+proc um_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set strap_pitch [um_dbu [dict get $m5_straps pitch]]
+set strap_low [um_dbu [dict get $m5_straps offset]]
+set strap_high [expr {$strap_low + [um_dbu [expr {2 * [dict get $m5_straps width] + [dict get $m5_straps spacing]}]]}]
+set strap_clearance [um_dbu 1.2]
+proc clear_of_straps {pin_low pin_high} {
+  global strap_pitch strap_low strap_high strap_clearance
+  set base [expr {($pin_low / $strap_pitch - 1) * $strap_pitch}]
+  for {set k 0} {$k < 3} {incr k} {
+    set low [expr {$base + $k * $strap_pitch + $strap_low - $strap_clearance}]
+    set high [expr {$base + $k * $strap_pitch + $strap_high + $strap_clearance}]
+    if {$pin_high > $low && $pin_low < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# From its nominal place each pin column moves by whole track periods to the
+# nearest clear place, east or west. That moved both toward the channel's
+# centre, off some of u_part1's and u_part2's pins below them.
+proc nearest_clear {pin_low pin_width period} {
+  for {set k 0} {$k < 100} {incr k} {
+    foreach x [list [expr {$pin_low - $k * $period}] [expr {$pin_low + $k * $period}]] {
+      if {[clear_of_straps $x [expr {$x + $pin_width}]]} {
+        return $x
+      }
+    }
+  }
+  error "no place clear of the M5 straps near [expr {$pin_low / 1000.0}] um"
+}
+set west_pin [expr {$west_x + $sram_width - $pin_width}]
+set west_x [expr {[nearest_clear $west_pin $pin_width $track_period] + $pin_width - $sram_width}]
 set east_x [expr {$centre + $pin_channel / 2}]
 set east_x [expr {$east_x + ($phase - $east_x) % $track_period}]
+set east_x [nearest_clear $east_x $pin_width $track_period]
 set west [lindex $srams 0]
 $west setOrient MY
 $west setLocation $west_x $sram_y
@@ -122,6 +171,8 @@ set east [lindex $srams 1]
 $east setOrient R0
 $east setLocation $east_x $sram_y
 $east setPlacementStatus FIRM
+puts [format "floorplan: SRAM pin columns at x %.3f and %.3f um, origin y %.3f um" \
+  [expr {($west_x + $sram_width) / double($dbu)}] [expr {$east_x / double($dbu)}] [expr {$sram_y / double($dbu)}]]
 
 # Rows around the SRAMs, taps
 tapcell -distance 25 \

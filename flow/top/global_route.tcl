@@ -29,8 +29,11 @@ global_route -allow_congestion -congestion_iterations 2 -verbose \
 # Repair on global-route parasitics, as at the tree: setup at the slow
 # corner, hold at the fast one, each followed by legal placement and an
 # incremental route of the nets that moved
+# Slew and load keep a margin for the detailed router's detours: T5 had
+# 16 slew misses at global route and 130 after routing.
 estimate_parasitics -global_routing
-repair_design
+source $::env(TOP_FLOW)/repair.tcl
+repair_design_all -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

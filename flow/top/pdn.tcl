@@ -56,7 +56,9 @@ set m8_offset [expr {fmod($edge - $m8_pitch / 4, $m8_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+source $::env(TOP_FLOW)/straps.tcl
+add_pdn_stripe -grid top -layer M5 -width [dict get $m5_straps width] -spacing [dict get $m5_straps spacing] \
+  -pitch [dict get $m5_straps pitch] -offset [dict get $m5_straps offset]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 1.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -starts_with POWER

@@ -121,8 +121,7 @@ foreach partition [$block getInsts] {
     list {*}$piece [expr {[lindex $piece 1] - [lindex $piece 0]}]
   }]] 0] low high
 
-  # Rows for a third of the strip to be filled. Cells go in x order over the
-  # rows, each at its pin's x, and are legalized after global placement.
+  # Rows for a third of the strip to be filled
   set cells [lsort -real -index 1 [channel_cells $partition]]
   set area 0.0
   foreach entry $cells {
@@ -130,12 +129,35 @@ foreach partition [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set strip_rows [expr {int(ceil(3.0 * $area / ($high - $low) / $row_height))}]
-  set k 0
+
+  # Cells go in x order over the rows, each as near its pin's x as the strip
+  # allows at a third full: a cell takes three times its width divided by the
+  # rows, pushed east past the cells before it, then west where the strip
+  # ends. In T5 each cell took its pin's x, and the cells of the pins under
+  # the east SRAM all stood at its halo's edge, where the router then left
+  # 1,460 violations in one 8 x 8 um spot.
+  set spread {}
+  set front $low
   foreach entry $cells {
-    lassign $entry inst x
+    lassign $entry inst pin_x
     set width [[$inst getMaster] getWidth]
-    set x [expr {min(max(int($x) - $width / 2, $low), $high - $width)}]
-    $inst setLocation [expr {($x / 54) * 54}] [expr {$strip_low + ($k % $strip_rows) * $row_height}]
+    set share [expr {3.0 * $width / $strip_rows}]
+    set x [expr {max($pin_x - $width / 2.0, $front)}]
+    set front [expr {$x + $share}]
+    lappend spread [list $inst $x $width $share]
+  }
+  set back $high
+  set placed {}
+  foreach entry [lreverse $spread] {
+    lassign $entry inst x width share
+    set x [expr {max(min($x, $back - $share, $high - $width), $low)}]
+    set back $x
+    lappend placed [list $inst $x]
+  }
+  set k 0
+  foreach entry [lreverse $placed] {
+    lassign $entry inst x
+    $inst setLocation [expr {(int($x) / 54) * 54}] [expr {$strip_low + ($k % $strip_rows) * $row_height}]
     $inst setPlacementStatus FIRM
     lappend anchored $inst
     incr k
@@ -157,7 +179,8 @@ stitch_scan_chains scan_in scan_out 2 8 snake_order
 
 # Electrical repair, then legal placement
 estimate_parasitics -placement
-repair_design
+source $::env(TOP_FLOW)/repair.tcl
+repair_design_all
 detailed_placement
 optimize_mirroring
 check_placement -verbose
