@@ -10,9 +10,11 @@ all: part-signoff top-gds
 # Every level from synthesis to GDS, the sign-off command at each level and
 # the project's own simulations. The partition's run comes first, because the
 # top's check of its levels reads it.
+# The top's DRC markers are placed by nested-drc after its run.
 signoff: part-signoff sim-reset4 sim-poweroff top-gds
-	$(MAKE) final-checks flat-timing sim-scan
-	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4
+	$(MAKE) final-checks flat-timing sim-scan wells
+	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4; status=$$?; \
+	$(MAKE) nested-drc || status=1; exit $$status
 
 # Continuous integration, the test command
 ci:

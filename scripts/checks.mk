@@ -117,3 +117,50 @@ final-checks-selftest: | $(CHECKS_BUILD)
 	$(call new_failure,clamps,u_part2 clamps in the spine)
 	$(call new_failure,clamps,u_part3 clamp enables from VDD_AON)
 	@echo "selftest: every bad input fails its check"
+
+# Where the top sign-off's M4.W.3 markers lie (a stand-in for that item,
+# which the sign-off cannot judge inside the partitions: see the README). It
+# reads the markers of the top's full sign-off run, so it runs after it.
+TOP_SIGNOFF_MARKERS ?= build/signoff/bpa_top_full/drc/violations.txt
+NESTED_SRAM_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+nested_drc = scripts/check_nested_drc.py $(1) build/bpa_top/final.def build/bpa_part/final.def bpa_part $(NESTED_SRAM_LEFS)
+
+.PHONY: nested-drc nested-drc-selftest
+
+nested-drc: | $(CHECKS_BUILD)
+	$(call nested_drc,$(TOP_SIGNOFF_MARKERS)) > $(CHECKS_BUILD)/nested_drc.log; status=$$?; \
+	cat $(CHECKS_BUILD)/nested_drc.log; exit $$status
+
+# The bad list adds one M4.W.3 marker in the spine's standard cells, 1 um
+# below the top's north edge and midway between the die's west edge and the
+# first partition's east edge
+nested-drc-selftest: | $(CHECKS_BUILD)
+	$(call nested_drc,$(TOP_SIGNOFF_MARKERS)) > $(CHECKS_BUILD)/nested_good.log || true
+	{ cat $(TOP_SIGNOFF_MARKERS); echo "M4.W.3 42.12 182.288 42.12 182.384"; } > $(CHECKS_BUILD)/nested_bad.txt
+	! $(call nested_drc,$(CHECKS_BUILD)/nested_bad.txt) > $(CHECKS_BUILD)/nested_bad.log \
+	  || { echo "selftest: the nested DRC check passes the bad marker list"; exit 1; }
+	$(call new_failure,nested,M4.W.3 elsewhere)
+	@echo "selftest: the nested DRC check fails on a marker off the SRAMs' pins"
+
+# Every n-well of the top's GDS reaches a tap at any depth (a stand-in for the
+# sign-off's wells item at the top: see the README)
+FINAL_TOP_GDS ?= build/bpa_top/final.gds
+.PHONY: wells wells-selftest
+
+wells: | $(CHECKS_BUILD)
+	$(PYTHON_EXE) scripts/check_wells.py $(FINAL_TOP_GDS) > $(CHECKS_BUILD)/wells.log; status=$$?; \
+	cat $(CHECKS_BUILD)/wells.log; exit $$status
+
+# The bad GDS loses the spine's own tap cells, the partitions keep theirs
+wells-selftest: | $(CHECKS_BUILD)
+	$(PYTHON_EXE) scripts/check_wells.py $(FINAL_TOP_GDS) > $(CHECKS_BUILD)/wells_good.log || true
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  taps = [i for i in top.each_inst() if i.cell.name.startswith("TAPCELL")]; \
+	  [i.delete() for i in taps]; print(f"defect: {len(taps)} spine taps removed"); \
+	  options = db.SaveLayoutOptions(); options.select_cell(top.cell_index()); \
+	  layout.write(sys.argv[2], options)' $(FINAL_TOP_GDS) $(CHECKS_BUILD)/wells_bad.gds
+	! $(PYTHON_EXE) scripts/check_wells.py $(CHECKS_BUILD)/wells_bad.gds > $(CHECKS_BUILD)/wells_bad.log \
+	  || { echo "selftest: the wells check passes the GDS without spine taps"; exit 1; }
+	$(call new_failure,wells,wells: )
+	@echo "selftest: the wells check fails on a GDS without the spine's taps"
