@@ -34,7 +34,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-pins top-place top-ir top-image
 .PHONY: top-check top-early top-part-views top-cts top-global-route top-route top-gds
-.PHONY: top-congestion-image top-timing top-final
+.PHONY: top-congestion-image top-timing top-final top-eco
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -45,6 +45,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -81,7 +82,13 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl fl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl
+# ECO on the routed database: tie cells, hold, and the nets of the router's
+# last violations routed again. Extraction runs in a session of its own.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/eco.tcl
+	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
+	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,9_final)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh

@@ -4,7 +4,7 @@ source flow/common/platform.tcl
 source flow/common/clock.tcl
 source flow/common/summary.tcl
 
-read_db $::env(TOP_DIR)/route.odb
+read_db $::env(TOP_DIR)/eco.odb
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
 

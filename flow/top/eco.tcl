@@ -1,0 +1,196 @@
+# Top ECO on the routed database, one detailed route for all of it:
+# - the tie cell that drives many pins is split, one tie cell beside each pin
+#   (T6 had one TIEHI on the 118 unused set and reset pins, 0.52 ns of slew
+#   against 0.32 at global route; repair_design leaves constant nets alone);
+# - hold buffers where the routed parasitics miss hold at the fast corner,
+#   setup at the slow corner guarded by the repair itself;
+# - the signal nets in the detailed router's last violations lose their
+#   wires and are routed again, with every net that the edits touched.
+
+source flow/common/platform.tcl
+source flow/common/clock.tcl
+source flow/common/summary.tcl
+
+read_db $::env(TOP_DIR)/route.odb
+source $::env(TOP_FLOW)/libs.tcl
+set block [ord::get_db_block]
+read_spef -corner slow $::env(TOP_DIR)/eco.spef
+read_spef -corner fast $::env(TOP_DIR)/eco.spef
+read_built_sdc bpa_top fast
+set_kit_rc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source $::env(TOP_FLOW)/layers.tcl
+source $::env(TOP_FLOW)/clamp_nets.tcl
+protect_clamp_nets
+puts [format "eco: before, hold %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+
+# Pins of every net now, to find the nets that the edits change
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+set old_pins [net_pins]
+# Instances are kept by name: the handle of a removed tie cell can come back
+# for a new buffer
+set old_names [dict create]
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+}
+set old_count [dict size $old_names]
+
+global_route -start_incremental
+
+# Tie cells
+set ties {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict set ties [$master getName]/[$mterm getName] 1
+    }
+  }
+}
+foreach tie [dict keys $ties] {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# Hold
+repair_timing -hold -hold_margin 5 -skip_vt_swap
+
+# New cells are legalized, the others stay. The repair puts some buffers
+# over the partitions, where there are no rows, up to 70 um from the spine.
+# The detailed placer leaves a cell where no row is, so each new cell
+# outside the rows first goes to the nearest row, at its own x.
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set moved_in 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_names [$inst getName]]} continue
+  set box [$inst getBBox]
+  set inside 0
+  set best ""
+  foreach row $row_boxes {
+    if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] == [$row yMin]} {
+      set inside 1
+      break
+    }
+    set distance [expr {abs([$row yMin] - [$box yMin]) + max(0, [$row xMin] - [$box xMin]) + max(0, [$box xMax] - [$row xMax])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {min(max([$box xMin], [$row xMin]), [$row xMax] - [$box getDX])}] [$row yMin]]
+    }
+  }
+  if {!$inside} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved_in
+  }
+}
+puts "eco: $moved_in new cells moved onto rows"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {150 150}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets to route again: those whose pins changed, and the signal nets of the
+# router's last violations
+set again [dict create]
+set new_pins [net_pins]
+dict for {name pins} $new_pins {
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins} {
+    dict set again $name 1
+  }
+}
+set edited [dict size $again]
+
+# Pins beside a new cell can lose the access points that their old wires
+# used: T6's first ECO route stopped on one (DRT-1231, an SI pin of a
+# clamp-capture flop next to a hold buffer). The nets of every cell within
+# 0.5 um of a new cell are routed again too.
+set bin 2000
+set margin 500
+set bins [dict create]
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    lappend new_insts $inst
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        incr neighbours
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set again [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours cells beside new ones"
+set report [open $::env(TOP_DIR)/reports/route_drc.rpt]
+set violations 0
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    # The report escapes brackets; the database keeps the escapes only in
+    # hierarchical names
+    if {[$block findNet $name] eq "NULL"} {
+      set name [string map [list "\\" ""] $name]
+    }
+    dict set again $name 1
+  }
+}
+close $report
+set destroyed 0
+foreach name [dict keys $again] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set added [expr {[llength [$block getInsts]] - $old_count}]
+puts "eco: $added cells more, $edited nets edited, $violations route violations, $destroyed nets lose their wires"
+
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10 \
+  -drc_report_iter_step 1
+write_db $::env(TOP_DIR)/eco.odb
