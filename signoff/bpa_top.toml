@@ -428,7 +428,7 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_regfile.cfg_coef", "g_channel[*].u_sample.smp_q", "u_seq.clamp_en"]
+from = ["u_part*.scan_out", "u_regfile.cfg_coef", "u_seq.clamp_en"]
 to = ["scan_out"]
 reason = "chain ends and the clamps' enables on scan_out, read only in shift mode"
 

@@ -92,6 +92,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $moved_in new cells moved onto rows"
+# New cells keep two sites from their neighbours: in T6's first two ECO
+# routes a flop's SI pin beside a new cell had no access point left
+# (DRT-1231). The padding goes by master, so old cells of those masters
+# keep it too.
+set new_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    dict set new_masters [[$inst getMaster] getName] 1
+  }
+}
+set_placement_padding -masters [dict keys $new_masters] -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $old_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -103,6 +114,7 @@ detailed_placement -max_displacement {150 150}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -masters [dict keys $new_masters] -left 0 -right 0
 
 # Nets to route again: those whose pins changed, and the signal nets of the
 # router's last violations

@@ -8,30 +8,31 @@ read_db $::env(TOP_DIR)/eco.odb
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
 
-# The SRAM clock buffers of T5 kept the backslashes of the SRAMs' escaped
-# names, which the SPEF reader rejects
+# Names that the clock tree builder made from escaped hierarchical names
+# take plain ones: brackets, dots and backslashes become underscores. The
+# SRAM clock buffers of T5 kept the backslashes of the SRAMs' escaped names,
+# which the SPEF reader rejects. The sample clocks' tree buffers and nets
+# (clkbuf_3_3_0_g_channel\[0\].u_sample.clk) lost only their backslashes
+# in T5 and T6, and their dots then read as hierarchy: the sign-off found 30
+# of their nets without parasitics, timed the sample registers' clocks 75 ps
+# early at SS (port skew, hold into the register file) and its power run
+# stopped on one of them.
+proc plain_name {name} {
+  return [string map [list "\\\[" _ "\\\]" _ "\[" _ "\]" _ . _ "\\" _] $name]
+}
+set renamed 0
 foreach object [concat [$block getInsts] [$block getNets]] {
   set name [$object getName]
-  if {[string match clkbuf_* $name] && [string first "\\" $name] >= 0} {
-    $object rename [string map [list "\\" ""] $name]
+  set tree_object [regexp {^(clkbuf|clknet|clkload)_} $name]
+  if {[string match *dbNet $object] && [$object getSigType] eq "CLOCK"} {
+    set tree_object 1
   }
-}
-
-# The sample clocks' tree nets carry the gate's hierarchical name, with an
-# escaped index ahead of a dot (g_channel\[0\].u_sample.clk). They take plain
-# names here. That did not cure what it was aimed at: the sign-off still finds
-# the same 32 nets without full parasitics, under their new names, and its
-# power run still stops on a buffer net of these trees. The lasting fix
-# belongs in the tree builder's naming, not here.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] eq "CLOCK" && [regexp {\\\[[0-9]+\\\]\.} $name]} {
-    $net rename [string map [list "\\\[" _ "\\\]" _ . _] $name]
+  if {$tree_object && [regexp {[][\\.]} $name]} {
+    $object rename [plain_name $name]
     incr renamed
   }
 }
-puts "final: $renamed nets renamed"
+puts "final: $renamed clock tree names made plain"
 
 set fillers [kit_fillers]
 filler_placement $fillers
