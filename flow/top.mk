@@ -88,8 +88,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/e
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
 	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl
-	$(call top_stage,flow/top/final.tcl,9_final)
+# The final stage reads the routed database, or with TOP_ECO=1 the ECO's.
+# T6's final files come from the routed database: its ECO stopped twice in
+# detailed routing (DRT-1231) and the third attempt was stopped for time.
+TOP_ECO ?= 0
+TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco.odb,$(TOP_BUILD)/route.odb)
+
+$(TOP_BUILD)/final.odb: $(TOP_FINAL_SOURCE) flow/top/final.tcl
+	$(call top_stage,flow/top/final.tcl,9_final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	test -f $(PART_GDS) || { echo "no partition GDS at $(PART_GDS)"; exit 1; }

@@ -4,7 +4,8 @@ source flow/common/platform.tcl
 source flow/common/clock.tcl
 source flow/common/summary.tcl
 
-read_db $::env(TOP_DIR)/eco.odb
+# The routed database, or the ECO's (TOP_ECO=1 in make)
+read_db $::env(FINAL_SOURCE)
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
 
