@@ -763,8 +763,12 @@ The asynchronous inputs get a bound instead of a budget:
 clk_cfg period and ``trst_n`` one tck period. The crossings between tck and
 clk_core (TAP to BIST controller and back) are bounded the same way to one
 clk_core period. In func and baoff, ``scan_out`` is false from the functional
-clocks and ``scan_in`` false to them, because the chains carry data only in
-shift mode, which times those pins.
+clocks, because the chains carry data only in shift mode, which times those
+pins. The wire from ``scan_in`` to the chains is bounded there as a crossing
+from tck: 40% of tck after tck's mean arrival at its registers, from which
+the port's input delay counts, plus one clk_core period, with no hold check.
+T6 first had the bound without tck's arrival (681 ps at SS after its tree)
+and missed it by 54 ps on wires that are met in shift mode.
 
 The sign-off limits name budgets for the specification's ports only. The
 budgets above for ``res_tready``, ``pwr_ba_req``, the TAP and scan pins, the

@@ -154,6 +154,17 @@ was not measured in that run.
      - 2,394
      - 3,077.3
      - top-backend
+   * - T6
+     - bpa_top
+     - detailed route, GDS, sign-off (ECO not in the layout)
+     - 22,271
+     - +2.8
+     - 0
+     - -33.3 (FF)
+     - 97
+     - 60
+     - 3,043.4
+     - top-backend
    * - S1
      - bpa_part
      - synthesis

@@ -43,7 +43,7 @@ overflow was tck itself. Its pin is on the south edge, and with the tree's
 double-spaced rule its wire did not fit over u_part3. It now takes the
 default rule.
 
-The clamp check (runs/own-checks.rst) found 134 hold buffers between
+The clamp check (Own checks on the final netlists and the top database) found 134 hold buffers between
 partition outputs and their clamps in T3, and 40 in T4's tree. Such a buffer
 sits on VDD_AON with a floating input while VDD_BA is off. The nets from the
 partition pins to the clamps are now kept from every repair, and T4's tree
@@ -113,7 +113,7 @@ every chain passes both patterns, chains 0 to 7 with 1,128 flops each, chain
 8 with 1,741 (inverting) and chain 9 with 1,740, and ``pwr_ba_req`` stays high
 in all 2,253 shift cycles. 116 flops of the top are in no chain: those with an
 asynchronous reset and the TAP's one other flop. ``make final-checks`` passes
-(runs/own-checks.rst).
+(Own checks on the final netlists and the top database).
 
 ``make flat-timing`` read T5's netlist and SPEF with four copies of the
 partition's netlist and SPEF of run C, one OpenSTA session a mode and corner
@@ -165,3 +165,174 @@ slack of the run before (+7.8 ps at SS) stands for the layout.
 A run of constrained, sdc, exceptions and slack alone with the mended bound
 (build/signoff/top_slack) passed the first three and gave setup +7.8 ps at
 SS, with slack open on the hold misses only.
+
+T6: SRAM pins, spread strips, test_mode and tie nets
+----------------------------------------------------
+
+T6 took the top from the floorplan again, on the same synthesized netlist
+(the RTL change of this round, below, leaves both levels' netlists as they
+were), with these changes from reading T5's violations, layout and reports:
+
+* The west ping-pong SRAM's pin column lay under a VSS strap of M5 with a
+  VDD_AON strap beside it, and 374 of T5's last violations sat on that column.
+  Each SRAM's pin column now keeps 1.2 um from the M5 straps, and the SRAMs'
+  origin y is a whole number of M4 pitches, so that each M4 pin's centre lies
+  on a track (12 nm off in T5). Pin columns at x = 174.670 and 193.366 um,
+  origin y = 138.960 um.
+* The cells of the partition strips were spread at a third full instead of
+  standing at their pins' x (Physical design, "Spine and channels"). In T5 the cells
+  of the pins under the east SRAM all stood at the strip's west end, over 100%
+  dense, where 1,460 of the 2,394 violations were. The densest 4 x 4 um bin
+  of the spine after placement went from 105% (T5, routed) to 69% (T6,
+  placed).
+* Electrical repair runs with test_mode free. Under the flow's case
+  analysis repair_design left the nets behind test_mode alone, and T5 had up
+  to 0.59 ns of slew at the clock gates' SE pins at global route (0.62 ns in
+  the sign-off). A trial repair of T5's database with test_mode free buffered
+  all of them. Global-route repair keeps 15% slew and 10% load margin.
+* The sign-off's bound on the ``scan_in`` wires in the functional modes now
+  counts from tck's mean arrival (Physical design, "Top constraints").
+* The detailed router runs fifteen passes (five in T5).
+
+====================================== ============
+figure                                 T6
+====================================== ============
+setup at placement, ideal clocks       +19.1 ps
+hold at placement                      +5.4 ps
+overflow at placement                  0
+setup at SS after the tree             -54.4 ps [1]
+hold at FF after the tree              +12.1 ps
+cells after the tree                   22,210
+overflow at global route               97
+setup at SS after global route         -3.5 ps [2]
+hold at FF after global route          +10.2 ps
+cells after global route               22,271
+====================================== ============
+
+[1] The ``scan_in`` bound without tck's arrival, changed after this stage.
+[2] ``res_tready`` into the stream, the path that T3 to T5 also ended on.
+
+The global-route overflow (M2 32, M4 52, M6 13) lies over the two SRAMs and
+at their feet (x = 150 to 210 um, y = 130 to 170 um), where M6 is the only
+horizontal layer across 42 of the spine's 46.8 um.
+
+=================== ====== ===== ===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+pass                0      1     2     3    4    5    6    7    8    9    10   11   12   13   14
+=================== ====== ===== ===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+violations          10,218 2,165 1,752 257  182  170  139  136  127  127  125  107  107  107  107
+=================== ====== ===== ===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+The passes took about 13 minutes each at first, under 3 minutes from the
+fourth, and over 10 minutes again from the tenth, when most of the work ran
+on one thread. After the fifth pass the violations were M6 over the SRAMs'
+outer edges (x = 207 to 210 um and 157.8 um) and a few at the south pins,
+mostly shorts and spacing between signal wires on M6 and against the cut M6
+straps' ends.
+
+The last pass left 60 violations: 54 on M6 at the east SRAM's east edge
+(x = 205 to 215 um, y = 140 to 150 um) and 6 at south pins beside the
+channels, all but two of them shorts and spacing between signal wires.
+
+ECO on the routed T6
+--------------------
+
+``make top-eco`` extracts the routed database in a session of its own and
+then, in one session (flow/top/eco.tcl):
+
+* splits each tie cell into one beside each of its pins. T6 had one TIEHI on
+  the 118 unused set and reset inputs, and 74 of the 74 slew misses at its
+  global route (0.52 ns against 0.32) were on that net. repair_design leaves
+  constant nets alone;
+* repairs hold at the fast corner on the extracted parasitics (-6.0 ps before,
+  as the flow reads it, setup +2.8 ps at SS), with setup guarded;
+* puts each new cell that the repair left off the rows (over a partition) on
+  the nearest row, and legalizes the new cells with every old one locked;
+* takes the wires off the nets that the edits changed, off the signal nets
+  of the router's last violations, and off every net of a cell within 0.5 um
+  of a new cell, and routes them again in one incremental global route and
+  up to ten detailed-route passes.
+
+The first attempt took the wires off only the first two groups (116 nets)
+and stopped in its second pass on a pin with no access point
+(``g_channel[0].u_clamps.data_q[103]`` SI, beside a new hold buffer;
+DRT-1231). The third group was added for that. In the second attempt the
+edits were 118 tie cells and 62 hold buffers (179 cells more, 242 nets
+edited), and 1,646 nets lost their wires.
+
+The second attempt stopped in its third pass on the same pin (DRT-1231), after
+passes of 5,165 and 732 violations. A third attempt, with two sites of
+padding on the new cells' masters while they were legalized, passed its first
+pass (5,648 violations) and was stopped in its second for time. The ECO is
+therefore not in T6's final files: they come from the route above, through
+the final stage (fill, final files) alone.
+
+Clock tree names
+----------------
+
+The sign-off of T5 and the first one of T6 found 30 to 32 nets of the sample
+registers' clock trees without parasitics, and their power run stopped on a
+net of those trees. The tree builder names its buffers and nets after the
+gated clock's escaped hierarchical name (``g_channel\[0\].u_sample.clk``).
+The final stage of T5 took only the backslashes out of the buffers' names,
+which left a dot that the SPEF reader takes as hierarchy. The final stage now
+turns brackets, dots and backslashes in every clock-tree name into
+underscores (63 names in T6). On the same routed T6 a run of parasitics,
+clocks, power, crossings, slack, electrical and ir (build/signoff/top_quick)
+then passed parasitics (3 of 3), power and clocks (27 of 27, port skew of
+clk_core within 44.4 ps, 74.7 ps before), and its hold misses from the sample
+registers into the register file were gone: without parasitics on their
+trees the sample registers had been timed 75 ps early. The flow's own final
+timing at FF went from -33.3 ps (1,438 ps in all) to -5.8 ps (42.9 ps).
+
+Own checks on T6's final files
+------------------------------
+
+``make final-checks`` passes (SLVT: top 5.42%, chip 16.58%; clamps 17 of 17).
+``make sim-scan`` on T6's first final netlist (before the clock-tree names
+were made plain, otherwise the same) with run C's partition shifts 0101 and
+0011 through all ten chains (1,128 x 8, 1,741 inverting, 1,740), and
+``pwr_ba_req`` stays high in all 2,253 shift cycles.
+``make wells`` finds all 1,335 n-wells of T6's GDS tied. ``make flat-timing``
+on T6's final files with the partitions of run C (run on the final files
+from before and after the names were made plain, with the same figures):
+
+====== ====== ========== ========== ========== ===========
+mode   corner setup WNS  hold WNS   hold TNS   hold fails
+====== ====== ========== ========== ========== ===========
+func   slow   +2.8 ps    -1.0 ps    -1.0 ps    1
+func   fast   +203.6 ps  -5.7 ps    -24.8 ps   10
+baoff  slow   +2.8 ps    -1.0 ps    -1.0 ps    1
+baoff  fast   +203.6 ps  -5.7 ps    -24.8 ps   10
+shift  slow   +624.5 ps  -19.7 ps   -120.4 ps  23
+shift  fast   +728.5 ps  -31.7 ps   -723.7 ps  64
+====== ====== ========== ========== ========== ===========
+
+Every flat hold miss is at the top, none inside a partition. The misses in
+func are input ports into the AXI registers and the sample registers, and in
+shift input ports timed against tck.
+
+Sign-off run on T6
+------------------
+
+``signoff run signoff/bpa_top.toml --record`` on T6's final files (flow and
+configuration at 2b22909, with the pending list committed after it; 25
+minutes at -j 8, build/signoff/bpa_top_full) ended in SIGNOFF OPEN: 23 checks
+passed, among them gatesim (16 of 16), parasitics, power, clocks, crossings,
+constrained, mutants and bench, and routing, drc, lvs, slack, electrical and
+ir are open, each on the pending list:
+
+* routing: the route's 60 violations (39 shorts).
+* drc: 9,412 M4.W.3 markers, all on the supply pins of the partitions'
+  SRAMs (``make nested-drc``, a 'tool:' row), and 2 M5.S.2 and 2 M6.S.2
+  markers at the east SRAM's east edge. The deck ran on 141 of the die's 703
+  windows.
+* lvs: 15 shorts from the route, and the 992 partition n-wells of the
+  'tool:' row (``make wells`` finds all 1,335 tied).
+* slack: setup +2.8 ps at SS; hold -5.7 ps at FF in func and baoff (10
+  endpoints, input ports into the AXI registers) and -31.7 ps at FF in shift
+  (64 endpoints, input ports against tck).
+* electrical: the tie net, 0.66 ns of slew at SS (115 pins over).
+* ir: VDD_AON 2.23%, VSS 2.60% and VDD_BA 2.58% against 2.1%, at 160.6 mW.
+
+Its figures are in runs/signoff.csv: 25,233 timed endpoints, cell area
+3,043.4 um2, wire length 282,574 um, die 67,259 um2, core 67,240 um2.
