@@ -189,7 +189,8 @@ place, which reads only what the sign-off does not judge rightly:
 ``make nested-drc`` (scripts/check_nested_drc.py) reads the marker list of
 the top's sign-off run, the top's and the partition's final DEF and the
 SRAMs' LEF, and passes when every M4.W.3 marker lies on a supply pin of an
-SRAM inside a partition. On the markers of T5's record run all 9,668 did.
+SRAM inside a partition. On the markers of T5's record run all 9,668 did, and
+on those of T6's run all 9,412.
 ``make nested-drc-selftest`` adds one M4.W.3 marker in the spine's standard
 cells, and the check then fails on it (seen this session).
 

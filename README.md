@@ -44,14 +44,17 @@ netlists are unchanged apart from source-line attributes.
 Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
 check stands in for each:
-- drc, rule M4.W.3: the partitions' SRAMs are empty cells in the partition's
-  GDS (the kit ships no layout for them), so the M4 of the via arrays on their
-  0.096 um supply pins stands alone at the top. The sign-off keeps its windows
-  off the SRAMs of the level that it checks, not off those inside a partition,
-  and the partition's own run is clean. `make nested-drc` places every M4.W.3
-  marker of the top's run and fails on any that is not on such a pin.
+- drc, rule M4.W.3: 9,412 markers in T6, every one on a supply pin of an
+  SRAM inside a partition. The partition's GDS holds those SRAMs as empty
+  cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
+  on their 0.096 um pins stands alone in the top's GDS. The sign-off takes
+  the SRAMs placed at the level that it checks as black boxes from their LEF
+  pins (its own note), and reports no such marker on the top's ping-pong
+  SRAMs, nor any M4.W.3 marker in the partition's own run. `make nested-drc`
+  places every M4.W.3 marker of the top's run and fails on any that is not
+  on such a pin.
 - lvs, wells: the top's run counts each partition's n-wells as reaching no
-  tap (992 in T5, 248 of the 270 in each partition), although the
+  tap (992 in T5 and T6, 248 of the 270 in each partition), although the
   partition's own run finds them all tied. `make wells` checks the top's GDS
   with taps at any depth.
 
@@ -62,7 +65,7 @@ described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (again this session, 12.6 minutes) | partition sign-off on run C, f294472 and c3f9534 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (last run with the partition's simulation checks of 1dc0128) | partition sign-off on run C, f294472; last run at 1dc0128 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; routing, drc, lvs, slack, electrical and ir open, all listed in signoff/pending | top sign-off with --record on T6, 2b22909 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
