@@ -210,6 +210,8 @@ cells after global route               22,271
 ====================================== ============
 
 [1] The ``scan_in`` bound without tck's arrival, changed after this stage.
+    A rebuild from the committed files places and builds the tree with the
+    changed bound, so it can differ from T6 in detail (not rerun).
 [2] ``res_tready`` into the stream, the path that T3 to T5 also ended on.
 
 The global-route overflow (M2 32, M4 52, M6 13) lies over the two SRAMs and
