@@ -5,9 +5,10 @@ The sign-off's DRC at the top reads the partitions' GDS, in which the
 partitions' own SRAMs are empty cells (the kit ships no layout for them). The
 M4-M5 via arrays on those SRAMs' supply pins then stand alone, and their M4,
 0.096 um tall like the pins that the SRAM's abstract draws, breaks M4.W.3
-(no vertical width of an even number of minimum widths). The sign-off keeps
-its own windows off the SRAMs of the level that it checks, not off those
-inside a partition.
+(no vertical width of an even number of minimum widths). The sign-off takes
+the SRAMs placed at the level that it checks as black boxes from their LEF
+pins, and reported no such marker on the top's own SRAMs nor any M4.W.3
+marker in the partition's own run.
 
 This check reads the sign-off's marker list, the top's and the partition's
 final DEF and the SRAMs' LEF, and passes when every M4.W.3 marker lies on a

@@ -41,7 +41,6 @@ set old_names [dict create]
 foreach inst [$block getInsts] {
   dict set old_names [$inst getName] 1
 }
-set old_count [dict size $old_names]
 
 global_route -start_incremental
 
@@ -65,14 +64,21 @@ foreach tie [dict keys $ties] {
 # Hold
 repair_timing -hold -hold_margin 5 -skip_vt_swap
 
+# The cells that the repairs added
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+
 # New cells are legalized, the others stay. The repair puts some buffers
 # over the partitions, where there are no rows, up to 70 um from the spine.
 # The detailed placer leaves a cell where no row is, so each new cell
 # outside the rows first goes to the nearest row, at its own x.
 set row_boxes [lmap row [$block getRows] {$row getBBox}]
 set moved_in 0
-foreach inst [$block getInsts] {
-  if {[dict exists $old_names [$inst getName]]} continue
+foreach inst $new_insts {
   set box [$inst getBBox]
   set inside 0
   set best ""
@@ -97,10 +103,8 @@ puts "eco: $moved_in new cells moved onto rows"
 # (DRT-1231). The padding goes by master, so old cells of those masters
 # keep it too.
 set new_masters [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $old_names [$inst getName]]} {
-    dict set new_masters [[$inst getMaster] getName] 1
-  }
+foreach inst $new_insts {
+  dict set new_masters [[$inst getMaster] getName] 1
 }
 set_placement_padding -masters [dict keys $new_masters] -left 2 -right 2
 set locked {}
@@ -134,13 +138,8 @@ set edited [dict size $again]
 set bin 2000
 set margin 500
 set bins [dict create]
-set new_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $old_names [$inst getName]]} {
-    lappend new_insts $inst
-    continue
-  }
-  if {[[$inst getMaster] isBlock]} continue
+  if {![dict exists $old_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
 }
@@ -195,8 +194,8 @@ foreach name [dict keys $again] {
     incr destroyed
   }
 }
-set added [expr {[llength [$block getInsts]] - $old_count}]
-puts "eco: $added cells more, $edited nets edited, $violations route violations, $destroyed nets lose their wires"
+set added [llength $new_insts]
+puts "eco: $added new cells, $edited nets edited, $violations route violations, $destroyed nets lose their wires"
 
 global_route -end_incremental -allow_congestion
 global_connect
