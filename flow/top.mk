@@ -34,7 +34,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-pins top-place top-ir top-image
 .PHONY: top-check top-early top-part-views top-cts top-global-route top-route top-gds
-.PHONY: top-congestion-image top-timing top-final top-eco
+.PHONY: top-congestion-image top-final-image top-timing top-final top-eco
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -82,16 +82,19 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl fl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
-# ECO on the routed database: tie cells, hold, and the nets of the router's
-# last violations routed again. Extraction runs in a session of its own.
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/eco.tcl
+# ECO on the routed database: tie cells, hold in func and at the input ports
+# in shift, a second M8 strap of each rail and M7 feed straps into the
+# partitions, and the nets of the router's last violations routed again.
+# Extraction and the shift mode's port slacks run in sessions of their own.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/eco_shift.tcl flow/top/eco.tcl \
+  flow/top/grid.tcl flow/top/feed.tcl
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
+	$(call top_stage,flow/top/eco_shift.tcl,8_eco_shift)
 	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))
 
-# The final stage reads the routed database, or with TOP_ECO=1 the ECO's.
-# T6's final files come from the routed database: its ECO stopped twice in
-# detailed routing (DRT-1231) and the third attempt was stopped for time.
-TOP_ECO ?= 0
+# The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
+# (as T6's first final files did, before its ECO had routed).
+TOP_ECO ?= 1
 TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco.odb,$(TOP_BUILD)/route.odb)
 
 $(TOP_BUILD)/final.odb: $(TOP_FINAL_SOURCE) flow/top/final.tcl
@@ -133,6 +136,13 @@ top-ir: $(TOP_BUILD)/power_sources.toml flow/top/ir.tcl
 top-image: $(TOP_BUILD)/place.odb flow/top/image.py
 	echo 'read_db $(TOP_BUILD)/place.odb; write_def $(TOP_BUILD)/place.def' | $(TOP_OPENROAD) > /dev/null
 	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PART_VIEWS)/bpa_part.lef
+
+# Layout picture of the final top, as committed in runs/images
+top-final-image: $(TOP_BUILD)/final.odb flow/top/image.py
+	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/final.def runs/images/bpa_top_route.png \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PART_VIEWS)/bpa_part.lef

@@ -4,6 +4,9 @@
 #   against 0.32 at global route; repair_design leaves constant nets alone);
 # - hold buffers where the routed parasitics miss hold at the fast corner,
 #   setup at the slow corner guarded by the repair itself;
+# - shift-mode hold at the input ports, measured by eco_shift.tcl;
+# - a second M8 strap of each rail and M7 feed straps into the partitions'
+#   middles, for static drop (grid.tcl, feed.tcl);
 # - the signal nets in the detailed router's last violations lose their
 #   wires and are routed again, with every net that the edits touched.
 
@@ -60,6 +63,50 @@ foreach tie [dict keys $ties] {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+
+# Shift-mode hold at the input ports. The flow's mode times the functional
+# clocks only, so eco_shift.tcl measured each input port's worst hold slack
+# in shift on the same parasitics (T6: the AXI ports down to -29.7 ps at FF,
+# as the clk_cfg registers get tck after tck's mean arrival). Each port that
+# misses the target gets a chain of buffers after its input buffer, which
+# delays every load of that port alike; repair_timing below then sees the
+# new delay in func, where it guards setup.
+set shift_target 8.0
+set shift_cell BUFx2_ASAP7_75t_L
+# Delay of one such buffer at FF with one buffer of load, from T6's reports
+set shift_cell_delay 12.0
+set shift_ports 0
+set shift_buffers 0
+set report [open $::env(TOP_DIR)/reports/eco_shift_ports.txt]
+while {[gets $report line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line port slack
+  if {$slack >= $shift_target} continue
+  set count [expr {int(ceil(($shift_target - $slack) / $shift_cell_delay))}]
+  set net [[$block findBTerm $port] getNet]
+  set driver_box [[$block findBTerm $port] getBBox]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    set driver_box [$buffer getBBox]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set x [expr {[$driver_box xMin] / 1000.0}]
+  set y [expr {[$driver_box yMin] / 1000.0}]
+  for {set n 0} {$n < $count} {incr n} {
+    # Given names: without them insert_buffer crashed in its name maker
+    insert_buffer -buffer_cell $shift_cell -net [$net getName] -location [list $x $y] \
+      -buffer_name eco_shift_${shift_ports}_$n -net_name eco_shift_${shift_ports}_$n
+  }
+  incr shift_ports
+  incr shift_buffers $count
+}
+close $report
+puts "eco: $shift_buffers buffers on $shift_ports input ports for shift-mode hold"
 
 # Hold
 repair_timing -hold -hold_margin 5 -skip_vt_swap
@@ -185,6 +232,22 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+# Power grid: a second M8 strap of each rail, and M7 feed straps into the
+# middle of the partitions (see grid.tcl and feed.tcl). The signal nets
+# with M7 wires or vias where a feed strap now lies are routed again.
+source $::env(TOP_FLOW)/grid.tcl
+source $::env(TOP_FLOW)/feed.tcl
+add_second_m8 $block
+set feeds [add_partition_feeds $block 1.5]
+set crossing [feed_crossing_nets $block $feeds 0.2]
+foreach name $crossing {
+  dict set again $name 1
+}
+puts "eco: [llength $feeds] feed straps, [llength $crossing] signal nets on their place ([join $crossing {, }])"
+foreach net {VDD_AON VDD_BA VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
 set destroyed 0
 foreach name [dict keys $again] {
   set net [$block findNet $name]
@@ -202,6 +265,9 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10 \
+# Six passes (iterations 0 to 5). In the fourth attempt on T6, with ten,
+# the sixth pass ran 42 minutes on one thread at the east ping-pong SRAM's
+# pins (94 violations after the fifth, 83 after the sixth).
+detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter 5 \
   -drc_report_iter_step 1
 write_db $::env(TOP_DIR)/eco.odb

@@ -1,0 +1,37 @@
+# Hold slack of each input port in the shift mode, on the routed top's
+# parasitics, for the ECO stage. A session of its own, because the ECO's
+# repair runs in the flow's mode, which times the functional clocks only.
+# In shift the tester's inputs count from tck's mean arrival, and the
+# clk_cfg registers get tck later than that mean (T6: 75 ps at FF), so the
+# AXI ports miss hold there and not in func.
+
+source flow/common/platform.tcl
+source flow/common/clock.tcl
+
+read_db $::env(TOP_DIR)/route.odb
+source $::env(TOP_FLOW)/libs.tcl
+read_spef -corner slow $::env(TOP_DIR)/eco.spef
+read_spef -corner fast $::env(TOP_DIR)/eco.spef
+set ::SIGNOFF_MODE shift
+read_built_sdc bpa_top fast
+# With test_mode held at 1 the clock gates' test enable is 1, and OpenSTA
+# then passes no edge through them, which leaves the sample registers and
+# the partitions untimed here while the sign-off times them (T6: smp2_q and
+# smp3_q miss hold in shift at FF). With test_mode and scan_en free, tck
+# still reaches every register through the test clock muxes (shift creates
+# no other clock), and both inputs of each scan flop are timed: a superset
+# of the shift mode's paths.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+set out [open $::env(TOP_DIR)/reports/eco_shift_ports.txt w]
+puts $out "# port, worst hold slack in ps in the shift mode (both corners), from eco_shift.tcl"
+set count 0
+foreach port [get_ports * -filter "direction == input"] {
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} continue
+  set slack [get_property [lindex $paths 0] slack]
+  puts $out [format "%s %.1f" [get_full_name $port] $slack]
+  incr count
+}
+close $out
+puts [format "eco_shift: %d ports timed, worst hold %.1f ps" $count [sta::worst_slack -min]]

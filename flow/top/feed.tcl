@@ -1,0 +1,196 @@
+# Feed straps into the middle of each partition, on M7.
+#
+# The top sees a partition only as its M6 supply pins, and the sign-off's
+# drop analysis draws each partition's whole current at the partition's
+# middle on each of those pins. T6's M7 straps repeat every 10 um per rail,
+# and the nearest strap of a rail lay 3.6 to 4.7 um from the middle in two
+# partitions for each rail (VDD_BA: u_part1, u_part3; VSS: u_part0,
+# u_part2). In the sign-off's current map of T6, single 0.288 um M6 pin
+# segments between an M7 strap and a middle took up to 11 mV (their current
+# times the M6 sheet resistance), of the 18 mV worst drop on VDD_BA and VSS.
+# A strap of the rail is added beside each middle that has none within
+# max_distance, on the free place nearest to it, with vias to the
+# partition's pins of that rail (M6) and to the rail's M8 straps.
+#
+# add_partition_feeds returns the new straps as {net x0 y0 x1 y1} in
+# database units, for the caller to clear signal wires from.
+
+proc feed_via {net bottom top width} {
+  # A via of the net between the two layers on a strap of the given width,
+  # with its origin's offset from the strap's west edge and from the middle
+  # of the crossing strap: {via dx dy}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} continue
+      if {[$box getDX] != $width} continue
+      lassign [$box getViaXY] x y
+      return [list $via [expr {$x - [$box xMin]}] [expr {$y - ([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "feed.tcl: no $bottom-$top via of [$net getName] to copy"
+}
+
+proc add_partition_feeds {block max_distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set max_distance [expr {round($max_distance * $dbu)}]
+  set width [expr {round(0.544 * $dbu)}]
+  # Clearance to other supply straps on M7, and the search's step (M7 pitch)
+  set clearance [expr {round(0.3 * $dbu)}]
+  set step [expr {round(0.064 * $dbu)}]
+  set feeds {}
+  set m7_all {}
+  foreach name {VDD_AON VDD_BA VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend m7_all [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bpa_part"} continue
+    if {[$inst getOrient] ne "R0"} {
+      error "feed.tcl: [$inst getName] is not in R0"
+    }
+    set part [$inst getBBox]
+    set middle [expr {([$part xMin] + [$part xMax]) / 2}]
+    lassign [$inst getOrigin] ox oy
+    foreach {pin name} {VDD VDD_BA VSS VSS} {
+      set net [$block findNet $name]
+      if {[[$inst findITerm $pin] getNet] ne $net} {
+        error "feed.tcl: [$inst getName]/$pin is not on $name"
+      }
+      # Nearest M7 strap of the net over the partition
+      set nearest ""
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+          if {[$box yMax] <= [$part yMin] || [$box yMin] >= [$part yMax]} continue
+          if {[$box xMax] < [$part xMin] || [$box xMin] > [$part xMax]} continue
+          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+      if {$nearest ne "" && $nearest <= $max_distance} continue
+      # Free place nearest to the middle, on the M7 pitch
+      set y0 [$part yMin]
+      set y1 [$part yMax]
+      set found ""
+      for {set k 0} {$k < 200 && $found eq ""} {incr k} {
+        foreach sign {1 -1} {
+          set centre [expr {$middle - $middle % $step + $sign * $k * $step}]
+          set x0 [expr {$centre - $width / 2}]
+          set x1 [expr {$x0 + $width}]
+          set free 1
+          foreach other $m7_all {
+            lassign $other bx0 by0 bx1 by1
+            if {$bx0 < $x1 + $clearance && $bx1 > $x0 - $clearance && $by0 < $y1 && $by1 > $y0} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set found [list $x0 $x1]
+            break
+          }
+        }
+      }
+      if {$found eq ""} {
+        error "feed.tcl: no free place for a $name strap in [$inst getName]"
+      }
+      lassign $found x0 x1
+      set swire [lindex [$net getSWires] 0]
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M7] $x0 $y0 $x1 $y1 STRIPE
+      lappend m7_all [list $x0 $y0 $x1 $y1]
+      lappend feeds [list $name $x0 $y0 $x1 $y1]
+      # Vias to the partition's pins of the rail: a copy of a via of the net
+      # between M6 and M7 straps of this width, placed like it
+      lassign [feed_via $net M6 M7 $width] via dx dy
+      set pin_vias 0
+      foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M6"} continue
+          set centre_y [expr {$oy + ([$geometry yMin] + [$geometry yMax]) / 2}]
+          odb::dbSBox_create $swire $via [expr {$x0 + $dx}] [expr {$centre_y + $dy}] STRIPE
+          incr pin_vias
+        }
+      }
+      # Vias to the rail's M8 straps that cross it
+      lassign [feed_via $net M7 M8 $width] via dx dy
+      set strap_vias 0
+      foreach other_wire [$net getSWires] {
+        foreach box [$other_wire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+          if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
+          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$centre_y <= $y0 || $centre_y >= $y1} continue
+          odb::dbSBox_create $swire $via [expr {$x0 + $dx}] [expr {$centre_y + $dy}] STRIPE
+          incr strap_vias
+        }
+      }
+      puts [format "feed: %s strap in %s at x %.3f um (%.3f um from its middle; nearest before %s um), %d pin vias, %d M8 vias" \
+        $name [$inst getName] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {abs(($x0 + $x1) / 2 - $middle) / double($dbu)}] \
+        [expr {$nearest eq "" ? "none" : [format %.3f [expr {$nearest / double($dbu)}]]}] $pin_vias $strap_vias]
+    }
+  }
+  return $feeds
+}
+
+# Signal nets with M7 wires or vias within clearance (um) of the given
+# straps, from their routed wires. Decoder op codes: PATH 0, JUNCTION 1,
+# SHORT 2, VWIRE 3, POINT 4, POINT_EXT 5, VIA 6, TECH_VIA 7, END_DECODE 12.
+proc feed_crossing_nets {block feeds clearance} {
+  set margin [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set m7_level [$m7 getRoutingLevel]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set level 0
+    set hit 0
+    set point {}
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == 12} break
+      set check 0
+      switch -- $op {
+        0 - 1 - 2 - 3 {
+          set level [[$decoder getLayer] getRoutingLevel]
+        }
+        4 - 5 {
+          set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+          set check [expr {$level == $m7_level}]
+        }
+        6 - 7 {
+          set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+          set bottom [[$via getBottomLayer] getRoutingLevel]
+          set top [[$via getTopLayer] getRoutingLevel]
+          set check [expr {$bottom == $m7_level || $top == $m7_level}]
+          set level [expr {$level == $bottom ? $top : $bottom}]
+        }
+      }
+      if {$check && $point ne ""} {
+        lassign $point x y
+        foreach feed $feeds {
+          lassign $feed name x0 y0 x1 y1
+          if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 && $y <= $y1} {
+            set hit 1
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
