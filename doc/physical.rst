@@ -672,6 +672,47 @@ every net in one piece.
 M8 and M9 are not signal layers, so their width costs nothing. M7 is shared
 with the south pins' wires, and its straps take 11% of its tracks.
 
+Straps added by the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T6's sign-off read 2.23% of static drop on VDD_AON, 2.58% on VDD_BA and
+2.60% on VSS against 2.1%, at its own power (160.6 mW, partitions 35.3 mW
+each), where the floorplan estimate above had 20 mW a partition. Its current
+maps showed two causes. The sign-off draws each partition's whole current at
+the partition's middle on each of its M6 pins, and the nearest M7 strap of a
+rail lay 3.6 to 4.7 um from that middle in two partitions for each rail
+(VDD_BA: u_part1 and u_part3; VSS: u_part0 and u_part2); single 0.288 um
+M6 segments between such a strap and a middle took up to 11 mV of the 18 mV
+(their current times the M6 sheet resistance). Outside the pins the largest
+currents ran along M8 (up to 4.1 mA in one strap).
+
+The ECO stage therefore adds, on the routed database and before its
+detailed route:
+
+* a second M8 strap of each rail halfway between the pairs (0.9 um from its
+  neighbours, as on M9), with copies of the M7-M8 and M8-M9 vias of the strap
+  beside it; a strap that would get no via (one VSS strap on the top row,
+  above the M9 straps' ends) is left out. M8 has no signals, so nothing
+  below it moves (``flow/top/grid.tcl``);
+* an M7 strap of a rail beside each partition middle that has none within
+  1.5 um, on the free M7 place nearest to the middle (0.3 um from other
+  supply straps), with vias to the partition's pins of that rail and to the
+  rail's M8 straps. The signal nets with M7 wires or vias on that place lose
+  their wires and are routed again with the ECO's other nets
+  (``flow/top/feed.tcl``).
+
+``check_power_grid`` finds each of the three nets in one piece afterwards.
+The M8 straps stand 0.9 um apart over their whole length; the deck's M8.S.8
+asks 1 um there, a rule that the platform's own grids break too (M9) and that
+the sign-off does not judge.
+
+On T6 with these straps the sign-off read 1.70% on VDD_AON, 1.56% on VSS and
+1.41% on VDD_BA at the same 160.6 mW (Top back end: scan, routing and the
+ping-pong SRAM pins, Final files and sign-off of T6 with its ECO). Two of the feed
+straps (u_part1, u_part3) cover a south pin's column, and the router left
+six violations at those pins: feed places should also keep clear of the
+south pins' columns.
+
 Bumps
 ~~~~~
 

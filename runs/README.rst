@@ -156,7 +156,7 @@ was not measured in that run.
      - top-backend
    * - T6
      - bpa_top
-     - detailed route, GDS, sign-off (ECO not in the layout)
+     - detailed route, GDS, sign-off (before its ECO)
      - 22,271
      - +2.8
      - 0
@@ -164,6 +164,17 @@ was not measured in that run.
      - 97
      - 60
      - 3,043.4
+     - top-backend
+   * - T6 ECO
+     - bpa_top
+     - ECO on T6's route (hold, ties, power straps), GDS, sign-off
+     - 22,558
+     - +5.5
+     - 0
+     - +2.5 (FF)
+     - -
+     - 83
+     - 3,060.9
      - top-backend
    * - S1
      - bpa_part

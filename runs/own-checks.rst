@@ -165,19 +165,22 @@ partition pins to the clamps have been kept from repair since T4.
 On the final files of T6
 ------------------------
 
-``make final-checks`` on T6's final files (the routed T6 without its ECO,
-flow at b999395) and the partition of run C passes every item:
+``make final-checks`` on T6's first final files (the routed T6 before its
+ECO, flow at b999395) and on those with its ECO (flow at ba922b5), each with
+the partition of run C, passes every item:
 
 ======================================= ========= ======= ======== ======= ======
 netlist                                 cells     LVT     RVT      SLVT    share
 ======================================= ========= ======= ======== ======= ======
 bpa_part, run C ``final.v``             26,917    4,846   16,988   5,083   18.88%
-bpa_top, T6 ``final.v``                 22,271    6,074   14,989   1,208   5.42%
+bpa_top, T6 ``final.v`` before the ECO  22,271    6,074   14,989   1,208   5.42%
 whole chip, top and four partitions     129,939   25,458  82,941   21,540  16.58%
+bpa_top, T6 ``final.v`` with the ECO    22,558    6,321   15,029   1,208   5.36%
+whole chip, top and four partitions     130,226   25,705  82,981   21,540  16.54%
 ======================================= ========= ======= ======== ======= ======
 
-The clamp check passes 17 of 17 on T6's ``final.odb``, with each of the 604
-partition outputs driving exactly one clamp on VDD_AON in the spine.
+The clamp check passes 17 of 17 on both of T6's ``final.odb``, with each of
+the 604 partition outputs driving exactly one clamp on VDD_AON in the spine.
 
 Stand-ins for two sign-off items
 --------------------------------
@@ -190,14 +193,14 @@ place, which reads only what the sign-off does not judge rightly:
 the top's sign-off run, the top's and the partition's final DEF and the
 SRAMs' LEF, and passes when every M4.W.3 marker lies on a supply pin of an
 SRAM inside a partition. On the markers of T5's record run all 9,668 did, and
-on those of T6's run all 9,412.
+on those of T6's runs, before and with its ECO, all 9,412.
 ``make nested-drc-selftest`` adds one M4.W.3 marker in the spine's standard
 cells, and the check then fails on it (seen this session).
 
 ``make wells`` (scripts/check_wells.py) reads the top's GDS flat and passes
 when every merged n-well touches the n-well of a tap cell placed at any depth.
 T5's GDS had 1,335 n-wells (270 in each partition, 255 in the spine) and
-T6's has 1,335, all tied. ``make wells-selftest`` removes the spine's 2,011 tap
+T6's has 1,335, all tied, before and with its ECO. ``make wells-selftest`` removes the spine's 2,011 tap
 cells from a copy of the GDS, and the check then fails with 274 n-wells
 untied (seen this session).
 

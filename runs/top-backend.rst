@@ -238,35 +238,58 @@ channels, all but two of them shorts and spacing between signal wires.
 ECO on the routed T6
 --------------------
 
-``make top-eco`` extracts the routed database in a session of its own and
-then, in one session (flow/top/eco.tcl):
+``make top-eco`` runs three OpenROAD sessions on T6's routed database:
+extraction (flow/top/eco_extract.tcl), the shift mode's hold slack at each
+input port (flow/top/eco_shift.tcl), and the ECO itself (flow/top/eco.tcl).
+The ECO session:
 
 * splits each tie cell into one beside each of its pins. T6 had one TIEHI on
   the 118 unused set and reset inputs, and 74 of the 74 slew misses at its
   global route (0.52 ns against 0.32) were on that net. repair_design leaves
   constant nets alone;
-* repairs hold at the fast corner on the extracted parasitics (-6.0 ps before,
-  as the flow reads it, setup +2.8 ps at SS), with setup guarded;
-* puts each new cell that the repair left off the rows (over a partition) on
-  the nearest row, and legalizes the new cells with every old one locked;
+* puts a chain of BUFx2 (LVT) cells after the input buffer of each input
+  port whose shift-mode hold slack is under 8 ps, one cell for each 12 ps
+  missing. The flow's own mode times only the functional clocks, where the
+  AXI ports pass: in shift the tester's inputs count from tck's mean
+  arrival, and the clk_cfg registers get tck about 75 ps after that mean at
+  FF. The shift session leaves test_mode and scan_en free, because with
+  test_mode held at 1 OpenSTA passes no edge through the clock gates and
+  the sample registers would go untimed there (the sign-off times them). On
+  T6 it timed 216 ports, worst -29.7 ps (axi_bready), and 83 ports got 130
+  cells;
+* repairs hold at the fast corner on the extracted parasitics, with 5 ps of
+  margin and setup guarded (-6.0 ps before, as the flow reads it; 41
+  endpoints, 40 buffers);
+* puts each new cell that the repairs left off the rows (over a partition) on
+  the nearest row (140 cells), and legalizes the new cells with every old one
+  locked and two sites of padding on the new cells' masters;
+* adds the power straps of the ECO stage (Top power grid and bumps in the
+  physical design notes): 34 M8 straps with 3,667 vias, and one M7 feed
+  strap in each partition (VSS in u_part0 and u_part2, VDD_BA in u_part1 and
+  u_part3, 0.01 to 0.60 um from the middle, each with 20 vias to the
+  partition's pins and 26 or 27 to M8). Two signal nets had M7 on a feed
+  strap's place (axi_wdata[24], scan_in[7]);
 * takes the wires off the nets that the edits changed, off the signal nets
-  of the router's last violations, and off every net of a cell within 0.5 um
-  of a new cell, and routes them again in one incremental global route and
-  up to ten detailed-route passes.
+  of the router's last violations and of the feed straps' places, and off
+  every net of a cell within 0.5 um of a new cell (2,438 such cells), and
+  routes them again in one incremental global route and six detailed-route
+  passes. In all 288 cells were added and 2,725 nets lost their wires.
 
-The first attempt took the wires off only the first two groups (116 nets)
-and stopped in its second pass on a pin with no access point
-(``g_channel[0].u_clamps.data_q[103]`` SI, beside a new hold buffer;
-DRT-1231). The third group was added for that. In the second attempt the
-edits were 118 tie cells and 62 hold buffers (179 cells more, 242 nets
-edited), and 1,646 nets lost their wires.
-
-The second attempt stopped in its third pass on the same pin (DRT-1231), after
-passes of 5,165 and 732 violations. A third attempt, with two sites of
-padding on the new cells' masters while they were legalized, passed its first
-pass (5,648 violations) and was stopped in its second for time. The ECO is
-therefore not in T6's final files: they come from the route above, through
-the final stage (fill, final files) alone.
+Attempts. The first took the wires off only the edited nets and those of the
+route's violations (116 nets) and stopped in its second pass on a pin with
+no access point (``g_channel[0].u_clamps.data_q[103]`` SI, beside a new hold
+buffer; DRT-1231). The cells beside new ones were added for that. The second
+(179 cells more, 1,646 nets rerouted) stopped in its third pass on the same
+pin, after passes of 5,165 and 732 violations. The third, with the padding,
+passed its first pass (5,648) and was stopped in its second for time. The
+fourth, the first with the shift-mode buffers and the straps, ran ten
+passes at 8 threads: 7,634, 961, 688, 118 and 94 violations after the first
+five (33 minutes), then 83 after the sixth, which took 42 minutes on one
+thread at the east ping-pong SRAM's pins. It was stopped as the seventh began, and
+the ECO now ends after six passes. The fifth attempt is the ECO in T6's final
+files: its six passes ended with 7,634, 961, 688, 118, 94 and 83 violations,
+and the stage took 91 minutes at 8 threads (extraction 31 s, the shift
+session 56 s, the ECO session 89 minutes, its last pass 42 of them).
 
 Clock tree names
 ----------------
@@ -286,8 +309,8 @@ registers into the register file were gone: without parasitics on their
 trees the sample registers had been timed 75 ps early. The flow's own final
 timing at FF went from -33.3 ps (1,438 ps in all) to -5.8 ps (42.9 ps).
 
-Own checks on T6's final files
-------------------------------
+Own checks on T6's first final files (before its ECO)
+-----------------------------------------------------
 
 ``make final-checks`` passes (SLVT: top 5.42%, chip 16.58%; clamps 17 of 17).
 ``make sim-scan`` on T6's first final netlist (before the clock-tree names
@@ -313,8 +336,8 @@ Every flat hold miss is at the top, none inside a partition. The misses in
 func are input ports into the AXI registers and the sample registers, and in
 shift input ports timed against tck.
 
-Sign-off run on T6
-------------------
+Sign-off run on T6 before its ECO
+---------------------------------
 
 ``signoff run signoff/bpa_top.toml --record`` on T6's final files (flow and
 configuration at 2b22909, with the pending list committed after it; 25
@@ -338,3 +361,74 @@ ir are open, each on the pending list:
 
 Its figures are in runs/signoff.csv: 25,233 timed endpoints, cell area
 3,043.4 um2, wire length 282,574 um, die 67,259 um2, core 67,240 um2.
+
+Final files and sign-off of T6 with its ECO
+-------------------------------------------
+
+The final stage now reads the ECO's database (``TOP_ECO=1``, the default):
+22,558 cells, 3,060.9 um2 of cells, 63 clock-tree names made plain; the
+flow's own final timing reads +5.5 ps setup at SS and +0.3 ps hold at FF
+(both corners in one session). Final and GDS took 2 minutes.
+
+``signoff run signoff/bpa_top.toml --record`` on these files
+(flow at ba922b5, build/signoff/bpa_top_full, 19 minutes at -j 12) ended in
+SIGNOFF OPEN: 25 checks passed, routing, drc, lvs and electrical open. A first run
+with the pending list of T6 ended in SIGNOFF FAIL, only because the rows for
+slack and ir no longer had anything under them; the rows were taken out and
+the run repeated. Figures of the run:
+
+* slack passes in every mode and corner: setup +5.5 ps at SS (func, baoff),
+  hold +2.5 ps at FF in func and baoff, +3.0 ps at FF, +8.4 ps at TT and
+  +6.6 ps at SS in shift.
+* ir passes: VDD_AON 1.70%, VSS 1.56%, VDD_BA 1.41% against 2.1%, at
+  160.6 mW (11.9 mV worst, on VDD_AON).
+* electrical is open on slew: 29 pins at SS (worst 0.389 ns at place3964/Y
+  against 0.32), 2 at TT and 1 at FF (the input buffer of axi_awaddr[8],
+  0.343 ns at TT). The 29 are the buffers of the spine's long nets to all
+  four partitions (pb_addr and the like, 84 fF each) and a few gates on
+  them. The same pins missed in the run on T6 before the ECO
+  (build/signoff/top_quick), where the tie net's 118 pins hid them in the
+  count; the tie net itself is gone.
+* routing is open: 85 entries in the sign-off's list (the router's 83): 68
+  at the east ping-pong SRAM's east edge (x 200 to 215 um, y 138 to 160 um,
+  mostly M6 shorts at its pins), 5 at the west SRAM's pins, 10 at south-edge
+  pins and 2 elsewhere. Six of the south-edge ones are at the pins of
+  axi_wdata[24] and scan_in[7], which the M7 feed straps in u_part1 and
+  u_part3 cover: the feed places were chosen clear of other straps but not
+  of the south pins, whose wires had to be routed again beside them.
+* drc is open: the 9,412 M4.W.3 markers of the 'tool:' row
+  (``make nested-drc`` places all 9,412 on the nested SRAMs' supply pins),
+  and 17 markers of M5.S.2, M6.S.1, M6.S.2 and V5.S.1-2-3 at the east SRAM's
+  east edge, from the route's violations. The deck ran on 141 of the die's
+  703 windows.
+* lvs is open: 23 shorts from the route's violations (one joins VDD_BA,
+  axi_wdata[24] and scan_in[7] at the feed straps), and the 992 partition
+  n-wells of the 'tool:' row.
+
+Both 'tool:' items were also run alone with signoff 1.6d on T6 before the
+ECO (build/signoff/top_tools, drc and lvs only): the same 9,412 M4.W.3
+markers and the same 992 n-wells.
+
+Own checks on the same files: ``make final-checks`` passes (SLVT: top 5.36%,
+1,208 of 22,558 cells; chip 16.54% of 130,226; clamps 17 of 17).
+``make flat-timing`` with the partitions of run C meets every mode and
+corner, all hold misses of T6 gone:
+
+====== ====== ========== ========== ===========
+mode   corner setup WNS  hold WNS   hold fails
+====== ====== ========== ========== ===========
+func   slow   +5.5 ps    +15.5 ps   0
+func   fast   +204.0 ps  +0.8 ps    0
+baoff  slow   +5.5 ps    +15.5 ps   0
+baoff  fast   +204.0 ps  +2.5 ps    0
+shift  slow   +620.8 ps  +6.6 ps    0
+shift  fast   +727.0 ps  +0.8 ps    0
+====== ====== ========== ========== ===========
+
+Inside the partitions the flat figures match the partition's own sign-off
+(setup +7.8 ps flat against +7.9 ps at SS, hold +9.0 ps at FF).
+``make sim-scan`` shifts 0101 and 0011 (256 bits each) through all ten
+chains of the final netlist with run C's partition in Icarus: every chain
+passes both patterns (1,128 x 8, 1,741 inverting, 1,740), and ``pwr_ba_req``
+stays high in all 2,253 shift cycles. ``make wells`` finds all 1,335 n-wells
+of the GDS tied to a tap.
