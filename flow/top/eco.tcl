@@ -83,8 +83,9 @@ while {[gets $report line] >= 0} {
   lassign $line port slack
   if {$slack >= $shift_target} continue
   set count [expr {int(ceil(($shift_target - $slack) / $shift_cell_delay))}]
-  set net [[$block findBTerm $port] getNet]
-  set driver_box [[$block findBTerm $port] getBBox]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set driver_box [$bterm getBBox]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set buffer [[lindex $loads 0] getInst]
@@ -95,8 +96,8 @@ while {[gets $report line] >= 0} {
       }
     }
   }
-  set x [expr {[$driver_box xMin] / 1000.0}]
-  set y [expr {[$driver_box yMin] / 1000.0}]
+  set x [expr {[$driver_box xMin] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {[$driver_box yMin] / double([$block getDbUnitsPerMicron])}]
   for {set n 0} {$n < $count} {incr n} {
     # Given names: without them insert_buffer crashed in its name maker
     insert_buffer -buffer_cell $shift_cell -net [$net getName] -location [list $x $y] \

@@ -13,7 +13,8 @@
 # partition's pins of that rail (M6) and to the rail's M8 straps.
 #
 # add_partition_feeds returns the new straps as {net x0 y0 x1 y1} in
-# database units, for the caller to clear signal wires from.
+# database units, for the caller to clear signal wires from. It uses
+# boxes_on and sbox_via of grid.tcl, which is sourced first.
 
 proc feed_via {net bottom top width} {
   # A via of the net between the two layers on a strap of the given width,
@@ -22,7 +23,7 @@ proc feed_via {net bottom top width} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
-      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      set via [sbox_via $box]
       if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} continue
       if {[$box getDX] != $width} continue
       lassign [$box getViaXY] x y
@@ -42,13 +43,7 @@ proc add_partition_feeds {block max_distance} {
   set feeds {}
   set m7_all {}
   foreach name {VDD_AON VDD_BA VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-          lappend m7_all [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
+    lappend m7_all {*}[boxes_on [$block findNet $name] M7]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "bpa_part"} continue
@@ -65,15 +60,13 @@ proc add_partition_feeds {block max_distance} {
       }
       # Nearest M7 strap of the net over the partition
       set nearest ""
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-          if {[$box yMax] <= [$part yMin] || [$box yMin] >= [$part yMax]} continue
-          if {[$box xMax] < [$part xMin] || [$box xMin] > [$part xMax]} continue
-          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}]
-          if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-          }
+      foreach box [boxes_on $net M7] {
+        lassign $box bx0 by0 bx1 by1
+        if {$by1 <= [$part yMin] || $by0 >= [$part yMax]} continue
+        if {$bx1 < [$part xMin] || $bx0 > [$part xMax]} continue
+        set distance [expr {abs(($bx0 + $bx1) / 2 - $middle)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
         }
       }
       if {$nearest ne "" && $nearest <= $max_distance} continue
@@ -123,15 +116,13 @@ proc add_partition_feeds {block max_distance} {
       # Vias to the rail's M8 straps that cross it
       lassign [feed_via $net M7 M8 $width] via dx dy
       set strap_vias 0
-      foreach other_wire [$net getSWires] {
-        foreach box [$other_wire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-          if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
-          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-          if {$centre_y <= $y0 || $centre_y >= $y1} continue
-          odb::dbSBox_create $swire $via [expr {$x0 + $dx}] [expr {$centre_y + $dy}] STRIPE
-          incr strap_vias
-        }
+      foreach box [boxes_on $net M8] {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 > $x0 || $bx1 < $x1} continue
+        set centre_y [expr {($by0 + $by1) / 2}]
+        if {$centre_y <= $y0 || $centre_y >= $y1} continue
+        odb::dbSBox_create $swire $via [expr {$x0 + $dx}] [expr {$centre_y + $dy}] STRIPE
+        incr strap_vias
       }
       puts [format "feed: %s strap in %s at x %.3f um (%.3f um from its middle; nearest before %s um), %d pin vias, %d M8 vias" \
         $name [$inst getName] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {abs(($x0 + $x1) / 2 - $middle) / double($dbu)}] \

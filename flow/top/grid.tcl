@@ -23,6 +23,10 @@ proc boxes_on {net layer} {
   }
   return $result
 }
+# The via of a via shape, from the technology or from the block
+proc sbox_via {box} {
+  return [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+}
 # The first box that holds the given one: its fifth entry if it has one, else 1
 proc covers {boxes x0 y0 x1 y1} {
   foreach box $boxes {
@@ -64,7 +68,6 @@ proc add_second_m8 {block} {
   foreach name {VDD_AON VDD_BA VSS} {
     set net [$block findNet $name]
     set m7 [boxes_on $net M7]
-    set m8 [boxes_on $net M8]
     set m9 [boxes_on $net M9]
     set new_m8 {}
     foreach swire [$net getSWires] {
@@ -93,7 +96,7 @@ proc add_second_m8 {block} {
       # the other side is the same net
       foreach box $shapes {
         if {![$box isVia]} continue
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set via [sbox_via $box]
         set bottom [[$via getBottomLayer] getName]
         set top [[$via getTopLayer] getName]
         if {!(($bottom eq "M7" && $top eq "M8") || ($bottom eq "M8" && $top eq "M9"))} continue
@@ -109,16 +112,17 @@ proc add_second_m8 {block} {
         dict set joined $strap 1
         incr vias
       }
-      # A new strap that got no via (the top row, where the M9 straps end
-      # short of it) joins nothing and is taken out again
-      foreach entry $new_m8 {
-        set strap [lindex $entry 4]
-        if {[dict exists $joined $strap]} {
-          incr straps
-        } else {
-          odb::dbSBox_destroy $strap
-          incr dropped
-        }
+    }
+    # A new strap that got no via (the top row, where the M9 straps end
+    # short of it) joins nothing and is taken out again. Counted once per
+    # net, after all of its wires' vias are copied.
+    foreach entry $new_m8 {
+      set strap [lindex $entry 4]
+      if {[dict exists $joined $strap]} {
+        incr straps
+      } else {
+        odb::dbSBox_destroy $strap
+        incr dropped
       }
     }
   }
