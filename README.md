@@ -47,8 +47,8 @@ netlists are unchanged apart from source-line attributes.
 
 Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
-check stands in for each:
-Both were tried again with signoff 1.6d, with the same result.
+check stands in for each (both were tried again with signoff 1.6d, with the
+same result):
 - drc, rule M4.W.3: 9,412 markers in T6, every one on a supply pin of an
   SRAM inside a partition. The partition's GDS holds those SRAMs as empty
   cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
