@@ -82,12 +82,13 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl fl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
-# ECO on the routed database: tie cells, hold in func and at the input ports
-# in shift, a second M8 strap of each rail and M7 feed straps into the
-# partitions, and the nets of the router's last violations routed again.
+# ECO on the routed database: tie cells, slew at SS, hold in func and at the
+# input ports in shift, a second M8 strap of each rail, M7 feed straps into
+# the partitions, the ping-pong SRAMs' outer halos cleared of supply straps,
+# and the nets of the router's last violations routed again.
 # Extraction and the shift mode's port slacks run in sessions of their own.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/eco_shift.tcl flow/top/eco.tcl \
-  flow/top/grid.tcl flow/top/feed.tcl
+  flow/top/grid.tcl flow/top/feed.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
 	$(call top_stage,flow/top/eco_shift.tcl,8_eco_shift)
 	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))

@@ -5,8 +5,13 @@
 # - hold buffers where the routed parasitics miss hold at the fast corner,
 #   setup at the slow corner guarded by the repair itself;
 # - shift-mode hold at the input ports, measured by eco_shift.tcl;
+# - larger drivers where the extracted wires put a pin over 290 ps of slew
+#   at SS, and an input port's net over that guided up its own M7 column
+#   (upsize.tcl);
 # - a second M8 strap of each rail and M7 feed straps into the partitions'
 #   middles, for static drop (grid.tcl, feed.tcl);
+# - the ping-pong SRAMs' outer halos cleared of supply straps, and the
+#   signal nets there routed again (grid.tcl);
 # - the signal nets in the detailed router's last violations lose their
 #   wires and are routed again, with every net that the edits touched.
 
@@ -21,22 +26,15 @@ read_spef -corner slow $::env(TOP_DIR)/eco.spef
 read_spef -corner fast $::env(TOP_DIR)/eco.spef
 read_built_sdc bpa_top fast
 set_kit_rc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
 source $::env(TOP_FLOW)/layers.tcl
 source $::env(TOP_FLOW)/clamp_nets.tcl
 protect_clamp_nets
 puts [format "eco: before, hold %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
 
+source $::env(TOP_FLOW)/eco_cells.tcl
 # Pins of every net now, to find the nets that the edits change
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $pins
-}
 set old_pins [net_pins]
 # Instances are kept by name: the handle of a removed tie cell can come back
 # for a new buffer
@@ -109,111 +107,47 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: $shift_buffers buffers on $shift_ports input ports for shift-mode hold"
 
+# Slew at the slow corner on the route's parasitics (upsize.tcl): the
+# drivers of pins over 290 ps, 30 ps under the library's limit, take larger
+# cells, with test_mode free as in the flow's electrical repair
+source $::env(TOP_FLOW)/upsize.tcl
+unset_case_analysis [get_ports test_mode]
+set sized [upsize_slew_drivers 290 $dont_use BUFx4f_ASAP7_75t_L]
+# Input ports whose own wire is over the target get guides up their M7
+# column after the global route below
+set slew_ports [slew_ports_over 290]
+set_case_analysis 0 [get_ports test_mode]
+set sized_names [dict create]
+foreach inst $sized {
+  dict set sized_names [$inst getName] 1
+}
+
 # Hold
 repair_timing -hold -hold_margin 5 -skip_vt_swap
 
-# The cells that the repairs added
+# The cells that the repairs added, and the cells that they sized
 set new_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $old_names [$inst getName]]} {
+  if {![dict exists $old_names [$inst getName]] || [dict exists $sized_names [$inst getName]]} {
     lappend new_insts $inst
   }
 }
 
-# New cells are legalized, the others stay. The repair puts some buffers
-# over the partitions, where there are no rows, up to 70 um from the spine.
-# The detailed placer leaves a cell where no row is, so each new cell
-# outside the rows first goes to the nearest row, at its own x.
-set row_boxes [lmap row [$block getRows] {$row getBBox}]
-set moved_in 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set inside 0
-  set best ""
-  foreach row $row_boxes {
-    if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] == [$row yMin]} {
-      set inside 1
-      break
-    }
-    set distance [expr {abs([$row yMin] - [$box yMin]) + max(0, [$row xMin] - [$box xMin]) + max(0, [$box xMax] - [$row xMax])}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [expr {min(max([$box xMin], [$row xMin]), [$row xMax] - [$box getDX])}] [$row yMin]]
-    }
-  }
-  if {!$inside} {
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-    incr moved_in
-  }
-}
-puts "eco: $moved_in new cells moved onto rows"
-# New cells keep two sites from their neighbours: in T6's first two ECO
-# routes a flop's SI pin beside a new cell had no access point left
-# (DRT-1231). The padding goes by master, so old cells of those masters
-# keep it too.
-set new_masters [dict create]
-foreach inst $new_insts {
-  dict set new_masters [[$inst getMaster] getName] 1
-}
-set_placement_padding -masters [dict keys $new_masters] -left 2 -right 2
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $old_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {150 150}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters [dict keys $new_masters] -left 0 -right 0
+# New and sized cells are legalized, the others stay (eco_cells.tcl)
+puts "eco: [cells_onto_rows $block $new_insts] new cells moved onto rows"
+legalize_cells $block $new_insts
 
-# Nets to route again: those whose pins changed, and the signal nets of the
-# router's last violations
+# Nets to route again: those whose pins changed, the nets of every cell
+# within 0.5 um of a new one, and the signal nets of the router's last
+# violations
 set again [dict create]
-set new_pins [net_pins]
-dict for {name pins} $new_pins {
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins} {
-    dict set again $name 1
-  }
+foreach name [edited_nets $old_pins] {
+  dict set again $name 1
 }
 set edited [dict size $again]
-
-# Pins beside a new cell can lose the access points that their old wires
-# used: T6's first ECO route stopped on one (DRT-1231, an SI pin of a
-# clamp-capture flop next to a hold buffer). The nets of every cell within
-# 0.5 um of a new cell are routed again too.
-set bin 2000
-set margin 500
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $old_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set neighbours 0
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} continue
-      foreach other [dict get $bins "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-        incr neighbours
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set again [$net getName] 1
-          }
-        }
-      }
-    }
-  }
+lassign [neighbour_nets $block $new_insts $old_names] neighbours nets
+foreach name $nets {
+  dict set again $name 1
 }
 puts "eco: $neighbours cells beside new ones"
 set report [open $::env(TOP_DIR)/reports/route_drc.rpt]
@@ -245,23 +179,32 @@ foreach name $crossing {
   dict set again $name 1
 }
 puts "eco: [llength $feeds] feed straps, [llength $crossing] signal nets on their place ([join $crossing {, }])"
+# The ping-pong SRAMs' outer halos are cleared of the M5 straps and of the
+# cut M6 straps' ends (grid.tcl), and the signal nets with wire points or
+# vias within 3 um of a halo, over the SRAM's height, are routed again, to
+# spread their drops from M6 across the halo
+set zones [clear_outer_halos $block 2.0]
+set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set halo_nets [signal_nets_in $block [lmap zone $zones {
+  lassign $zone x0 y0 x1 y1
+  list [expr {$x0 - $reach}] $y0 [expr {$x1 + $reach}] $y1
+}]]
+foreach name $halo_nets {
+  dict set again $name 1
+}
+puts "eco: [llength $halo_nets] signal nets at the SRAMs' outer halos"
 foreach net {VDD_AON VDD_BA VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-set destroyed 0
-foreach name [dict keys $again] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
+set destroyed [destroy_wires $block [dict keys $again]]
 set added [llength $new_insts]
 puts "eco: $added new cells, $edited nets edited, $violations route violations, $destroyed nets lose their wires"
 
 global_route -end_incremental -allow_congestion
+foreach port $slew_ports {
+  guide_port_column $block $port
+}
 global_connect
 check_placement -verbose
 

@@ -132,3 +132,108 @@ proc add_second_m8 {block} {
   }
   return $straps
 }
+
+# The supply straps in the outer halos of the ping-pong SRAMs.
+#
+# M6 is the only horizontal layer over the SRAMs, and T6's M6 over them was
+# nearly full (up to 47 wires across 3 um, 47 tracks, at the east SRAM's
+# east edge). Every other M6 strap pair is cut over each SRAM (Top power
+# grid), and the cut pairs ended exactly at the SRAM's edges. A signal wire
+# on a freed track had to leave M6 before the strap's end, where M4 is
+# still under the SRAM's obstruction, and drop to M4 just past the edge, in
+# the 2 um halo, beside a VSS and a VDD_AON strap of the spine's M5 pitch
+# that run the SRAM's whole height 0.75 um from the edge. 68 of the 83
+# violations after T6's first ECO lay on that edge of the east SRAM, most
+# of them at the ends of the cut pairs and beside the full pair at its
+# foot. clear_outer_halos takes out those two M5 straps with their vias and
+# shortens each cut M6 strap that ends at an SRAM's outer edge by the halo,
+# with the vias on the part taken away, so that the wires can drop from M6
+# anywhere across the halo. The halo has no rows, so the M5 straps there
+# fed no cell rail; they only joined the M6 straps, which the M7 straps also
+# join. It returns the halo zones ({x0 y0 x1 y1}, database units), for the
+# caller to route the signal nets there again.
+proc clear_outer_halos {block halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($halo * $dbu)}]
+  set zones {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "bpa_part"} continue
+    set box [$inst getBBox]
+    # The outer side is the one away from the SRAM's signal pins
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin_x [expr {$pin_x + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      incr pins
+    }
+    if {$pins == 0} {
+      error "grid.tcl: [$inst getName] has no signal pins"
+    }
+    if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+      lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax] east]
+    } else {
+      lappend zones [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax] west]
+    }
+  }
+  if {[llength $zones] != 2} {
+    error "grid.tcl: expected 2 ping-pong SRAMs, found [llength $zones]"
+  }
+  set straps 0
+  set shortened 0
+  set vias 0
+  foreach name {VDD_AON VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      # Parts to clear: whole M5 straps in a zone, and the zone's stretch of
+      # each M6 strap that ends at the zone's SRAM edge
+      set clear {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        foreach zone $zones {
+          lassign $zone x0 y0 x1 y1 side
+          if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+          if {$layer eq "M5" && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+            lappend clear [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+            incr straps
+          }
+          if {$layer eq "M6" && $side eq "east" && [$box xMin] == $x0 && [$box xMax] > $x1} {
+            lappend clear [list $box $x0 [$box yMin] $x1 [$box yMax] [list $x1 [$box yMin] [$box xMax] [$box yMax]]]
+            incr shortened
+          }
+          if {$layer eq "M6" && $side eq "west" && [$box xMax] == $x1 && [$box xMin] < $x0} {
+            lappend clear [list $box $x0 [$box yMin] $x1 [$box yMax] [list [$box xMin] [$box yMin] $x0 [$box yMax]]]
+            incr shortened
+          }
+        }
+      }
+      foreach entry $clear {
+        lassign $entry strap cx0 cy0 cx1 cy1 rest
+        set layer [$strap getTechLayer]
+        set type [$strap getWireShapeType]
+        # Vias on the cleared part. The list is read again each time: the
+        # vias of a part cleared before are gone.
+        foreach box [$swire getWires] {
+          if {![$box isVia]} continue
+          set via [sbox_via $box]
+          if {[[$via getBottomLayer] getName] ne [$layer getName] && [[$via getTopLayer] getName] ne [$layer getName]} continue
+          lassign [$box getViaXY] x y
+          if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+            odb::dbSBox_destroy $box
+            incr vias
+          }
+        }
+        odb::dbSBox_destroy $strap
+        if {$rest ne ""} {
+          odb::dbSBox_create $swire $layer {*}$rest $type
+        }
+      }
+    }
+  }
+  puts "grid: outer halos of the ping-pong SRAMs: $straps M5 straps taken out, $shortened M6 straps shortened, $vias vias taken out"
+  if {$straps == 0 || $shortened == 0} {
+    error "grid.tcl: no M5 strap or no cut M6 strap at the SRAMs' outer halos"
+  }
+  return [lmap zone $zones {lrange $zone 0 3}]
+}
