@@ -141,9 +141,9 @@ def main():
         lines.append("STAND-IN RUN: these figures are not the flat result.")
     lines.append("")
 
-    lines.append("Flat figures (ps; fails = violating endpoints)")
+    lines.append("Flat figures (ps; fails = violating endpoints; slew over = pins over the libraries' slew limit)")
     header = ("mode", "corner", "setup WNS", "setup TNS", "fails", "hold WNS", "hold TNS", "fails",
-              "unconstr.", "seconds")
+              "unconstr.", "slew over", "in parts", "slew max", "seconds")
     lines.append(f"{header[0]:<7}{header[1]:<8}" + "".join(cell(text) for text in header[2:]))
     for mode in MODES:
         for corner in CORNERS:
@@ -155,7 +155,8 @@ def main():
             values = [number(run.get("setup_wns_ps")), number(run.get("setup_tns_ps")),
                       run.get("setup_violations"), number(run.get("hold_wns_ps")),
                       number(run.get("hold_tns_ps")), run.get("hold_violations"), count,
-                      run.get("seconds")]
+                      run.get("slew_violations", "missing"), run.get("slew_violations_in_partitions", "missing"),
+                      number(run.get("slew_worst_ps")), run.get("seconds")]
             lines.append(f"{mode:<7}{corner:<8}" + "".join(cell(value) for value in values))
     lines.append("")
 
@@ -187,6 +188,9 @@ def main():
                     if text.strip() and text.strip() != "clean" and "unconstrained endpoint" not in text]
         if problems:
             notes.append(f"{mode} {corner}: check_setup: {' '.join(text.strip() for text in problems)}")
+        if run.get("slew_worst_pin"):
+            notes.append(f"{mode} {corner}: worst slew {run.get('slew_worst_ps')} ps at {run['slew_worst_pin']} "
+                         f"(see {mode}_{corner}_slew.rpt).")
         if run.get("released_clock_gates", "0") != "0":
             notes.append(f"{mode} {corner}: SE held at 0 on {run['released_clock_gates']} clock gates "
                          f"(see {mode}_{corner}_check.rpt).")

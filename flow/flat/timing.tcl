@@ -243,6 +243,28 @@ foreach problem $problems {
 }
 puts $figures "unconstrained_endpoints $unconstrained"
 puts $figures "check_setup [expr {[llength $problems] ? [join $problems { }] : "clean"}]"
+
+# Slew against the libraries' limit on every pin, flat. Neither level's own
+# run checks a partition's input pins with the top's wires in front of
+# them: the partition's Liberty view sets no limit on its pins, and the
+# partition's run drives its inputs from a BUFx4 with no wire.
+report_check_types -max_slew -violators > ${base}_slew.rpt
+set over {}
+set channel [open ${base}_slew.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+    dict set over $pin $slew
+  }
+}
+close $channel
+set inside [llength [lsearch -all -regexp [dict keys $over] {^u_part[0-3]/}]]
+puts $figures "slew_violations [dict size $over]"
+puts $figures "slew_violations_in_partitions $inside"
+if {[dict size $over]} {
+  set sorted [lsort -real -decreasing -stride 2 -index 1 $over]
+  puts $figures [format "slew_worst_ps %.1f" [lindex $sorted 1]]
+  puts $figures "slew_worst_pin [lindex $sorted 0]"
+}
 if {[llength $released]} {
   set channel [open ${base}_check.rpt a]
   puts $channel "SE held at 0 on [llength $released] clock gates: [join $released {, }]"
