@@ -696,22 +696,35 @@ detailed route:
   below it moves (``flow/top/grid.tcl``);
 * an M7 strap of a rail beside each partition middle that has none within
   1.5 um, on the free M7 place nearest to the middle (0.3 um from other
-  supply straps), with vias to the partition's pins of that rail and to the
-  rail's M8 straps. The signal nets with M7 wires or vias on that place lose
-  their wires and are routed again with the ECO's other nets
-  (``flow/top/feed.tcl``).
+  supply straps and from the column of every south pin, whose wire runs up
+  across the partition), with vias to the partition's pins of that rail and
+  to the rail's M8 straps. The signal nets with M7 wires or vias on that
+  place lose their wires and are routed again with the ECO's other nets
+  (``flow/top/feed.tcl``);
+* in the 2 um halo of each ping-pong SRAM's outer edge (east of the east
+  SRAM, west of the west one), the spine's VSS and VDD_AON M5 straps are
+  taken out with their vias, and each M6 strap that is cut over the SRAM
+  and ended at that edge now ends 2 um further out, past the halo. The halo
+  has no rows, so those M5 straps fed no rail, and every piece of the grid
+  still reaches the M7 straps. The wires that leave M6 at the SRAM's edge
+  can then drop to M4 anywhere across the halo instead of on the few tracks
+  between the strap's end, the SRAM's obstruction and the M5 pair
+  (``clear_outer_halos`` in ``flow/top/grid.tcl``; Top back end: scan,
+  routing and the ping-pong SRAM pins, Second ECO round on T6).
 
 ``check_power_grid`` finds each of the three nets in one piece afterwards.
 The M8 straps stand 0.9 um apart over their whole length; the deck's M8.S.8
 asks 1 um there, a rule that the platform's own grids break too (M9) and that
 the sign-off does not judge.
 
-On T6 with these straps the sign-off read 1.70% on VDD_AON, 1.56% on VSS and
-1.41% on VDD_BA at the same 160.6 mW (Top back end: scan, routing and the
-ping-pong SRAM pins, Final files and sign-off of T6 with its ECO). Two of the feed
-straps (u_part1, u_part3) cover a south pin's column, and the router left
-six violations at those pins: feed places should also keep clear of the
-south pins' columns.
+On T6 with the first ECO's straps the sign-off read 1.70% on VDD_AON, 1.56%
+on VSS and 1.41% on VDD_BA at the same 160.6 mW (Top back end: scan, routing
+and the ping-pong SRAM pins, Final files and sign-off of T6 with its ECO).
+Two of those feed straps (u_part1, u_part3) covered a south pin's column,
+and the router left six violations at those pins; the search has kept clear
+of the south pins' columns since, which moved three of the four feed straps
+0.4 to 1.5 um from their partition's middle (figures of that round in Top
+back end, Second ECO round on T6).
 
 Bumps
 ~~~~~

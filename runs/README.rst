@@ -176,6 +176,17 @@ was not measured in that run.
      - 83
      - 3,060.9
      - top-backend
+   * - T6 ECO 2
+     - bpa_top
+     - second ECO round on T6's route (slew sizing, feed places, SRAM halos), GDS, sign-off
+     - 22,559
+     - +4.6
+     - 0
+     - +4.0 (FF)
+     - -
+     - 35
+     - 3,062.0
+     - top-backend
    * - S1
      - bpa_part
      - synthesis

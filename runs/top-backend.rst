@@ -432,3 +432,152 @@ chains of the final netlist with run C's partition in Icarus: every chain
 passes both patterns (1,128 x 8, 1,741 inverting, 1,740), and ``pwr_ba_req``
 stays high in all 2,253 shift cycles. ``make wells`` finds all 1,335 n-wells
 of the GDS tied to a tap.
+
+Second ECO round on T6: slew, feed places and the SRAMs' halos
+--------------------------------------------------------------
+
+The first ECO left three groups of misses in its sign-off (above): 68 of its
+83 route violations on the east ping-pong SRAM's east edge, six at two south
+pins under the feed straps, and slew at SS on 29 pins plus the input buffer
+of ``axi_awaddr[8]``. The ECO stage was changed for each and run again from
+T6's route (the route and everything before it are unchanged):
+
+* **Feed places keep clear of the south pins' columns** (``feed.tcl``). In the
+  first ECO the feed straps in u_part1 (centre 136.896 um) and u_part3
+  (324.608 um) lay over the M7 pins of ``axi_wdata[24]`` (136.768 to 136.800
+  um) and ``scan_in[7]`` (324.416 to 324.448 um). Each south pin's column now
+  counts as an M7 shape over the partition's whole height. The straps moved
+  to 137.408 um in u_part1 (1.112 um from its middle), 228.992 um in u_part2
+  (1.480 um; a pin column stood on its old place too) and 325.056 um in
+  u_part3 (0.408 um); u_part0's stays at 42.112 um. No signal net had M7 on
+  the new places.
+* **Slew at SS** (``upsize.tcl``). The flow's own check on the first ECO's
+  final files reads the same 29 pins as the sign-off (0.389 ns at
+  place3964/Y). The ECO now reads each pin's slew at the slow corner on the
+  route's extracted parasitics, with test_mode free, and gives the driver of
+  every standard cell's pin over 290 ps the next larger cell of its function
+  and threshold voltage, in up to four rounds. On T6 that sized 49 cells
+  (68, 10, 5 and 3 pins over in the rounds; mostly BUFx2 and BUFx3 to the
+  next size, INVx4 to INVx6) and put one BUFx4f after
+  ``u_regfile.core_bin[1]``, a scan flop whose larger sizes the flow does not
+  use. ``axi_awaddr[8]`` is different: the global route had taken its pin's
+  net along the die edge's free strip into the channel between u_part0 and
+  u_part1 and up 138.8 um of M3, where its neighbours went up their own M7
+  columns. Its net now gets guides up its pin's M7 column after the global
+  route (``guide_port_column``).
+* **The ping-pong SRAMs' outer halos** (``grid.tcl``). Over the SRAMs M6 is
+  the only horizontal layer, and T6's M6 there was nearly full: counted from
+  the first ECO's final DEF, 531 signal wires crossed x = 209.5 um over the
+  SRAM's 42 um (up to 47 in one 3 um band of 47 tracks). The first ECO's
+  violations lay at the east SRAM's east edge (x = 207 to 210.4 um) at the
+  heights of the M6 strap pairs that are cut over the SRAM (146.17 to 146.84
+  and 156.97 to 157.64 um) and beside the full pair at its foot: the cut
+  pairs ended exactly at the SRAM's edge, so a wire on a track freed by the
+  cut had to leave M6 before the strap's end, over the SRAM where M4 is
+  obstructed, and reach M4 just past the edge, beside an M5 strap pair of
+  the spine's pitch that ran the SRAM's whole height 0.75 um from the edge.
+
+Two trials, each a full ECO from T6's route at 8 threads:
+
+====================================== ============================= ==================================
+pass                                   halo M5 straps out (trial)    halo M5 straps out, cut M6 ends
+                                                                     shortened by the 2 um halo (kept)
+====================================== ============================= ==================================
+nets rerouted                          4,516 (1,650 at the halos)    4,516 (1,650 at the halos)
+violations after passes 0 to 5         9,331, 1,195, 825, 215,       9,175, 1,116, 756, 134,
+                                       113, 99                       37, 35
+east SRAM, east edge                   66                            14
+west SRAM, west edge                   15                            0
+west SRAM, pin edge (x = 174.67 um)    13                            17
+south pins                             5                             4
+ECO session                            47 min                        56 min
+====================================== ============================= ==================================
+
+Taking out the M5 straps alone changed nothing at the east edge (66). With
+the cut M6 ends moved 2 um out, past the halo, the wires drop from M6 across
+the halo and the two outer edges fell to 14. The 14 left at the east edge lie
+just above the two full M6 pairs (y = 141.1 to 144.2 um and 152.5 um). The
+17 at the west SRAM's pin edge sit on the same two cut pairs' other ends,
+which still end at x = 174.67 um; shortening those ends too is the next step
+(tried on T6's route with the ECO's grid procedure in a scratch session: 24
+M6 ends shortened, each net still in one piece, not routed). The 4 at the
+south pins are ``axi_wvalid`` at u_part1's east edge and ``axi_rdata[26]``
+at u_part3's west edge, shorted with VSS at y = 0.72 um.
+
+In the first trial the flow's own slew check on the extracted database (not
+the sign-off) found the input of ``axi_awaddr[8]`` fixed and three pins of
+one rerouted net over the limit: net3737 (place3737, a BUFx2, five loads,
+at the east SRAM's edge) at 378.1, 359.5 and 326.1 ps, where it had met the
+limit before the ECO's route. The kept ECO routes that net the same way.
+
+A second ECO stage that sizes on the first ECO's own extracted wires was
+tried on the kept ECO's database (its script is not kept): it sized
+place3737 to BUFx4 in two rounds and took 26 nets off their wires, but its
+detailed route in a session of its own reported 321 and then 159 violations
+in its first two passes (of the 159, 113 in the spine away from the SRAMs,
+109 of them M1 and M2 spacing; the twenty of those read were at clock-tree
+cells and their rails) and ran 35 minutes on one thread in its third pass
+without a result. It was stopped, and the final files are the kept ECO's.
+
+Final files of the kept ECO (``make build/bpa_top/final.gds``): 22,559
+cells, 3,062.0 um2 of cells; the flow's own final timing reads +4.5 ps setup
+at SS and +2.9 ps hold at FF.
+
+``signoff run signoff/bpa_top.toml --record`` on these files (flow as
+committed with this record, build/signoff/bpa_top_full, 35 minutes at -j 8
+beside other runs) ended in SIGNOFF OPEN: 25 checks passed, and routing,
+drc, lvs and electrical are open. Against the first ECO:
+
+====================== ============================== ==============================
+sign-off figure        first ECO                      second round
+====================== ============================== ==============================
+routing                85 entries                     35 entries (the router's 35)
+drc, besides M4.W.3    17 markers                     13 (4 M6.AUX.3, 8 M6.S.1,
+                                                      1 V5.S.1-2-3)
+drc M4.W.3 ('tool:')   9,412                          9,668, all on nested SRAM pins
+lvs shorts             23                             9
+electrical             29 pins at SS, 2 at TT, 1 FF   3 pins at SS, none at TT, FF
+setup at SS            +5.5 ps                        +4.6 ps
+hold at FF             +2.5 ps func, +3.0 ps shift    +4.0 ps func, +3.6 ps shift
+drop VDD_AON, VSS,     1.70%, 1.56%, 1.41%            1.71%, 1.62%, 1.44%
+VDD_BA (2.1%)
+cell area              3,060.9 um2                    3,062.0 um2
+====================== ============================== ==============================
+
+The three slew misses are the pins of net3737 that the ECO's route lengthened
+(0.378 ns at place3733/A). The drop on VSS rose by 0.06 points with the
+u_part2 feed strap 1.48 um from its middle, and stays under the limit. The
+worst VSS drop is at u_part2's middle (11.3 mV).
+
+Own checks on the same files: ``make final-checks`` passes (SLVT: top
+5.35%, 1,208 of 22,559 cells; chip 16.54% of 130,227; clamps 17 of 17),
+``make sim-scan`` passes (ten chains, 0101 and 0011, 2,253 shift cycles,
+``pwr_ba_req`` high throughout), ``make wells`` finds all 1,335 n-wells tied
+and ``make nested-drc`` places all 9,668 M4.W.3 markers on the nested SRAMs'
+supply pins. ``make flat-timing`` (partitions of run C), which now also
+reads every pin's slew against the libraries' limit:
+
+====== ====== ========== ========== =========== =========== ========== ==========
+mode   corner setup WNS  hold WNS   hold fails  slew over   in parts   worst slew
+====== ====== ========== ========== =========== =========== ========== ==========
+func   slow   +4.6 ps    +14.2 ps   0           104         101        628.4 ps
+func   fast   +208.2 ps  -0.1 ps    1           41          41         570.0 ps
+baoff  slow   +4.6 ps    +14.2 ps   0           104         101        628.4 ps
+baoff  fast   +208.2 ps  +4.0 ps    0           41          41         570.0 ps
+shift  slow   +621.1 ps  +5.7 ps    0           104         101        628.4 ps
+shift  fast   +727.3 ps  -0.1 ps    1           41          41         570.0 ps
+====== ====== ========== ========== =========== =========== ========== ==========
+
+Flat timing is not met: one hold path misses by 0.1 ps at FF in func and
+shift, from ``u_part1/u_bus.pb_rdata[10]`` through its clamp into
+``g_channel[1].u_clamps.data_q[12]`` (the sign-off's top-level run, with the
+partition's view, reads +4.0 ps for the top). It was +0.8 ps after the first
+ECO. The slew column is new. Inside the partitions 101 pins are over 0.32 ns
+at SS, worst 0.628 ns at ``u_part3/hold3776/A``: the partitions' input hold
+buffers, behind the top's long nets to the partitions' pins. Neither level's
+run sees them: the partition's Liberty view puts no limit on its pins, and
+the partition's own run drives its inputs from a BUFx4 with no wire. On the
+first ECO's final files the same count was 194 pins (165 inside the
+partitions, worst 0.567 ns at ``u_part3/hold2786/A``; one session, func at
+SS). A limit on the view's input pins, or a top repair that counts the wire
+inside the partition, is needed; neither is done.

@@ -12,7 +12,8 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block after detailed routing and its ECO (run T6):
+The picture is the whole block after detailed routing and its ECO (run T6,
+second ECO round):
 the spine
 with the top's logic and the two ping-pong SRAMs along the north edge, and
 the four partitions below it, drawn as their abstracts, with the three
@@ -29,14 +30,19 @@ sign-off run on the routed layout of run C gives SIGNOFF PASS (29 checks
 pass, again at 1dc0128), and a rebuild of the partition from a clean clone
 with `make part-gds part-views` gave the same final netlist and DEF. The top
 was carried from its floorplan again (run T6) and through an ECO on its
-routed database (`make top-eco`: tie cells split, hold repaired in func and,
-at the input ports, in shift, a second M8 strap of each rail and M7 feed
-straps into the partitions, the router's last violations routed again) to
-GDS and a full sign-off run: SIGNOFF OPEN, with slack and ir now passing and
-routing, drc, lvs and electrical open, each on the pending list (two of them
-'tool:' items, below). The route still has 83 violations, most at the east
-ping-pong SRAM's pins. Every open item is listed in signoff/pending with its
-figure.
+routed database (`make top-eco`: tie cells split, drivers sized for slew at
+SS, hold repaired in func and, at the input ports, in shift, a second M8
+strap of each rail and M7 feed straps into the partitions, the ping-pong
+SRAMs' outer halos cleared of supply straps, the router's last violations
+routed again) to GDS and a full sign-off run: SIGNOFF OPEN, with slack and ir
+passing and routing, drc, lvs and electrical open, each on the pending list
+(two of them 'tool:' items, below). The route has 35 violations left, all at
+the ping-pong SRAMs' edges and two south pins (83 after the first ECO
+round), and slew misses the limit on the three loads of one net. Every open
+item is listed in signoff/pending with its figure. The own flat timing is not
+met either: one hold path misses by 0.1 ps at FF, and 101 input pins inside
+the partitions are over the slew limit behind the top's wires, which neither
+level's sign-off run checks (runs/top-backend.rst, Second ECO round on T6).
 
 The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
 report, a review finding or a failing test. One has come since: 1dc0128 makes
@@ -49,7 +55,7 @@ Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
 check stands in for each (both were tried again with signoff 1.6d, with the
 same result):
-- drc, rule M4.W.3: 9,412 markers in T6, every one on a supply pin of an
+- drc, rule M4.W.3: 9,668 markers in T6 after its second ECO round (9,412 after the first), every one on a supply pin of an
   SRAM inside a partition. The partition's GDS holds those SRAMs as empty
   cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
   on their 0.096 um pins stands alone in the top's GDS. The sign-off takes
@@ -71,7 +77,7 @@ described in runs/.
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (last run with the partition's simulation checks of 1dc0128) | partition sign-off on run C, f294472; last run at 1dc0128 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and ir among them; routing, drc, lvs and electrical open, all listed in signoff/pending | top sign-off with --record on T6 with its ECO, flow at ba922b5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and ir among them; routing (35), drc, lvs and electrical (3 pins) open, all listed in signoff/pending | top sign-off with --record on T6 after its second ECO round, flow as committed with that record |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
 | partition clock slew at TT | 60 ps | 18.8 ps | run C, f294472 |
@@ -80,15 +86,16 @@ described in runs/.
 | SLVT share | 28% at most | 18.9% of the routed partition (5,083 of 26,917 cells, counted from its netlist) | run C, f294472 |
 | partition IR drop | 0.3% | 0.234% | run C, f294472 |
 | partition DRC, LVS, routing | clean | clean | run C, f294472 |
-| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,271 routed, 22,558 after the ECO | T6 with its ECO, ba922b5 |
-| top setup at SS | 888.9 ps | +5.5 ps in the sign-off run (+2.8 ps before the ECO) | T6 with its ECO, ba922b5 |
-| top hold | 8 ps uncertainty | +2.5 ps FF func and baoff, +3.0 ps FF shift, +6.6 ps SS shift (before the ECO -5.7 ps FF func, -31.7 ps FF shift) | T6 with its ECO, ba922b5 |
-| top routing | no overflow, no DRC | 97 overflows at global route; 60 violations after the route's fifteen passes, 83 after the ECO's six (open) | T6 with its ECO, ba922b5 |
-| SLVT share, whole chip | 28% at most | 16.5% of 130,226 cells (top 5.4%, partition 18.9%), `make final-checks` | T6 with its ECO, ba922b5, and run C, f294472 |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T6 with its ECO, ba922b5 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T6 with its ECO, ba922b5, with run C, f294472 |
-| flat timing | met in every mode and corner | met: setup +5.5 ps SS, hold +0.8 ps FF func and shift, `make flat-timing` | T6 with its ECO, ba922b5, with run C, f294472 |
-| top IR drop | 2.1% | VDD_AON 1.70%, VSS 1.56%, VDD_BA 1.41% at 160.6 mW (before the ECO's straps 2.23%, 2.60%, 2.58%) | sign-off run on T6 with its ECO, ba922b5 |
+| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,271 routed, 22,559 after the ECO | T6, second ECO round |
+| top setup at SS | 888.9 ps | +4.6 ps in the sign-off run (+2.8 ps before the ECO) | T6, second ECO round |
+| top hold | 8 ps uncertainty | +4.0 ps FF func and baoff, +3.6 ps FF shift, +5.7 ps SS shift (before the ECO -5.7 ps FF func, -31.7 ps FF shift) | T6, second ECO round |
+| top routing | no overflow, no DRC | 97 overflows at global route; 60 violations after the route's fifteen passes, 35 after the ECO's six (open; 83 in the first ECO round) | T6, second ECO round |
+| top slew | 0.32 ns | 3 pins over at SS, worst 0.378 ns (open; 29 pins and 0.389 ns after the first ECO round) | sign-off run on T6, second ECO round |
+| SLVT share, whole chip | 28% at most | 16.5% of 130,227 cells (top 5.4%, partition 18.9%), `make final-checks` | T6, second ECO round, and run C, f294472 |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T6, second ECO round |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T6, second ECO round, with run C, f294472 |
+| flat timing | met in every mode and corner | not met: setup +4.6 ps SS; hold -0.1 ps at FF in func and shift (one path, partition output to its clamp's capture flop); 101 pins inside the partitions over the slew limit at SS, worst 0.628 ns, `make flat-timing` | T6, second ECO round, with run C, f294472 |
+| top IR drop | 2.1% | VDD_AON 1.71%, VSS 1.62%, VDD_BA 1.44% at 160.6 mW (before the ECO's straps 2.23%, 2.60%, 2.58%) | sign-off run on T6, second ECO round |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
@@ -110,9 +117,9 @@ standard library.
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database (tie cells, hold in func and shift, the ECO's power straps, the router's last violations; the final stage reads it, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database (tie cells, slew sizing, hold in func and shift, the ECO's power straps and the SRAMs' halos, the router's last violations; the final stage reads it, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
 | `make top-final-image` | the layout picture above, from the final DEF |
-| `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
+| `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
 | `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest` | each own check on a bad input, where it must fail |
 | `make signoff` | every level to GDS and the full sign-off run at each |
