@@ -498,9 +498,14 @@ the cut M6 ends moved 2 um out, past the halo, the wires drop from M6 across
 the halo and the two outer edges fell to 14. The 14 left at the east edge lie
 just above the two full M6 pairs (y = 141.1 to 144.2 um and 152.5 um). The
 17 at the west SRAM's pin edge sit on the same two cut pairs' other ends,
-which still end at x = 174.67 um; shortening those ends too is the next step
-(tried on T6's route with the ECO's grid procedure in a scratch session: 24
-M6 ends shortened, each net still in one piece, not routed). The 4 at the
+which still end at x = 174.67 um. A third trial also shortened the cut
+pairs' ends at both SRAMs' pin edges (24 M6 ends, the cut pairs between the
+SRAMs then spanning 176.67 to 191.366 um) and routed the nets of all four
+halos again (2,593 nets at the halos, 5,411 in all). Its passes ended with
+9,197, 1,060, 685, 120 and 46 violations: none at the pin edges, but 38 at
+the east SRAM's east edge, so more than the kept ECO after the same five
+passes (37). Its sixth pass ran on one thread past 5 minutes and it was
+stopped; its grid change is not kept. The 4 at the
 south pins are ``axi_wvalid`` at u_part1's east edge and ``axi_rdata[26]``
 at u_part3's west edge, shorted with VSS at y = 0.72 um.
 
