@@ -528,8 +528,8 @@ Final files of the kept ECO (``make build/bpa_top/final.gds``): 22,559
 cells, 3,062.0 um2 of cells; the flow's own final timing reads +4.5 ps setup
 at SS and +2.9 ps hold at FF.
 
-``signoff run signoff/bpa_top.toml --record`` on these files (flow as
-committed with this record, build/signoff/bpa_top_full, 35 minutes at -j 8
+``signoff run signoff/bpa_top.toml --record`` on these files (flow at
+a020cbf, build/signoff/bpa_top_full, 35 minutes at -j 8
 beside other runs) ended in SIGNOFF OPEN: 25 checks passed, and routing,
 drc, lvs and electrical are open. Against the first ECO:
 

@@ -77,7 +77,7 @@ described in runs/.
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (last run with the partition's simulation checks of 1dc0128) | partition sign-off on run C, f294472; last run at 1dc0128 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and ir among them; routing (35), drc, lvs and electrical (3 pins) open, all listed in signoff/pending | top sign-off with --record on T6 after its second ECO round, flow as committed with that record |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and ir among them; routing (35), drc, lvs and electrical (3 pins) open, all listed in signoff/pending | top sign-off with --record on T6 after its second ECO round, flow at a020cbf |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
 | partition clock slew at TT | 60 ps | 18.8 ps | run C, f294472 |
@@ -86,16 +86,16 @@ described in runs/.
 | SLVT share | 28% at most | 18.9% of the routed partition (5,083 of 26,917 cells, counted from its netlist) | run C, f294472 |
 | partition IR drop | 0.3% | 0.234% | run C, f294472 |
 | partition DRC, LVS, routing | clean | clean | run C, f294472 |
-| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,271 routed, 22,559 after the ECO | T6, second ECO round |
-| top setup at SS | 888.9 ps | +4.6 ps in the sign-off run (+2.8 ps before the ECO) | T6, second ECO round |
-| top hold | 8 ps uncertainty | +4.0 ps FF func and baoff, +3.6 ps FF shift, +5.7 ps SS shift (before the ECO -5.7 ps FF func, -31.7 ps FF shift) | T6, second ECO round |
-| top routing | no overflow, no DRC | 97 overflows at global route; 60 violations after the route's fifteen passes, 35 after the ECO's six (open; 83 in the first ECO round) | T6, second ECO round |
-| top slew | 0.32 ns | 3 pins over at SS, worst 0.378 ns (open; 29 pins and 0.389 ns after the first ECO round) | sign-off run on T6, second ECO round |
-| SLVT share, whole chip | 28% at most | 16.5% of 130,227 cells (top 5.4%, partition 18.9%), `make final-checks` | T6, second ECO round, and run C, f294472 |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T6, second ECO round |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T6, second ECO round, with run C, f294472 |
-| flat timing | met in every mode and corner | not met: setup +4.6 ps SS; hold -0.1 ps at FF in func and shift (one path, partition output to its clamp's capture flop); 101 pins inside the partitions over the slew limit at SS, worst 0.628 ns, `make flat-timing` | T6, second ECO round, with run C, f294472 |
-| top IR drop | 2.1% | VDD_AON 1.71%, VSS 1.62%, VDD_BA 1.44% at 160.6 mW (before the ECO's straps 2.23%, 2.60%, 2.58%) | sign-off run on T6, second ECO round |
+| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,271 routed, 22,559 after the ECO | T6, second ECO round, flow at a020cbf |
+| top setup at SS | 888.9 ps | +4.6 ps in the sign-off run (+2.8 ps before the ECO) | T6, second ECO round, flow at a020cbf |
+| top hold | 8 ps uncertainty | +4.0 ps FF func and baoff, +3.6 ps FF shift, +5.7 ps SS shift (before the ECO -5.7 ps FF func, -31.7 ps FF shift) | T6, second ECO round, flow at a020cbf |
+| top routing | no overflow, no DRC | 97 overflows at global route; 60 violations after the route's fifteen passes, 35 after the ECO's six (open; 83 in the first ECO round) | T6, second ECO round, flow at a020cbf |
+| top slew | 0.32 ns | 3 pins over at SS, worst 0.378 ns (open; 29 pins and 0.389 ns after the first ECO round) | sign-off run on T6, second ECO round, flow at a020cbf |
+| SLVT share, whole chip | 28% at most | 16.5% of 130,227 cells (top 5.4%, partition 18.9%), `make final-checks` | T6, second ECO round, flow at a020cbf, and run C, f294472 |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T6, second ECO round, flow at a020cbf |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T6, second ECO round, flow at a020cbf, with run C, f294472 |
+| flat timing | met in every mode and corner | not met: setup +4.6 ps SS; hold -0.1 ps at FF in func and shift (one path, partition output to its clamp's capture flop); 101 pins inside the partitions over the slew limit at SS, worst 0.628 ns, `make flat-timing` | T6, second ECO round, flow at a020cbf, with run C, f294472 |
+| top IR drop | 2.1% | VDD_AON 1.71%, VSS 1.62%, VDD_BA 1.44% at 160.6 mW (before the ECO's straps 2.23%, 2.60%, 2.58%) | sign-off run on T6, second ECO round, flow at a020cbf |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
