@@ -34,20 +34,23 @@ add_power_state SS_BA -state OFF {-supply_expr {power == `{OFF} && ground == `{F
 # Isolation of every partition output, clamped to 0
 # The clamps are AND2 cells instantiated in the RTL (bpa_clamp in the top's
 # AON area), so these strategies describe cells that already exist and the
-# implementation adds none. Each partition has its own enable: the clamp pass
-# signal, low while the partition's clamp-enable flop is set outside test mode.
+# implementation adds none. The enable is the clamp pass signal, low while
+# the partition's clamp-enable flop is set outside test mode. The sequencer
+# sets the four clamp-enable flops alike, so synthesis keeps one flop and one
+# pass net for all four partitions, named after channel 0's first clamp.
+# The names are those of the synthesized and final netlists.
 set_isolation iso_part0 -domain PD_BA -elements {u_part0} -applies_to outputs \
   -isolation_supply_set SS_AON -clamp_value 0 \
-  -isolation_signal g_channel[0].pass -isolation_sense low -location parent
+  -isolation_signal {g_channel[0].g_scan_clamp[0].u_clamp.pass} -isolation_sense low -location parent
 set_isolation iso_part1 -domain PD_BA -elements {u_part1} -applies_to outputs \
   -isolation_supply_set SS_AON -clamp_value 0 \
-  -isolation_signal g_channel[1].pass -isolation_sense low -location parent
+  -isolation_signal {g_channel[0].g_scan_clamp[0].u_clamp.pass} -isolation_sense low -location parent
 set_isolation iso_part2 -domain PD_BA -elements {u_part2} -applies_to outputs \
   -isolation_supply_set SS_AON -clamp_value 0 \
-  -isolation_signal g_channel[2].pass -isolation_sense low -location parent
+  -isolation_signal {g_channel[0].g_scan_clamp[0].u_clamp.pass} -isolation_sense low -location parent
 set_isolation iso_part3 -domain PD_BA -elements {u_part3} -applies_to outputs \
   -isolation_supply_set SS_AON -clamp_value 0 \
-  -isolation_signal g_channel[3].pass -isolation_sense low -location parent
+  -isolation_signal {g_channel[0].g_scan_clamp[0].u_clamp.pass} -isolation_sense low -location parent
 
 # Both rails are 0.7 V, so no level shifter is needed
 set_level_shifter no_shift -domain PD_BA -applies_to both -rule both -no_shift
