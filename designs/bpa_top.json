@@ -95,7 +95,10 @@
    "+test=bist",
    "+test=tap",
    "+test=regmap",
-   "+test=resets"
+   "+test=resets",
+   "+test=transfers",
+   "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+140",
+   "+test=reset_together +verilator+rand+reset+2 +verilator+seed+231"
   ]
  },
  "spec": "doc/specification.rst",

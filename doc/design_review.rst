@@ -3,7 +3,7 @@ Design review
 
 The cases below come from two readings of the plan against the requirements,
 each working concrete cases through it. The second reading added R2-1 to
-R2-5. Each row gives the failing case, its severity, the fix now in the
+R2-6. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A run named ``part:NAME``
 is the partition testbench run ``+test=NAME``, ``top:NAME`` the top testbench
 run, and ``make sim-*`` names one of the project's own simulations.
@@ -35,9 +35,9 @@ run, and ``make sim-*`` names one of the project's own simulations.
        resets, turned on before the first request (specification, Partition
        clock gates).
      - top:bist (mask access on an idle channel after power-up, BIST of all
-       18 SRAMs), top:resets (rst_core_n alone with all channels idle),
-       ``make sim-reset4`` (four-state, no partition output unknown after
-       rst_core_n alone)
+       18 SRAMs, ``rst_core_n`` alone with every channel idle), ``make
+       sim-reset4`` (four-state, no partition output unknown after
+       ``rst_core_n`` alone)
    * - DR-3
      - In scan shift the clamp-enable flops toggle and close the clamps on the
        partitions' own scan outputs, and ``pwr_ba_req`` toggles at the
@@ -45,10 +45,10 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - serious
      - Clamp enable AND NOT ``test_mode``, ``pwr_ba_req`` held at 1 in test
        mode, clamp-enable flops not on a chain.
-     - ``make sim-scan``: 0101 and 0011 through all ten chains on the final
-       netlists, with ``pwr_ba_req`` checked high in every shift cycle
-       (passes on T5 with run C); ``make sim-scan-selftest`` breaks a chain
-       twice and sees both fail
+     - ``make sim-scan`` (0101 and 0011 through all ten chains on the final
+       netlists, ``pwr_ba_req`` checked high in every shift cycle, passes on
+       T6 after its second ECO round with run C), ``make sim-scan-selftest``
+       (a chain swapped and a chain cut, both seen to fail)
    * - DR-4
      - PRETRIG = 63 and a trigger ten slots after arming takes 53 ring words
        that were never written.
@@ -56,7 +56,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - A trigger is accepted only when the first captured word and every
        later one is clean (specification, Arming and clean samples).
      - part:arming (triggers at outputs 0, PRETRIG - 1, PRETRIG and the first
-       legal output, PRETRIG 0 and 63)
+       legal output, PRETRIG 0 and 63), ``make sim-poweroff`` (PRETRIG 63,
+       first trigger at the earliest legal output after power-up)
    * - DR-5
      - ``pwr_ba_good`` falls mid-readout and the clamps close two to four
        cycles later, letting unknown values into AON flops.
@@ -64,8 +65,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Clamp-enable flops with an asynchronous set from ``pwr_ba_good`` low,
        and the frame ends with the power-loss status.
      - top:power (loss during a readout), ``make sim-poweroff`` (partition
-       outputs forced unknown, loss in the middle of a readout; on the RTL,
-       on the final netlists not yet)
+       outputs forced unknown, loss in the middle of a readout), run on the
+       RTL and not yet on the final netlists
    * - DR-6
      - Power-down dropped the request without waiting for power-good to fall,
        and a power-up soon after saw the old power-good.
@@ -87,13 +88,15 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - serious
      - Pads are not drawn, M9 straps stay within 2 um, and the rails are fed
        at the strap points under each bump footprint.
-     - the top's DRC in its sign-off run, and the power sources that follow
-       the bump map (its ir check)
+     - ``make top-check`` (every M9 shape at most 2 um wide), the top's DRC
+       in its sign-off run (no M9 width marker in the 141 of 703 windows that
+       it checks), and its ir check, whose sources follow the bump map
    * - DR-9
      - Seven bump columns symmetric about the die fall inside the channels.
      - serious
      - Columns at x = 12 + 50k um, clear of every channel.
-     - the top's floorplan check
+     - ``make top-check`` (no bump footprint over a channel, 4 VDD_AON bumps
+       on the spine row, 3 VDD_BA bumps over each partition)
    * - DR-10
      - Three VDD_BA bumps for 15 to 20 mW per partition exceed the top's IR
        share when scaled from a denser bump map.
@@ -101,26 +104,30 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Shares of 0.3% in the partition and 2.1% at the top, and an IR run at
        the floorplan sizes the M8 and M9 straps.
      - floorplan IR run (physical design, Floorplan IR estimate), sign-off ir
-       at both levels (not run yet, listed)
+       at both levels (passes, partition 0.234% on run C, top at most 1.71%
+       on T6)
    * - DR-11
      - Configuration changed between bursts, or ``rst_cfg_n`` mid-capture,
        changed a running burst.
      - minor
      - Shadows load at arming, and writes are refused from arming until the
        channel is IDLE again.
-     - top:config (writes in every state, ``rst_cfg_n`` alone mid-capture)
+     - top:config (writes in every state, ``rst_cfg_n`` alone mid-capture
+       with the result against the model)
    * - DR-12
      - A 2:1 partition shape can leave the spine too low for the ping-pong
        SRAMs.
      - minor
      - h = 2w - 32 um from the synthesized area keeps the spine at 47 um.
-     - the floorplan check
+     - ``make part-check`` (outline height 2w - 32 um in whole rows),
+       ``make top-check`` (spine holds the ping-pong SRAMs)
    * - DR-13
      - ``cfg_*`` are launched by clk_cfg but were timed on the partition's
        clock only.
      - minor
      - A virtual clk_cfg, edge-aligned, in the partition's constraints.
-     - sign-off sdc and constrained checks at the partition
+     - sdc and constrained checks of the partition's sign-off run (passes on
+       run C)
    * - DR-14
      - A TAP called 1149.1 without boundary-scan instructions.
      - minor
@@ -132,7 +139,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
        constrained check.
      - minor
      - Fall back to an edge-aligned clock of its own, listed as related.
-     - ``signoff run --early`` on the top
+     - ``signoff run --early`` on the top's synthesized netlist in CI, and
+       the constrained check of the top's sign-off run (passes on T6)
    * - R2-1
      - After an idle period the filter's delay line holds old samples, and a
        capture started right after the ring fills mixes them into 14 bins.
@@ -162,10 +170,114 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - serious
      - A loss asserts the partition resets, gates the clocks, drops the
        request and waits for OFF. Recovery is through a normal power-up only.
-     - top:power (short loss that recovers), ``make sim-poweroff``
+     - top:power (loss shorter than a cycle, loss of two cycles, recovery by
+       a power-up only), ``make sim-poweroff`` (loss in a readout, then a
+       normal power-up and a run against the model, no short loss)
    * - R2-5
      - A run that never triggers locks its channel's configuration for ever.
      - minor
      - An abort command, and unlocking on abort, power-down, loss and
        ``rst_core_n``.
-     - top:config
+     - top:config (abort in every state and during a readout, unlock by
+       power-down and ``rst_core_n``), top:power (unlock by a loss)
+   * - R2-6
+     - A BIST start while a channel is capturing or the stream is busy
+       takes the SRAMs from the function, so the run's sums or the frame
+       being sent are lost without an error.
+     - serious
+     - A start is refused while a channel is not IDLE or is locked, while
+       the readout or stream is busy and while BIST runs (specification,
+       Memory BIST).
+     - top:bist (BIST_CTRL refused during BIST, in ARMED, in CAPTURE and
+       while the stream holds a word with ``res_tready`` low), top:tap
+       (MBIST_CTRL refused in ARMED). A start during a readout is not driven
+       on its own, since the channel is DONE and locked until its frame ends.
+
+Reset cases
+-----------
+
+The resets are those of the specification, section Clocks and resets:
+``rst_core_n``, ``rst_cfg_n`` (the AXI4-Lite slave and the register file),
+``trst_n`` (the TAP) and the partition reset, the ``rst_n`` of each
+``bpa_part`` that the sequencer drives. Where a run asserts a reset pin for
+one of these cases, it holds it for the pin's minimum length. The table
+names the runs that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - case
+     - ``rst_core_n``
+     - ``rst_cfg_n``
+     - ``trst_n``
+     - partition reset
+   * - alone in mid-traffic
+     - top:resets (samples and a status read in flight)
+     - top:resets (result against the model), top:config (mid-capture)
+     - top:tap (during BIST and in Shift-DR)
+     - part:reset (mid-capture, mid-bus-access, mid-readout), top:power
+       (power-down and loss during a readout)
+   * - access in the first cycle after the reset
+     - top:resets (power-up write and mask read held by the reset),
+       top:reset_alone (status read), top:transfers
+     - top:resets (write and read), top:transfers (mask read),
+       top:reset_alone and top:reset_together (register reads)
+     - top:reset_alone and top:reset_together, on the first tck edge that
+       the TAP takes (see below)
+     - part:reset (a sample and a bus read)
+   * - at its minimum length alone
+     - top:resets, top:bist, top:reset_alone
+     - top:resets, top:config, top:reset_alone
+     - top:tap, top:resets, top:reset_alone
+     - part:reset. At the top the length is not measured, because the
+       sequencer's count is inside the design.
+   * - all at their minimum lengths together
+     - top:resets (mid-traffic), top:reset_together (at the start)
+     - top:resets, top:reset_together
+     - top:resets, top:reset_together
+     - asserted by ``rst_core_n`` in the same runs
+   * - from a random start
+     - top:reset_alone and top:reset_together on the RTL, every top run in
+       the sign-off's gatesim
+     - top:reset_alone and top:reset_together, gatesim
+     - top:reset_alone and top:reset_together, gatesim
+     - the partition's runs in its sign-off's gatesim, the partitions of
+       top:reset_alone and top:reset_together
+   * - in each cycle of a transfer between clocks
+     - top:transfers (mask write and read, each clk_core cycle; BIST start
+       from the TAP, every fourth clk_core cycle)
+     - top:transfers (mask write and read, each clk_cfg cycle), top:resets
+       (write)
+     - top:transfers (BIST start from the TAP, each tck cycle)
+     - none, because the partition bus, the commands and the readout port
+       are on clk_core at both ends
+
+In top:reset_alone the three pin resets are asserted one after another,
+``trst_n`` first, each with the other domains still in their random state.
+In top:reset_together all three fall at one instant and each rises after its
+own minimum length. Both runs start with every flop and SRAM word at a
+random value (``+verilator+rand+reset+2``). Their seeds, 140 and 231, are
+ones at which the three reset synchronizers start released in Verilator
+5.046, so no domain clears itself before its reset pin falls. After the resets both runs check
+the reset value of every register, power up VDD_BA and compare a short run
+with the model, sums included. The sign-off's gatesim repeats every run from
+three random starts and from all ones on the synthesized and final
+netlists. It passed on T6 for the eight runs of that time, and the three
+runs added since have not been through it yet.
+
+top:transfers cuts three transfers with the reset of either side: a mask
+access from the register file through the partition bus master, in both
+directions, and a BIST start from the TAP. After a ``rst_core_n`` cut an
+access answered before the reset ended must be OKAY with its data, and one
+answered later must be SLVERR, since the sequencer is OFF again. After a
+``rst_cfg_n`` cut the lane must read its old or its new value, the new one
+whenever the write was answered. A BIST start still requested when the core
+leaves its reset runs again, exactly once, and the TAP can start BIST after
+every cut.
+
+The TAP's release synchronizer holds it in Test-Logic-Reset for the first two
+tck edges after ``trst_n`` rises, and tms on those edges is not looked at.
+The runs drive tms high there and low on the third edge, the first that the
+TAP takes. A host that drives tms low on the first or second edge is not
+followed, which a plain IEEE 1149.1 TAP would follow.

@@ -12,10 +12,10 @@ module bpa_tb_tap (
 
   int errors = 0;
 
+  // trst_n is driven by the test from time 0
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
   end
 
   task automatic error(input string text);

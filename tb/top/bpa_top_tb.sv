@@ -1543,12 +1543,19 @@ module bpa_top_tb;
     abort(2);
     check_channel_state(2, 0, 0, "abort");
 
-    group("bist: refused while the stream is busy");
+    group("bist: refused while a channel captures");
     load_case("short");
     configure_case();
     u_stream.ready_mode = 2;
     expect_frames(4'b0001);
-    run_case(4'b0001);
+    run_case(4'b0001, capture_entry(0) + 2);
+    core_wait(40);
+    check_channel_state(0, 2, 1, "CAPTURE before BIST_CTRL");
+    reg_write(REG_BIST_CTRL, 32'h1, SLVERR);
+    reg_check(REG_BIST_STATUS, 32'h0040_0000, 32'h00C0_0000, "BIST refused in CAPTURE");
+    play(case_cfg[0]);
+
+    group("bist: refused while the stream is busy");
     wait_channel_state(0, 0, 100, "short run read out");
     if (res_tvalid !== 1'b1)
       error("stream not holding a word while tready is low");
@@ -2073,6 +2080,365 @@ module bpa_top_tb;
     check_case_results();
   endtask
 
+  // ------------------------------------------------------------------
+  // Resets in each cycle of a transfer between clocks
+
+  // rst_core_n lands offset - 1 clk_core cycles after the access's valids
+  // rise. An answer given before the reset ends is the access's own and must
+  // be OKAY. A later one must be SLVERR, because the sequencer is OFF again.
+  task automatic cut_by_core_reset(input bit write, input int offset, inout int answered, inout int refused);
+    logic [31:0] lane;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    realtime     released;
+    realtime     answer;
+    string       what;
+
+    what = $sformatf("mask %s, rst_core_n at %0d", write ? "write" : "read", offset);
+    lane = 32'h3C00_0000 + offset;
+    wait_signal(1, 1'b0, 100, what);
+    power_up(what);
+    reg_write(mask_addr(2, 9), lane);
+    if (write)
+      side_write_start(mask_addr(2, 9), ~lane, 0);
+    else
+      side_read_start(mask_addr(2, 9), 0);
+    core_wait(offset);
+    pulse_core_reset(16);
+    released = $realtime;
+    if (write) begin
+      side_write_wait(resp);
+      answer = u_axi.b_time;
+    end else begin
+      side_read_wait(data, resp);
+      answer = u_axi.r_time;
+    end
+
+    if (answer < released) begin
+      answered++;
+      if (resp !== OKAY)
+        error($sformatf("%s: answered %b before the reset ended, expected OKAY", what, resp));
+      if (!write && data !== lane)
+        error($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, lane));
+    end else begin
+      refused++;
+      if (resp !== SLVERR)
+        error($sformatf("%s: answered %b after the reset, expected SLVERR", what, resp));
+    end
+    reg_check(REG_PWR_STATUS, 32'h0, 32'h0000_0007, {what, ": OFF"});
+    check_channel_state(2, 0, 0, what);
+  endtask
+
+  // rst_cfg_n lands offset clk_cfg cycles into the access. The master gives
+  // up on the access only once the reset is asserted, so a response seen
+  // here was really sent.
+  task automatic cut_by_cfg_reset(input bit write, input int offset, inout int answered, inout int lost);
+    logic [31:0] lane;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [1:0]  resp;
+    realtime     started;
+    bit          seen;
+    string       what;
+
+    what = $sformatf("mask %s, rst_cfg_n at %0d", write ? "write" : "read", offset);
+    lane = 32'h5A00_0000 + offset;
+    reg_write(mask_addr(1, 17), lane);
+    reg_write(ch_reg(1, CH_THR_HI), 32'h0000_0ABC);
+    started = $realtime;
+    if (write)
+      side_write_start(mask_addr(1, 17), ~lane, 0);
+    else
+      side_read_start(mask_addr(1, 17), 0);
+    cfg_wait(offset);
+    @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b0;
+    u_axi.abandon = 1;
+    repeat (8) @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b1;
+    if (write)
+      side_write_wait(resp);
+    else
+      side_read_wait(data, resp);
+    u_axi.abandon = 0;
+    seen = (write ? u_axi.b_time : u_axi.r_time) > started;
+
+    // First access after the reset
+    reg_read(mask_addr(1, 17), after);
+    if (seen) begin
+      answered++;
+      if (resp !== OKAY)
+        error($sformatf("%s: answered %b before the reset, expected OKAY", what, resp));
+    end else begin
+      lost++;
+    end
+    if (write && seen && after !== ~lane)
+      error($sformatf("%s: answered, lane reads 0x%08h, expected 0x%08h", what, after, ~lane));
+    if (write && after !== lane && after !== ~lane)
+      error($sformatf("%s: lane reads 0x%08h, expected 0x%08h or 0x%08h", what, after, lane, ~lane));
+    if (!write && seen && data !== lane)
+      error($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, lane));
+    if (!write && after !== lane)
+      error($sformatf("%s: lane reads 0x%08h after the reset, expected 0x%08h", what, after, lane));
+    reg_check(ch_reg(1, CH_THR_HI), 32'h0, 32'hFFFF_FFFF, {what, ": THR_HI"});
+  endtask
+
+  task automatic test_transfers;
+    logic [31:0] status;
+    logic [3:0]  captured;
+    logic [63:0] shifted;
+    int          answered;
+    int          refused;
+    int          lost;
+    int          restarted;
+    int          stopped;
+    string       what;
+
+    u_regulator.down_delay = 8;
+
+    group("transfers: rst_core_n in each clk_core cycle of a mask access");
+    for (int kind = 0; kind < 2; kind++) begin
+      answered = 0;
+      refused = 0;
+      for (int offset = 0; offset <= 28; offset++)
+        cut_by_core_reset(kind == 0, offset, answered, refused);
+      $display("mask %s cut by rst_core_n: %0d answered before the reset, %0d refused after it",
+               kind == 0 ? "write" : "read", answered, refused);
+      if (answered == 0 || refused == 0)
+        error("rst_core_n sweep did not cross the access");
+    end
+
+    group("transfers: rst_cfg_n in each clk_cfg cycle of a mask access");
+    wait_signal(1, 1'b0, 100, "before the rst_cfg_n sweep");
+    power_up();
+    for (int kind = 0; kind < 2; kind++) begin
+      answered = 0;
+      lost = 0;
+      for (int offset = 0; offset <= 13; offset++)
+        cut_by_cfg_reset(kind == 0, offset, answered, lost);
+      $display("mask %s cut by rst_cfg_n: %0d answered, %0d lost in the reset",
+               kind == 0 ? "write" : "read", answered, lost);
+      if (answered == 0 || lost == 0)
+        error("rst_cfg_n sweep did not cross the access");
+    end
+
+    // The core takes the start a few clk_core cycles after Update-DR, long
+    // before trst_n can fall, so trst_n cuts only the acknowledge
+    group("transfers: trst_n in each tck cycle of a BIST start from the TAP");
+    for (int cycles = 0; cycles <= 6; cycles++) begin
+      what = $sformatf("trst_n %0d tck after MBIST_CTRL", cycles);
+      u_tap.leave_reset();
+      u_tap.shift_ir(4'b1000, captured);
+      u_tap.shift_dr(1, 64'h1, shifted);
+      u_tap.idle(cycles);
+      u_tap.pulse_trst(2);
+      reg_check(REG_BIST_STATUS, 32'h0080_0000, 32'h00C0_0000, {what, ": busy"});
+      wait_bist(2000, what, status);
+      if (status !== 32'h0040_0000)
+        error($sformatf("%s: BIST_STATUS 0x%08h, expected 0x00400000", what, status));
+      core_wait(200);
+      reg_check(REG_BIST_STATUS, 32'h0040_0000, 32'h00FF_FFFF, {what, ": no second run"});
+    end
+    u_tap.leave_reset();
+    check_idcode("after the trst_n sweep");
+
+    // A start still requested when the core leaves reset runs again. The first
+    // such run is let finish, the others are stopped by a second rst_core_n.
+    group("transfers: rst_core_n across a BIST start from the TAP");
+    u_tap.shift_ir(4'b1000, captured);
+    restarted = 0;
+    stopped = 0;
+    for (int offset = 0; offset <= 124; offset += 4) begin
+      what = $sformatf("rst_core_n %0d clk_core after MBIST_CTRL", offset);
+      u_tap.shift_dr(1, 64'h1, shifted);
+      core_wait(offset);
+      pulse_core_reset(16);
+      u_tap.idle(8);
+      reg_read(REG_BIST_STATUS, status);
+      if (status[23] === 1'b1) begin
+        restarted++;
+        if (restarted == 1) begin
+          wait_bist(2000, what, status);
+          if (status !== 32'h007C_0000)
+            error($sformatf("%s: BIST_STATUS 0x%08h, expected 0x007C0000", what, status));
+          core_wait(200);
+          reg_check(REG_BIST_STATUS, 32'h007C_0000, 32'h00FF_FFFF, {what, ": no second run"});
+        end else begin
+          pulse_core_reset(16);
+          core_wait(4);
+          reg_check(REG_BIST_STATUS, 32'h0, 32'h00C3_FFFF, {what, ": stopped"});
+        end
+      end else begin
+        stopped++;
+        if ((status & 32'h00C3_FFFF) !== 32'h0)
+          error($sformatf("%s: BIST_STATUS 0x%08h without a new run", what, status));
+      end
+    end
+    $display("BIST starts cut by rst_core_n: %0d ran again, %0d stayed stopped", restarted, stopped);
+    if (restarted == 0 || stopped == 0)
+      error("rst_core_n sweep did not cross the BIST start");
+
+    group("transfers: BIST start from the TAP after the sweeps");
+    u_tap.shift_dr(1, 64'h1, shifted);
+    reg_check(REG_BIST_STATUS, 32'h0080_0000, 32'h00C0_0000, "TAP start after the sweeps");
+    wait_bist(2000, "TAP start after the sweeps", status);
+    if (status !== 32'h007C_0000)
+      error($sformatf("TAP start after the sweeps: BIST_STATUS 0x%08h, expected 0x007C0000", status));
+    u_tap.shift_ir(4'b0001, captured);
+    check_idcode("after the sweeps");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets at their minimum lengths from a random start
+
+  // The stream and the regulator request stay low from the first edge of
+  // rst_core_n until the next power-up
+  bit          core_reset_watch = 0;
+
+  always @(negedge clk_core)
+    if (core_reset_watch && (res_tvalid !== 1'b0 || pwr_ba_req !== 1'b0))
+      error($sformatf("res_tvalid %b pwr_ba_req %b after rst_core_n", res_tvalid, pwr_ba_req));
+
+  // Registers of clk_cfg, read without the clk_core logic
+  task automatic check_cfg_reset_values(input string what);
+    reg_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID"});
+    reg_check(REG_PWR_TIMEOUT, 32'hFFFF, 32'hFFFF_FFFF, {what, ": PWR_TIMEOUT"});
+    reg_check(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
+    for (int channel = 0; channel < 4; channel++) begin
+      reg_check(ch_reg(channel, CH_CFG_RUN), 32'h0, 32'hFFFF_FFFF, {what, ": CFG_RUN"});
+      reg_check(ch_reg(channel, CH_CFG_SIZE), 32'h0, 32'hFFFF_FFFF, {what, ": CFG_SIZE"});
+      reg_check(ch_reg(channel, CH_THR_HI), 32'h0, 32'hFFFF_FFFF, {what, ": THR_HI"});
+      reg_check(ch_reg(channel, CH_THR_LO), 32'h0, 32'hFFFF_FFFF, {what, ": THR_LO"});
+      for (int k = 0; k < ncoef; k++)
+        reg_check(ch_reg(channel, CH_COEF + 4 * k), 32'h0, 32'hFFFF_FFFF, {what, ": COEF"});
+    end
+  endtask
+
+  task automatic check_core_reset_values(input string what);
+    reg_check(REG_PWR_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": PWR_STATUS"});
+    reg_check(REG_BIST_STATUS, 32'h0, 32'hFFC3_FFFF, {what, ": BIST_STATUS"});
+    reg_check(REG_RD_STATUS, 32'h0, 32'hFFFF_FFF9, {what, ": RD_STATUS"});
+    for (int channel = 0; channel < 4; channel++) begin
+      reg_check(ch_reg(channel, CH_STATUS), 32'h0, 32'hFFFF_FFFF, {what, ": STATUS"});
+      reg_check(ch_reg(channel, CH_FAIL_INFO), 32'h0, 32'hFFFF_FFFF, {what, ": FAIL_INFO"});
+      reg_check(ch_reg(channel, CH_MASK_CNT), 32'h0, 32'hFFFF_FFFF, {what, ": MASK_CNT"});
+      reg_check(ch_reg(channel, CH_IGNORED), 32'h0, 32'hFFFF_FFFF, {what, ": IGNORED"});
+    end
+  endtask
+
+  // The TAP's release synchronizer holds it in Test-Logic-Reset for two tck
+  // edges after trst_n rises. tms is high on those and low on the first edge
+  // that the TAP takes.
+  task automatic tap_first_access(input string what);
+    logic [3:0] captured;
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    check_idcode(what);
+    u_tap.shift_ir(4'b1111, captured);
+    if (captured !== 4'b0001)
+      error($sformatf("%s: Capture-IR expected 0001 seen %b", what, captured));
+    check_bypass(what);
+  endtask
+
+  // All three asserted at one instant off the clock edges, each released
+  // after its own minimum length. 16 clk_core and 8 clk_cfg end together, and
+  // the first accesses are presented at once.
+  task automatic resets_together;
+    realtime asserted;
+    @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    asserted = $realtime;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    u_tap.set_trst(1'b0);
+    u_axi.monitor_on = 1;
+    @(posedge clk_core);
+    #(skew);
+    core_reset_watch = 1;
+    repeat (8) @(posedge clk_cfg);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    u_axi.check_start(REG_PWR_STATUS, 32'h0, 32'h0000_0307, OKAY, "first read after the resets");
+    do @(negedge tck); while ($realtime + 3.0 < asserted + 40.0);
+    #3.0;
+    u_tap.set_trst(1'b1);
+    u_axi.check_wait();
+    tap_first_access("after trst_n with the others");
+  endtask
+
+  task automatic test_reset_start(input bit together);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    realtime     released;
+
+    // Every domain runs a while from its random state
+    core_wait(40);
+
+    if (together) begin
+      group("reset start: all resets together at their minimum lengths");
+      resets_together();
+      check_cfg_reset_values("after the resets");
+    end else begin
+      group("reset start: trst_n alone for 2 tck");
+      u_tap.pulse_trst(2);
+      tap_first_access("after trst_n alone");
+
+      // The AXI monitor starts with the reset, because the slave's outputs
+      // hold their random values until then
+      group("reset start: rst_cfg_n alone for 8 clk_cfg");
+      @(posedge clk_cfg);
+      #(period_ns * 0.3);
+      rst_cfg_n = 1'b0;
+      u_axi.monitor_on = 1;
+      repeat (8) @(posedge clk_cfg);
+      #(period_ns * 0.3);
+      rst_cfg_n = 1'b1;
+      check_cfg_reset_values("after rst_cfg_n alone");
+      if (axi_irq !== 1'b0)
+        error("axi_irq high after rst_cfg_n alone");
+
+      group("reset start: rst_core_n alone for 16 clk_core");
+      side_read_start(REG_PWR_STATUS, 2);
+      core_reset_start(16);
+      wait (rst_core_n === 1'b0);
+      @(posedge clk_core);
+      #(skew);
+      core_reset_watch = 1;
+      core_reset_wait();
+      released = $realtime;
+      side_read_wait(data, resp);
+      if (u_axi.r_time < released)
+        error("PWR_STATUS read answered while rst_core_n was low");
+      if (resp !== OKAY || data[2:0] !== 3'd0)
+        error($sformatf("PWR_STATUS read across rst_core_n: %b 0x%08h, expected OKAY and OFF", resp, data));
+      irq_clear(10'h3FF);
+    end
+
+    group("reset start: state after the resets");
+    u_stream.monitor_on = 1;
+    u_regulator.monitor_on = 1;
+    judged = 1;
+    wait_signal(1, 1'b0, 200, "power-good after the resets");
+    check_core_reset_values("after the resets");
+    irq_check(10'h000, 10'h3FF, "after the resets");
+    core_reset_watch = 0;
+
+    group("reset start: power-up and a short run");
+    power_up("after the resets");
+    load_case("short");
+    configure_case();
+    expect_frames();
+    run_case();
+    wait_frames(5000, "short after the resets");
+    check_case_results();
+    for (int channel = 0; channel < 4; channel++)
+      if (channel_used(channel))
+        check_sums(channel, 1);
+  endtask
+
   // One process for each test, so that no generated function grows too large
   int test_id = 0;
   bit test_done = 0;
@@ -2125,10 +2491,29 @@ module bpa_top_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_id == 9);
+    test_transfers();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 10);
+    test_reset_start(0);
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 11);
+    test_reset_start(1);
+    test_done = 1;
+  end
+
   // ------------------------------------------------------------------
   // Main
 
   real limit_us;
+  bit  random_start;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -2137,11 +2522,13 @@ module bpa_top_tb;
       seed = 1;
     u_stream.random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     u_axi.random_state = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
+    random_start = (test == "reset_alone") || (test == "reset_together");
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_core_n = random_start;
+    rst_cfg_n = random_start;
+    u_tap.set_trst(random_start);
     drive_idle_inputs();
     $display("bpa_top_tb: test %0s seed %0d period %.4f ns", test, seed, period_ns);
 
@@ -2150,13 +2537,20 @@ module bpa_top_tb;
     if ($isunknown(design_params[1]) || ncoef < 6 || ncoef > 10)
       error("tests/cases/top/params.hex did not load");
 
-    reset_all();
-    u_axi.skew = skew;
-    u_stream.skew = skew;
-    u_axi.monitor_on = 1;
-    u_stream.monitor_on = 1;
-    u_regulator.monitor_on = 1;
-    judged = 1;
+    // Runs from a random start apply their own resets and turn the monitors on
+    if (random_start) begin
+      @(posedge clk_core);
+      u_axi.skew = skew;
+      u_stream.skew = skew;
+    end else begin
+      reset_all();
+      u_axi.skew = skew;
+      u_stream.skew = skew;
+      u_axi.monitor_on = 1;
+      u_stream.monitor_on = 1;
+      u_regulator.monitor_on = 1;
+      judged = 1;
+    end
 
     if (test == "workload")
       test_id = 1;
@@ -2174,6 +2568,12 @@ module bpa_top_tb;
       test_id = 7;
     else if (test == "resets")
       test_id = 8;
+    else if (test == "transfers")
+      test_id = 9;
+    else if (test == "reset_alone")
+      test_id = 10;
+    else if (test == "reset_together")
+      test_id = 11;
     else
       error($sformatf("unknown test %0s", test));
     if (test_id != 0)
