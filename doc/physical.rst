@@ -374,6 +374,77 @@ fast       108.1      113.3      120.3
 
 The top delivers ``clk`` to each partition early by the mean at each corner.
 
+Planned and synthesized size
+----------------------------
+
+The block was planned at 114,000 cells, 25,000 for each partition and 14,000
+for the top. At synthesis the partition has 25,375 standard cells (run C) and
+the top 19,017 (T6, with the four partitions and the two ping-pong SRAMs as
+six more instances), so the whole block has 19,017 + 4 x 25,375 = 120,517,
+or 6% over the plan. The partition is within 2% of its estimate, because the
+filter length was chosen for it (specification, RRC filter). The top is 36%
+over, and the table shows where its cells are.
+
+The synthesized netlist (build/bpa_top/synth.v) is flat, and only about
+4,200 of its cells keep hierarchical names (the flops, the clamps and the
+clock gates). We counted every other cell with the unit whose flops or named
+nets it drives, following its fan-out, and the few cells that drive only
+ports or partition pins with the unit that drives them. Counting by fan-in
+instead moves up to 500 cells between the divider, the stream and the
+clamps, so a row is good to about that, while the total is exact. Area is
+the cells' Liberty area.
+
+=========================================== ====================== ======= ====== =========== ==========
+unit                                        module                 cells   flops  buffers and area (um2)
+                                                                                  inverters
+=========================================== ====================== ======= ====== =========== ==========
+register file                               bpa_regfile            5,876   889    2,043       701.3
+dB conversion                               bpa_db_conv,           3,201   401    524         403.4
+                                            bpa_log2_table
+divider                                     bpa_divider            2,717   484    497         365.5
+result stream                               bpa_stream_out         1,758   319    323         223.5
+readout control and packing                 bpa_readout            1,375   300    297         181.3
+clamps and capture flops                    bpa_clamp_bank,        1,225   596    24          228.0
+                                            bpa_clamp
+partition bus master                        bpa_pb_master          697     93     223         78.5
+AXI4-Lite slave                             bpa_axi_slave          460     110    117         60.7
+commands                                    bpa_command            323     76     61          43.4
+TAP                                         bpa_tap                302     105    81          56.5
+ping-pong buffer and its BIST collar        bpa_pingpong           297     4      55          28.6
+sample registers                            bpa_sample_regs        275     134    135         45.5
+power sequencer                             bpa_seq                248     42     49          31.6
+memory BIST controller                      bpa_mbist              236     38     53          29.4
+clock muxes and gates, reset synchronizers  bpa_clk_rst            23      6      10          4.4
+test_mode inverter, tie of scan_out[9:8]    bpa_top                4       0      3           0.2
+total                                                              19,017  3,597  4,495       2,481.8
+=========================================== ====================== ======= ====== =========== ==========
+
+The largest part is the readout's arithmetic. It converts one bin per cycle
+to hold the readout goal of 1.02 cycles per bin, so the division and the dB
+conversion are pipelined in full. The divider has 12 stages, each comparing
+the partial remainder with d, 2d and 3d at once, and the dB conversion has
+nine stages with the LOG table (256 entries of 25 bits) in logic and two
+products. Together they hold 5,918 cells, 31% of the top.
+
+Almost a quarter of the top's cells are buffers and inverters. The kit's DFFHQNx1
+has only an inverted output, and 1,938 of the 2,286 inverters sit directly
+on a flop's output. The synthesis script (ABC's speed script) also splits
+nets of high fan-out into buffer trees of ten loads. The register file alone
+holds 1,258 buffers, which carry its decoded address and write data, its
+write enables and its synchronous reset to its 889 flops and its read
+multiplexer. Those flops hold the 704 configuration bits of the four
+channels, the timeout and interrupt registers, the decoded access and the
+two registered words of the read multiplexer.
+
+Every partition output bit passes a clamp and, except the scan outputs, a
+capture flop, which gives 604 AND2 clamps and 596 flops. BIST and scan add
+little. The BIST controller has 236 cells, and the ping-pong collar is part
+of that buffer's 297. The top's two chains are stitched after global
+placement by swapping DFFHQNx1 flops for SDFHx1 (3,481 of the 3,482 in the
+final netlist), so scan adds no cells. The count then grows to 22,559 after
+the ECO, mostly with the clock tree's and the repairs' buffers (4,530 BUFx2
+against 2,164 at synthesis), and stays under the top's limit of 28,000.
+
 Top floorplan
 -------------
 
