@@ -11,9 +11,9 @@ Top ports
 North edge, west to east: ``smp0_vld`` to ``smp3_vld``, then ``smp0_i[b]``,
 ``smp1_i[b]``, ``smp2_i[b]``, ``smp3_i[b]`` for b = 0 to 15, then the result
 stream centred on the die with ``clk_core`` at its west end and ``clk_cfg`` at
-its east end, then the Q bits in the same order as the I bits. South edge:
-AXI4-Lite at the centre, the triggers, the power handshake, the resets and the
-test pins.
+its east end, then the Q bits in the same order as the I bits. South edge,
+west to east: the triggers, the power handshake and the resets, AXI4-Lite at
+the centre, then the TAP and scan pins.
 
 ==================== ===== ======= ========== ========================================
 port                 dir   width   clock      function
@@ -48,13 +48,15 @@ axi_rready           in    1       clk_cfg
 axi_irq              out   1       clk_cfg    level interrupt
 trig_ext             in    1       clk_core   external trigger, rising edge
 trig_slot            in    1       clk_core   slot strobe, rising edge
-pwr_ba_req           out   1       clk_core   VDD_BA request to the regulator
+pwr_ba_req           out   1       clk_core   VDD_BA request to the regulator,
+                                              held at 1 in test mode
 pwr_ba_good          in    1       async      VDD_BA power good
 rst_core_n           in    1       async      clk_core domain reset, active low
 rst_cfg_n            in    1       async      clk_cfg domain reset, active low
 tck                  in    1                  test clock, 50 MHz
 tms, tdi             in    1       tck        TAP
-tdo                  out   1       tck        TAP, changes on the falling edge
+tdo                  out   1       tck        TAP, changes on the falling edge,
+                                              low outside Shift-IR and Shift-DR
 trst_n               in    1       async      TAP reset, active low
 test_mode            in    1       static     test mode
 scan_en              in    1       tck        scan shift enable
@@ -70,10 +72,12 @@ straight from flops.
 Partition ports
 ---------------
 
-Every input is registered at the partition's north edge and every output comes
-straight from a flop with reset. All ports are on ``clk`` unless stated.
-``cfg_*`` are launched by clk_cfg in the top, and ``st_*`` are read by the
-register file on clk_cfg.
+Every input goes straight to a flop (``cfg_*`` to the run's shadow
+registers, loaded at arming), and ``rst_n`` is the synchronous reset of those
+flops. Every output comes straight from a flop with reset. All ports are on
+``clk`` unless stated. ``cfg_*`` are launched by clk_cfg in the top, and
+``st_*`` are read by the register file on clk_cfg. Their timing and slew
+budgets are in the specification, "Partition boundary" section.
 
 ==================== ===== ======= ==============================================
 port                 dir   width   function
@@ -132,22 +136,39 @@ scan_in              in    2       scan chain inputs
 scan_out             out   2       scan chain outputs
 ==================== ===== ======= ==============================================
 
-A partition bus request is answered by ``pb_ack`` between 1 and 8 cycles
-after ``pb_req`` is sampled. The readout port's latency is fixed at three
-cycles. The BIST collar compares two edges after a read is sampled.
+A partition bus request is answered by ``pb_ack`` four cycles after
+``pb_req`` is sampled. The readout port's latency is fixed at three cycles.
+The BIST collar compares two edges after a read is sampled.
+
+Requests that meet at the partition's pins have these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``ctl_arm`` and ``ctl_trig`` in one cycle
+     - The channel arms, and the soft trigger is dropped with the events
+       pending at arming.
+   * - ``ctl_abort`` in the cycle of ``ctl_arm`` or ``ctl_release``
+     - The channel goes or stays IDLE.
+   * - ``pb_req`` for a sum read while ``rd_en`` reads
+     - ``rd_en`` takes the sum banks, and the bus answers with a bin of the
+       readout.
+   * - ``pb_req`` while ``bist_en`` is high
+     - answered, nothing changes, read data not defined
 
 Register map
 ------------
 
-The AXI4-Lite slave runs on clk_cfg. Addresses are byte addresses of 32-bit
-registers, and address bits [1:0] are ignored. A write with ``axi_wstrb`` other
-than 1111 is refused with SLVERR and changes nothing. Unmapped addresses answer
-DECERR whatever the strobes, reads with data 0. Reserved bits read 0 and
-ignore writes. A write to a read-only register is ignored and answered OKAY,
-and a read of a write-only register returns 0. In CTRL, abort wins over arm
-and soft trigger in the same write, and a refused arm refuses the whole
-write. In PWR_CTRL each bit is judged on its own. A PWR_TIMEOUT of 0 times
-out at once.
+The AXI4-Lite slave runs on clk_cfg and serves one access at a time.
+Addresses are byte addresses of 32-bit registers, and address bits [1:0] are
+ignored. A write with ``axi_wstrb`` other than 1111 is refused with SLVERR and
+changes nothing. Unmapped addresses answer DECERR whatever the strobes, reads
+with data 0. Reserved bits read 0 and ignore writes. A write to a read-only
+register is ignored and answered OKAY, and a read of a write-only register
+returns 0. A PWR_TIMEOUT of 0 times out at once.
 
 Global registers:
 
@@ -170,9 +191,11 @@ offset  name          access fields
 0x001C  BIST_STATUS   RO     [17:0] fail per SRAM: 4N+0 mask, 4N+1 sum bank 0,
                              4N+2 sum bank 1, 4N+3 history of partition N,
                              [16] ping-pong half 0, [17] half 1;
-                             [21:18] partition N untested; [22] done; [23] busy
-0x0020  RD_STATUS     RO     [0] readout busy, [2:1] channel, [15:8] frames
-                             sent (wraps)
+                             [21:18] partition N untested (the four bits are
+                             equal); [22] done; [23] busy
+0x0020  RD_STATUS     RO     [0] readout busy, [2:1] channel of the frame in
+                             the readout or of the last one (3 after reset),
+                             [15:8] frames sent (wraps)
 ======= ============= ====== ===================================================
 
 Channel N registers at ``0x1000 * (N + 1)``:
@@ -204,47 +227,159 @@ partition bus, and the response waits for it.
 Where requests meet
 -------------------
 
-========================================== ======================================
-case                                       outcome
-========================================== ======================================
-AXI write and read both pending            the write is served first, so a read
-                                           of the same address returns the new
-                                           value
-configuration write (CFG_RUN, CFG_SIZE,    SLVERR, nothing changes, from the
-THR_HI, THR_LO, COEF) to a locked channel  arming write until the channel is
-                                           IDLE again (STATUS.locked)
-arm of a locked channel                    SLVERR, ignored
-arm while VDD_BA is not ON or BIST runs    SLVERR, ignored
-abort of an IDLE channel                   OKAY, no effect
-abort in ARMED or CAPTURE                  the run is discarded, channel IDLE,
-                                           unlocked
-abort in DONE                              the run is discarded. A frame of it
-                                           in progress ends with status 3.
-soft trigger                               OKAY in every state. It counts only in
-                                           ARMED or CAPTURE with TRIG_SEL[3] set
-mask read or write in ARMED or CAPTURE     SLVERR, mask unchanged
-sum read in ARMED or CAPTURE, or during    SLVERR
-the channel's readout
-sum write                                  SLVERR
-mask or sum access while VDD_BA is not ON  SLVERR from the bus master
-or BIST runs
-power-up request not in OFF, or in OFF    SLVERR, ignored
-while the synchronized ``pwr_ba_good`` is
-still high (the rail of a ``rst_core_n``
-alone is still discharging)
-power-down request not in ON               SLVERR, ignored
-power-down during a partition access       the access completes first (DRAIN)
-power-down during a readout frame          the frame ends with status 1
-loss of ``pwr_ba_good`` in ON              clamps close at once, runs end, a
-                                           frame ends with status 2, loss flag
-                                           and interrupt
-BIST start while a channel is not IDLE,    SLVERR, ignored
-the readout or stream is busy, or BIST
-runs
-BIST while VDD_BA is off                   ping-pong SRAMs tested, partitions
-                                           reported untested
-readout of a channel that is not DONE      never started
-========================================== ======================================
+These are the outcomes when two requests reach one register or resource, or
+when a request meets a state that refuses it.
+
+Registers and the AXI slave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a write and a read both pending at the slave
+     - The slave serves one access at a time. A write whose address and data
+       have both been taken goes ahead of a pending read, so a read of the
+       same address returns the new value. A read taken before the write's
+       data is served first and returns the old value.
+   * - configuration write (CFG_RUN, CFG_SIZE, THR_HI, THR_LO, COEF) to a
+       locked channel
+     - SLVERR, nothing changes. The lock lasts from the arming write until
+       the channel is IDLE again (STATUS.locked).
+   * - IRQ_STATUS write that clears a bit in the cycle its event comes
+     - The event wins and the bit stays set.
+   * - PWR_TIMEOUT write during UP_WAIT or DOWN_WAIT
+     - The new limit applies at once. A limit already passed times out in the
+       next cycle.
+
+Channel commands (CTRL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - arm of a locked channel, which covers its own run and readout
+     - SLVERR, ignored. Another channel can be armed during a readout.
+   * - arm while VDD_BA is not ON or BIST runs
+     - SLVERR, ignored
+   * - arm and soft trigger in one write
+     - The channel arms, and the soft trigger is dropped with the events
+       pending at arming. When the arm is refused, the whole write is
+       refused.
+   * - abort with arm or soft trigger in one write
+     - Only the abort is carried out.
+   * - abort of an IDLE channel
+     - OKAY, no effect
+   * - abort in ARMED or CAPTURE
+     - The run is discarded, and the channel is IDLE and unlocked.
+   * - abort in DONE
+     - The run is discarded. A frame of it in progress ends with status 3. A
+       frame whose last bin was read before the abort arrived ends normally,
+       and a frame not yet started is never sent.
+   * - soft trigger
+     - OKAY in every state. It tags a sample only when TRIG_SEL[3] of the run
+       is set, and the tag becomes a trigger only in ARMED or CAPTURE.
+   * - commands in quick succession
+     - Carried out in order. A command waits until the pulse of the one
+       before has left.
+
+Mask and sum windows (partition bus):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - mask read or write in ARMED or CAPTURE
+     - SLVERR, mask unchanged
+   * - sum read in ARMED or CAPTURE, or during the channel's readout
+     - SLVERR
+   * - sum write
+     - SLVERR
+   * - mask or sum access while VDD_BA is not ON or BIST runs
+     - SLVERR from the bus master
+   * - VDD_BA lost while an access waits for its answer
+     - SLVERR
+   * - mask access during the channel's readout
+     - Carried out, because the mask has an SRAM of its own.
+   * - BIST started over the TAP while a mask or sum access waits for its
+       answer
+     - The access is answered OKAY, but a read may return data that is not
+       the stored value and a write may be lost. BIST then overwrites the
+       masks and sums.
+
+Power (PWR_CTRL and pwr_ba_good):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - power-up request not in OFF, or in OFF while the synchronized
+       pwr_ba_good is still high (the rail of a rst_core_n alone is still
+       discharging)
+     - SLVERR, ignored
+   * - power-down request not in ON
+     - SLVERR, ignored
+   * - power-up and power-down in one write
+     - Each bit is judged on its own. The one that fits the state is carried
+       out, and the answer is SLVERR because the other is refused.
+   * - power-down during a partition access, a command pulse or BIST
+     - DRAIN waits for them.
+   * - power-down during a readout frame
+     - The frame ends with status 1. A DONE channel whose frame has not
+       started gets no frame.
+   * - loss of pwr_ba_good in ON or DRAIN
+     - The clamps close at once, the runs end, a frame ends with status 2,
+       and the loss flag and interrupt are set.
+
+Memory BIST and readout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - BIST start while a channel is not IDLE or is locked, the readout or
+       stream is busy, or BIST runs
+     - SLVERR over AXI, ignored. Over the TAP the start is dropped.
+   * - BIST starts over AXI and the TAP in the same clk_core cycle
+     - The AXI write is carried out and the TAP start is dropped, as it is in
+       a cycle with any other AXI command. A start in the cycle after another
+       is refused. MBIST_STATUS shows whether a TAP start was taken (busy,
+       then done).
+   * - BIST while VDD_BA is not ON
+     - The ping-pong SRAMs are tested and the partitions reported untested,
+       also when VDD_BA comes on during the run.
+   * - readout of a channel that is not DONE
+     - never started
+   * - several channels DONE
+     - Read in turn from the channel after the one read last.
+
+Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - rst_core_n while an access waits for clk_core
+     - The access is carried out after the reset. A command carried out in
+       the last clk_core cycle before the reset, before clk_cfg saw its
+       answer, is carried out again after it.
+   * - rst_cfg_n during an access
+     - The access gets no response. A command takes effect only when clk_core
+       took it before the reset.
+   * - rst_cfg_n within 8 clk_core cycles after an arming write's response
+     - The run may arm with the reset configuration, because the shadows load
+       when the arm pulse reaches the partition.
 
 Locking covers the clk_cfg side of a run. A channel locks at the arming write
 and unlocks when it returns to IDLE: at the end of its readout, an abort, a
@@ -253,10 +388,9 @@ reads IDLE with no command in flight and no frame of its own in the readout.
 
 A frame that ends early keeps its complete data words. Bins read after the
 clamps closed and before the sequencer saw a power loss read as 0 and appear
-as 0x8000, and the trailer's status is then 2. A BIST start refused over the
-TAP is dropped. The untested flags stay set from a power-down until a BIST run
-with VDD_BA on, and DRAIN waits for a running BIST to finish. The
-power-down-done interrupt is raised at every move from DOWN_WAIT to OFF.
+as 0x8000, and the trailer's status is then 2. The untested flags stay set
+from a power-down until a BIST run with VDD_BA on. The power-down-done
+interrupt is raised at every move from DOWN_WAIT to OFF.
 
 Arming, samples and triggers at the top
 ---------------------------------------

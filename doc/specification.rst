@@ -50,11 +50,14 @@ rounded and saturated::
     y[n] = sat16((acc[n] + 2^14) >> 15)
 
 where ``>>`` is an arithmetic shift (floor) and ``sat16`` limits to -32768 to
-32767. I and Q share ``M + 1`` multipliers of 17 x 16 bits, I in the first
-cycle of the slot and Q in the second. The delay line holds ``NTAPS`` samples
-of each of I and Q and is cleared by the partition reset, never at arming. The
-filter, the detector and the history ring run on every accepted sample in
-every channel state. Note that the top stops the clock of an IDLE channel, so
+32767. I and Q share the multipliers, I in the first cycle of the slot and Q
+in the second. Each coefficient is split into a signed high byte and an
+unsigned low byte, so the ``2 * (M + 1)`` multipliers are 17 x 8 bits, and the
+two sets of products are summed apart and joined before the rounding. The
+result is the same as with 17 x 16 products. The delay line holds ``NTAPS``
+samples of each of I and Q and is cleared by the partition reset, never at
+arming. The filter, the detector and the history ring run on every accepted
+sample in every channel state. Note that the top stops the clock of an IDLE channel, so
 there the partition takes no samples, and its delay line and overrun flag
 keep their values until the clock runs again.
 
@@ -147,7 +150,9 @@ arming rule. In CAPTURE it is accepted when it also lies at least ``N``
 samples after the trigger that started the current burst, where
 ``N = NBINS * 2^L`` is the burst length. Every trigger in ARMED or CAPTURE
 that is not accepted increments the ignored-trigger count (16 bits,
-saturating). Triggers in IDLE or DONE are not counted.
+saturating). Triggers in IDLE or DONE are not counted, and neither are those
+that come after the last element of the run's last burst was captured and
+before the channel enters DONE.
 
 A trigger accepted at output ``j`` starts a burst that captures the delayed
 elements of outputs ``j`` to ``j + N - 1``, which are ``p[j - PRETRIG]`` to
@@ -200,19 +205,28 @@ back, both halves, in the second cycle of the next slot, so a read and a write
 never meet on one port. With ``L = 0`` two bins can reach one bank in
 consecutive slots (``NBINS = 1``, or any odd ``NBINS`` when one burst follows
 another), and they can share a word. Every read therefore compares its bank
-and word with each write still in flight, and takes the newest data from the
-bypass.
+and word with the write still in flight when its data returns, and takes that
+write's word from the bypass when they match.
 
 Partition bus
 -------------
 
 The top reaches the mask (read and write of one lane) and the sums (read of one
 bin) over a narrow request and response bus on ``clk_core``. One request is
-outstanding at a time. A request is answered with ``pb_ack`` within 8 cycles.
-Access is allowed in IDLE and DONE. In ARMED and CAPTURE it is answered with
-``pb_err`` and changes nothing. A sum write is never sent (the top refuses it).
-The top refuses a sum read during the channel's readout, because both use the
-banks' single port.
+outstanding at a time. When ``pb_req`` is sampled at edge ``k``, ``pb_ack``
+is launched at edge ``k + 4`` with ``pb_err`` and ``pb_rdata``. A mask write
+reads the word, merges its lane and writes the word back before the answer.
+
+Access is allowed in IDLE and DONE, judged by the state when the request is
+sampled. In ARMED and CAPTURE it is answered with ``pb_err`` and changes
+nothing, and so is a sum write, which the top never sends. An access taken in
+the cycle before an arm still ends long before the run's first mask or sum
+access, which needs at least ``NTAPS`` samples after the arm.
+
+A sum read and the readout port share the banks' single port. When both reach
+a bank in the same cycle the readout takes it, and the sum read returns the
+readout's bin instead of its own. The top therefore refuses a sum read during
+the channel's readout.
 
 Readout port
 ------------
@@ -221,7 +235,8 @@ Readout port
 shows the sum three cycles later: when ``rd_en`` is sampled at edge ``k``,
 ``rd_sum`` is launched at edge ``k + 3`` and captured by the top at
 ``k + 4``. The port reads only in DONE, and ``rd_sum`` is 0 for a read in any
-other state.
+other state. The integrator's last write-back comes before the channel enters
+DONE, so the readout never meets it.
 
 Memory BIST collar
 ------------------
@@ -233,7 +248,53 @@ background bit ``bist_bg`` in every bit of the word. A read compares every bit
 of the word with ``bist_exp`` two edges after the read is sampled, and a
 mismatch sets the SRAM's sticky fail flag. ``bist_clr`` clears the flags. The
 history SRAM takes only addresses below 64 and ignores the others. A
-partition bus access during BIST is answered but changes nothing.
+partition bus access during BIST is answered but changes nothing, and its
+read data is not defined.
+
+Partition boundary
+------------------
+
+Every partition input goes straight to a flop and every output comes
+straight from a flop, so each path between the top and a partition is one
+register-to-register cycle shared by the two levels. Each side of a partition
+port gets 55% of the period outside the partition, counted from the mean
+clock arrival at the partition's registers. The partition's constraints
+therefore give 488.9 ps to the top and leave 400 ps to the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the partition (ps)
+   * - ``rst_n``, ``smp_*``, ``trig_*``, ``ctl_*``, ``pb_*`` inputs,
+       ``rd_en``, ``rd_addr``, ``bist_*`` inputs, ``scan_en``, ``scan_in``
+     - clk_core
+     - 488.9 in
+   * - ``pb_ack``, ``pb_err``, ``pb_rdata``, ``rd_sum``, ``bist_fail``,
+       ``scan_out``
+     - clk_core
+     - 488.9 out
+   * - ``cfg_*``
+     - clk_cfg, virtual
+     - 488.9 in
+   * - ``st_*``
+     - clk_cfg, virtual
+     - 488.9 out
+   * - every port in shift mode
+     - tck
+     - 11,000 in and out
+
+Minimum delays are 0. The virtual clk_cfg has a period of 1,777.8 ps, edges
+aligned with clk_core and clk_core's mean insertion delay as its latency,
+because it reaches no register inside the partition.
+
+The top delivers every partition input within 200 ps of slew at the slow
+corner (SS). The partition's constraints time its inputs with that input
+transition, and each data input has a port buffer at its pin, so the top's
+wire ends on one small load. The partition's Liberty views carry 200 ps as
+each input pin's ``max_transition``, which the top's repair holds. Outputs are
+timed into 4 fF.
 
 Top
 ---
@@ -269,19 +330,22 @@ rst_core_n     16 clk_core     Resets the clk_core logic. The sequencer returns 
                                OFF with the clamps set, ``pwr_ba_req`` low and the
                                partition resets asserted, so every run ends and
                                every channel is unlocked. The AXI slave answers
-                               accesses that need clk_core logic (commands,
-                               status, partition bus) only after the reset ends.
+                               commands, partition bus accesses and reads of the
+                               status registers and COEF only after the reset
+                               ends. An access that waits for clk_core when the
+                               reset begins is carried out after it.
 rst_cfg_n      8 clk_cfg       Resets the AXI4-Lite slave and the register file
                                to their reset values. A run in progress goes on
                                with the configuration in its partition's shadow
                                registers, and its result is unchanged. The
                                slave holds its ready outputs low during the
-                               reset.
+                               reset. An access in progress gets no response.
 trst_n         2 tck           Resets the TAP to Test-Logic-Reset with IDCODE in
                                the instruction register. A running BIST goes on.
-partition      16 clk_core     Driven by the sequencer. Clears every register of
-                               the partition, the filter's delay line and all
-                               pipelines included.
+partition      16 clk_core     Driven by the sequencer. Clears every state and
+                               valid register of the partition, the filter's
+                               delay line included. Data registers behind a
+                               valid have no reset.
 ============== =============== ===================================================
 
 The minimum lengths cover the two-flop release synchronizers and the
@@ -291,11 +355,14 @@ a reset ends is accepted normally.
 Partition clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each partition clock has one gate. It is on while VDD_BA is on and the channel
-is ARMED, CAPTURE or DONE or is being read out, during a partition bus access
-or a BIST run, and while ``rst_core_n`` or the partition reset is asserted.
-The bus master, the readout and the arm command turn it on two cycles before
-their first request and keep it on until the last response.
+Each partition clock has one gate. While VDD_BA is on (ON and DRAIN) the gate
+is on when the channel is locked, is not IDLE, is being read out or has a
+command on its way, during a partition bus access to it and during a BIST
+run. It is also on in UP_RESET, where the partitions are clocked in reset,
+and while ``rst_core_n`` is asserted. In OFF and DOWN_WAIT the clocks are
+gated. The bus master, the readout and the command logic turn the gate on at
+least two cycles before their first request and keep it on until the last
+response.
 
 Power sequencer
 ~~~~~~~~~~~~~~~
@@ -312,12 +379,16 @@ OFF          Clamps set, partition resets asserted, clocks gated,
              ``pwr_ba_req`` low. A power-up request starts UP_WAIT.
 UP_WAIT      ``pwr_ba_req`` high. Waits for the synchronized ``pwr_ba_good``.
 UP_RESET     The partitions are clocked in reset for 16 cycles, then the clamps
-             are cleared and the resets released.
+             are cleared and the resets released. ON follows three cycles
+             later, once the cleared clamp enables have passed their
+             synchronizers.
 ON           Normal operation.
 DRAIN        Planned power-down. New partition bus accesses get SLVERR from
-             the bus master, an outstanding one is waited for, the channels'
-             runs are ended and a readout frame in progress is closed with the
-             power-down status.
+             the bus master, and the readout starts no new frame and closes
+             a frame in progress with the power-down status. An outstanding
+             bus access, a command on its way to a partition and a running
+             BIST are waited for. The runs end in DOWN_WAIT, when the
+             partition resets are asserted.
 DOWN_WAIT    Clamps set, partition resets asserted, clocks gated,
              ``pwr_ba_req`` low. Waits for the synchronized ``pwr_ba_good`` to
              fall, then enters OFF.
@@ -326,8 +397,10 @@ DOWN_WAIT    Clamps set, partition resets asserted, clocks gated,
 A timeout counter runs in UP_WAIT and DOWN_WAIT with the limit
 ``PWR_TIMEOUT * 16`` cycles. An UP_WAIT timeout drops ``pwr_ba_req``, sets the
 error flag and goes to DOWN_WAIT. A DOWN_WAIT timeout sets the error flag and
-stays in DOWN_WAIT with the clamps still set. A power-up request is accepted
-only in OFF and a power-down request only in ON.
+stays in DOWN_WAIT with the clamps still set. The limit is read in every
+cycle, so a new ``PWR_TIMEOUT`` applies at once. A power-up request is
+accepted only in OFF with the synchronized ``pwr_ba_good`` low, and a
+power-down request only in ON.
 
 The clamp-enable flops are non-scan flops with an asynchronous set from
 ``pwr_ba_good`` low. A flop keeps its value until the sequencer clears it at
@@ -348,16 +421,18 @@ Clamps
 
 Every partition output bit passes one clamp cell in the top, placed at the
 partition's output pin: a kit AND2 cell, which clamps the output to 0, behind
-the wrapper ``bpa_clamp``. Every partition output is inactive at 0, so no
-output needs a clamp to 1. The clamp's enable is the partition's clamp-enable
-flop AND NOT ``test_mode``, so scan shift never closes a clamp on a
-partition's scan output.
+the wrapper ``bpa_clamp``. A top flop captures each clamped output. Every
+partition output is inactive at 0, so no output needs a clamp to 1. The
+clamp's enable is the partition's clamp-enable flop AND NOT ``test_mode``, so
+scan shift never closes a clamp on a partition's scan output.
 
 Readout
 ~~~~~~~
 
 When a channel is DONE and the readout is free, the readout starts a frame for
-it, taking DONE channels in turn from the one after the channel read last. It
+it, taking DONE channels in turn from the one after the channel read last.
+Frames start only while VDD_BA is ON and no BIST runs, so a DONE channel
+whose frame has not started when VDD_BA leaves ON gets no frame. The readout
 reads bins 0 to ``NBINS - 1`` at one bin per cycle and divides each sum by the
 burst count with an exact floor division. Divisor and bin count are taken
 from the partition's status outputs, not from the register file. The mean
@@ -393,9 +468,10 @@ trailer    content
 others     0
 ========== ==============================================================
 
-A frame that ends early (status 1 to 3) holds the data words written so far
-and then its trailer. At the end of the frame the readout sends the release
-command, and the channel returns to IDLE.
+A frame that ends early (status 1 to 3) holds the complete data words written
+so far and then its trailer, and a word with only some lanes filled is
+dropped. At the end of the frame the readout sends the release command, and
+the channel returns to IDLE.
 
 Ping-pong buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +479,14 @@ Ping-pong buffer and stream
 The buffer is two 256 x 64 SRAMs. The readout writes a frame into one half
 while the stream sends the other, and the halves swap at frame ends. A frame
 starts only into an empty half, so a frame never stalls once it starts. The
-stream is an AXI4-Stream master with registered outputs and follows the usual
-rules: a word is transferred when ``res_tvalid`` and ``res_tready`` are both
-high, and ``res_tvalid`` never falls before that.
+readout writes a half only until the frame's end marks it full, and the stream
+reads it only while it is full, so the two never use one SRAM in the same
+cycle. The next frame can start into the other half while the last bins of
+the previous one are still in the readout's pipeline.
+
+The stream is an AXI4-Stream master with registered outputs and follows the
+usual rules: a word is transferred when ``res_tvalid`` and ``res_tready`` are
+both high, and ``res_tvalid`` never falls before that.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -416,10 +497,17 @@ The controller runs March C- on all 18 SRAMs at once::
 
 over addresses 0 to 255, where the history SRAMs see only addresses below 64.
 It is started by a write of ``BIST_CTRL`` or by the TAP instruction
-MBIST_CTRL. A start is refused while a channel is not IDLE or the readout or
-stream is busy. BIST destroys the masks and sums. The partitions' SRAMs are
-reported untested while VDD_BA is off, and during BIST the channels cannot be
-armed.
+MBIST_CTRL. A start is refused while a channel is not IDLE or is locked, while
+the readout or stream is busy and while BIST runs. When an AXI command is
+carried out in the same clk_core cycle as a TAP start, the command goes ahead
+and the TAP start is dropped, like a refused one. A run takes 2,572 clk_core
+cycles from its start to done (2,560 SRAM operations, the set-up and the
+tail). BIST destroys the masks and sums, and during BIST the channels cannot
+be armed.
+
+The partitions take part only when VDD_BA is ON at the start. Otherwise they
+are left out for the whole run and reported untested, and their untested flag
+is set again whenever the sequencer leaves ON and DRAIN.
 
 TAP
 ~~~
@@ -429,17 +517,22 @@ register on ``tck``, reset by ``trst_n``. The block has no pads and so no
 boundary-scan register. EXTEST and SAMPLE/PRELOAD are left to the chip's own
 boundary scan, and their opcodes select BYPASS like every unused opcode.
 
-=========== ======== ====================================================
-instruction opcode   data register
-=========== ======== ====================================================
-IDCODE      0001     32 bits, ``0x1B9A0001``
-MBIST_CTRL  1000     1 bit. Update-DR with 1 starts a BIST run.
-MBIST_STATUS 1001    24 bits, captured from ``BIST_STATUS`` bits [23:0]
-BYPASS      1111     1 bit
-=========== ======== ====================================================
+============ ======== ====================================================
+instruction  opcode   data register
+============ ======== ====================================================
+IDCODE       0001     32 bits, ``0x1B9A0001``
+MBIST_CTRL   1000     1 bit. Update-DR with 1 starts a BIST run.
+MBIST_STATUS 1001     24 bits, captured from ``BIST_STATUS`` bits [23:0]
+BYPASS       1111     1 bit
+============ ======== ====================================================
 
 The instruction register captures ``0001`` in Capture-IR. ``tdo`` changes on
-the falling edge of ``tck``.
+the falling edge of ``tck`` and is driven low outside Shift-IR and Shift-DR,
+because the block has no pad to leave inactive.
+
+Each bit of the MBIST_STATUS register passes its own two-flop synchronizer to
+``tck``. A capture within two ``tck`` cycles of a change can mix old and new
+bits, so the fail bits are read once done is set and busy is clear.
 
 Modes
 -----
@@ -474,11 +567,10 @@ the readout streaming, with the estimated SRAM loads of 4.0 mW (256 x 128),
 Bumps sit on a 50 um grid with one row on the spine's centre line and no 16 um
 footprint over a channel. Eight columns, two over each partition, and four
 rows fit the die. The bump script derives the column offset from the
-partition and channel widths (x = 8.384 + 50k um and y = 160, 110, 60 and
-10 um on the current floorplan) and stops if a footprint would reach a
-channel. A site is
-VDD where column plus row index is even and VSS otherwise, which gives 4
-VDD_AON bumps on the spine row and 3 VDD_BA bumps over each partition. The
-pads belong to the package and are not drawn, because M9 shapes are limited to
+partition and channel widths (x = 8.38 + 50k um and y = 160.002, 110.002,
+60.002 and 10.002 um on the current floorplan) and stops if a footprint
+would reach a channel. A site is VDD where column plus row index is even and
+VSS otherwise, which gives 4 VDD_AON bumps on the spine row and 3 VDD_BA
+bumps over each partition. The pads belong to the package and are not drawn, because M9 shapes are limited to
 2 um width. Each rail is fed at the M9 strap points under its own bump
 footprints.
