@@ -36,3 +36,10 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_64x28 = 0.8 }
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 2.0
+
+# Outline at 53% utilization, fixed at RTL freeze: synthesized cells and the
+# four SRAMs over 0.53, width rounded up to 40 sites and height to rows,
+# 84.24 x 136.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 11510.0

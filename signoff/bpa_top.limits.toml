@@ -66,3 +66,9 @@ macro_mw = { fakeram_256x64 = 2.5 }
 [[goal]]
 figure = "bench_readout_cycles_per_bin"
 max = 1.02
+
+# Outline fixed at RTL freeze: four partitions of 84.24 um, three 9.936 um
+# channels and a 2:1 die, 366.768 x 183.384 um
+[[goal]]
+figure = "die_area_um2"
+max = 67260.0
