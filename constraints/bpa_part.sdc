@@ -50,10 +50,15 @@ if {$mode eq "func"} {
 }
 
 # Boundary electrical
-# Drivers are left out of the session that writes timing views, because
+# The top delivers its signals to the partition's input pins within the
+# boundary slew budget, which the partition's timing views carry as each
+# input's max_transition for the top's repair. The clock keeps a driver,
+# which is left out of the session that writes timing views, because
 # write_timing_model adds the driver's delay to every arc.
+set ::boundary_slew 200
+set_input_transition $::boundary_slew [all_inputs -no_clocks]
 if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 4 [all_outputs]
 

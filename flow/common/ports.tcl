@@ -1,11 +1,13 @@
 # Port buffers shared by both levels
 
-# Input ports that reach logic other than a buffer get a buffer of their own
-# next to the pin. Hold repair buffers most inputs, and the rest would meet a
-# gate straight at the boundary. Only instance pins are moved, because
-# insert_buffer crashed here and a port moved to another net leaves the
-# timer with a stale pin.
-proc buffer_bare_inputs {buffer_cell} {
+# Every data input gets a buffer of its own next to the pin, and the net
+# from the pin to it is kept from repair. The top's wire then ends on one
+# small input at the boundary, and the hold buffers that repair adds come
+# after the port buffer. Loads behind an unbuffered pin had up to 0.63 ns of
+# slew in flat timing, where the top's wire is in front of them. Only
+# instance pins are moved, because insert_buffer crashed here and a port
+# moved to another net leaves the timer with a stale pin.
+proc buffer_inputs {buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set buffered 0
@@ -14,14 +16,7 @@ proc buffer_bare_inputs {buffer_cell} {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set loads [$net getITerms]
-    set bare 0
-    foreach iterm $loads {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {!$bare} continue
-
+    if {[llength $loads] == 0} continue
     set name [regsub -all {[\[\]]} [$term getName] _]
     set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
     set buffered_net [odb::dbNet_create $block "port_buffer_${name}_net"]
@@ -34,6 +29,7 @@ proc buffer_bare_inputs {buffer_cell} {
     lassign [$term getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
     incr buffered
   }
   puts "Ports: $buffered inputs buffered"

@@ -42,7 +42,7 @@ read_built_sdc bpa_part slow
 report_clock_tree build/bpa_part/reports/cts_clock.txt
 
 # Port buffers
-buffer_bare_inputs BUFx2_ASAP7_75t_L
+buffer_inputs BUFx2_ASAP7_75t_L
 
 # Timing repair
 # Hold is repaired 15 ps past zero, which covers the gap between the flow's

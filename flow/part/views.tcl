@@ -17,7 +17,20 @@ set ::clock_tree_built 1
 read_sdc constraints/bpa_part.sdc
 
 file mkdir build/bpa_part/views
-write_timing_model -library_name bpa_part_$corner -cell_name bpa_part build/bpa_part/views/bpa_part_$corner.lib
+set view build/bpa_part/views/bpa_part_$corner.lib
+write_timing_model -library_name bpa_part_$corner -cell_name bpa_part $view
+
+# Boundary slew budget on every input pin, which the top's repair then holds
+set file [open $view]
+set text [read $file]
+close $file
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $::boundary_slew;"]
+if {$limited eq $text} {
+  error "views.tcl: no input pin in $view"
+}
+set file [open $view w]
+puts -nonewline $file $limited
+close $file
 
 # Insertion delay
 report_clock_tree build/bpa_part/reports/views_clock_$corner.txt
