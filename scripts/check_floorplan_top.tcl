@@ -135,6 +135,75 @@ set layers [lsort -unique [concat [lmap pin $north {lindex $pin 2}] [lmap pin $s
 check "pins on M7 or below" [expr {[llength [lsearch -all -inline -regexp $layers {^M[89]$|^Pad$}]] == 0}] "layers $layers"
 check "south pins on M7, above the partitions' layers" [expr {[lsort -unique [lmap pin $south {lindex $pin 2}]] eq "M7"}] "south layers [lsort -unique [lmap pin $south {lindex $pin 2}]]"
 
+# Pin access: no supply shape on a pin's layer within 0.25 um of its column
+# over 20 um from the edge, and no end of a supply shape on the layer below
+# within 0.25 um of the pin and 1 um past it, from where the router leaves
+# the pin sideways
+proc supply_boxes {layer} {
+  set boxes {}
+  set block [ord::get_db_block]
+  foreach name {VDD_AON VDD_BA VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer box
+        if {[$shape_layer getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set reach [expr {round(0.25 * $dbu)}]
+set band [expr {round(20 * $dbu)}]
+set past [expr {round(1.0 * $dbu)}]
+set shapes [dict create]
+set blocked_pins {}
+foreach pin [concat $north $south] {
+  set port [$block findBTerm [lindex $pin 1]]
+  set box [$port getBBox]
+  set layer [lindex $pin 2]
+  set below M[expr {[string range $layer 1 end] - 1}]
+  foreach name [list $layer $below] {
+    if {![dict exists $shapes $name]} {
+      dict set shapes $name [supply_boxes $name]
+    }
+  }
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  if {[$box yMin] == 0} {
+    lassign [list 0 $band 0 [expr {[$box yMax] + $past}]] y0 y1 end_y0 end_y1
+  } else {
+    lassign [list [expr {[$die yMax] - $band}] [$die yMax] [expr {[$box yMin] - $past}] [$die yMax]] y0 y1 end_y0 end_y1
+  }
+  foreach shape [dict get $shapes $layer] {
+    lassign $shape sx0 sy0 sx1 sy1 owner
+    if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+      lappend blocked_pins "[$port getName] ($owner on $layer)"
+    }
+  }
+  foreach shape [dict get $shapes $below] {
+    lassign $shape sx0 sy0 sx1 sy1 owner
+    if {$sy0 >= $end_y1 || $sy1 <= $end_y0} continue
+    if {($sx0 > $x0 && $sx0 < $x1) || ($sx1 > $x0 && $sx1 < $x1)} {
+      lappend blocked_pins "[$port getName] (end of $owner on $below)"
+    }
+  }
+}
+check "pin access clear of supply shapes" [expr {[llength $blocked_pins] == 0}] \
+  "[llength $blocked_pins]: [join [lrange $blocked_pins 0 9] {, }]"
+
 # Supplies: VDD_BA only over the partitions, VDD_AON only over the spine, M9 no wider than 2 um
 foreach inst [$block getInsts] {
   set vdd [$inst findITerm VDD]

@@ -47,10 +47,12 @@ set count [expr {max([llength $north_west] + [llength $result] + [llength $north
 set m7_pitch [[$tech findLayer M7] getPitch]
 set pitch [expr {(([$die dx] - 2 * $corner) / ($count - 1) / $m7_pitch) * $m7_pitch}]
 
-# Supply straps on a layer that reach the edge band, as blocked x ranges
-proc blocked {layer y_low y_high} {
+# Supply shapes on a layer within a y range: the top's straps and the
+# macros' supply pins, as {x0 x1}
+proc supply_shapes {layer y_low y_high} {
   set ranges {}
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -59,6 +61,34 @@ proc blocked {layer y_low y_high} {
         lappend ranges [list [$box xMin] [$box xMax]]
       }
     }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer box
+        if {$shape_layer ne $layer} continue
+        if {[$box yMax] < $y_low || [$box yMin] > $y_high} continue
+        lappend ranges [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $ranges
+}
+
+# Blocked x ranges for pins on a layer: supply shapes on the layer itself
+# over the edge band, and the ends of supply shapes on the layer below near
+# the edge. In T6 the pins of axi_wvalid and axi_rdata[26] stood at a
+# partition's side edge, where its M6 VSS pin ends 0.72 um from the die
+# edge. Their wires left the pin on M6 into the channel and touched the end
+# of that pin (two shorts with VSS).
+proc blocked {layer y_low y_high end_low end_high} {
+  set ranges [supply_shapes $layer $y_low $y_high]
+  set below [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+  foreach shape [supply_shapes $below $end_low $end_high] {
+    lassign $shape x0 x1
+    lappend ranges [list $x0 $x0] [list $x1 $x1]
   }
   return $ranges
 }
@@ -77,7 +107,12 @@ proc place_row {names targets layer y_edge} {
   set length [expr {$dbu / 2}]
   set band [expr {20 * $dbu}]
   set low [expr {$y_edge == 0 ? 0 : $y_edge - $length}]
-  set ranges [expr {$y_edge == 0 ? [blocked $layer 0 $band] : [blocked $layer [expr {$y_edge - $band}] $y_edge]}]
+  set reach [expr {$length + $dbu}]
+  if {$y_edge == 0} {
+    set ranges [blocked $layer 0 $band 0 $reach]
+  } else {
+    set ranges [blocked $layer [expr {$y_edge - $band}] $y_edge [expr {$y_edge - $reach}] $y_edge]
+  }
   set last -1
   foreach name $names target $targets {
     set nearest [expr {$origin + round(double($target - $origin) / $step) * $step}]
