@@ -57,7 +57,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top
   flow/common/scan.tcl
 	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/straps.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/straps.tcl flow/top/grid.tcl flow/top/feed.tcl
 	$(call top_stage,flow/top/pdn.tcl,3_pdn)
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/pdn.odb flow/top/bumps.tcl
@@ -75,22 +75,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,flow/top/cts.tcl,6_cts)
 
+# Shift-mode hold at the input ports on the tree's database, in a session
+# of its own, for the port buffers of the global-route stage
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/layers.tcl \
-  flow/top/repair.tcl
+  flow/top/repair.tcl flow/top/shift_hold.tcl flow/top/shift_buffers.tcl
+	$(call top_stage,flow/top/shift_hold.tcl,7_shift_hold,SHIFT_DB=$(TOP_BUILD)/cts.odb SHIFT_SPEF= \
+	  SHIFT_REPORT=$(TOP_BUILD)/reports/shift_hold_ports.txt)
 	$(call top_stage,flow/top/global_route.tcl,7_global_route)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
-# ECO on the routed database: tie cells, slew at SS, hold in func and at the
-# input ports in shift, a second M8 strap of each rail, M7 feed straps into
-# the partitions, the ping-pong SRAMs' outer halos cleared of supply straps,
-# and the nets of the router's last violations routed again.
-# Extraction and the shift mode's port slacks run in sessions of their own.
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/eco_shift.tcl flow/top/eco.tcl \
-  flow/top/grid.tcl flow/top/feed.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl
+# ECO on the routed database: shift-mode hold at the input ports, hold in
+# func, slew at SS, and the nets of the router's last violations routed
+# again. Extraction and the shift mode's port slacks run in sessions of
+# their own.
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl \
+  flow/top/shift_buffers.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
-	$(call top_stage,flow/top/eco_shift.tcl,8_eco_shift)
+	$(call top_stage,flow/top/shift_hold.tcl,8_eco_shift,SHIFT_DB=$(TOP_BUILD)/route.odb \
+	  SHIFT_SPEF=$(TOP_BUILD)/eco.spef SHIFT_REPORT=$(TOP_BUILD)/reports/eco_shift_ports.txt)
 	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))
 
 # The final stage reads the ECO's database, or with TOP_ECO=0 the routed one

@@ -58,9 +58,10 @@ proc read_kit_corner_libs {macros corner} {
   }
 }
 
-# Cells the flow never adds. DFFHQx4 has no scan twin.
+# Cells the flow never adds, at both levels. DFFHQx4 has no scan twin.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
 proc set_kit_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
+  set_dont_use $::kit_dont_use
 }
 
 proc set_kit_rc {} {

@@ -9,7 +9,8 @@ read_db $::env(TOP_DIR)/place.odb
 source $::env(TOP_FLOW)/libs.tcl
 read_sdc $::env(TOP_SDC)
 set_kit_rc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_kit_dont_use
+derate_partition_outputs
 source $::env(TOP_FLOW)/layers.tcl
 set block [ord::get_db_block]
 
@@ -92,6 +93,8 @@ write_db $::env(TOP_DIR)/cts_tree.odb
 set sync_buffers 0
 foreach inst [$block getInsts] {
   if {![string match u_tap.*sync*.meta* [$inst getName]]} continue
+  # The tie cells of the flops' set and reset pins are named after the flops
+  if {[$inst findITerm D] eq "NULL"} continue
   set pin [get_pins [$inst getName]/D]
   set prefix [regsub -all {\W+} [$inst getName] _]_hold
   for {set k 0} {$k < 4} {incr k} {

@@ -12,9 +12,10 @@
 # max_distance, on the free place nearest to it, with vias to the
 # partition's pins of that rail (M6) and to the rail's M8 straps.
 #
-# add_partition_feeds returns the new straps as {net x0 y0 x1 y1} in
-# database units, for the caller to clear signal wires from. It uses
-# boxes_on and sbox_via of grid.tcl, which is sourced first.
+# The straps are drawn by the power-grid stage, ahead of the pins, which
+# keep clear of them. add_partition_feeds returns them as {net x0 y0 x1 y1}
+# in database units. It uses boxes_on and sbox_via of grid.tcl, which is
+# sourced first.
 
 proc feed_via {net bottom top width} {
   # A via of the net between the two layers on a strap of the given width,
@@ -44,20 +45,6 @@ proc add_partition_feeds {block max_distance} {
   set m7_all {}
   foreach name {VDD_AON VDD_BA VSS} {
     lappend m7_all {*}[boxes_on [$block findNet $name] M7]
-  }
-  # The columns of the south edge's M7 pins: each pin's wire runs up its
-  # column across the partition. In T6's first ECO the feed straps in
-  # u_part1 and u_part3 covered the pins of axi_wdata[24] and scan_in[7],
-  # whose wires then dropped into the partition's keep-out at the die edge
-  # (six route violations and a short to VDD_BA).
-  set die [$block getDieArea]
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M7" || [$box yMin] > [$die yMin]} continue
-        lappend m7_all [list [$box xMin] [$die yMin] [$box xMax] [$die yMax]]
-      }
-    }
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "bpa_part"} continue
@@ -144,68 +131,4 @@ proc add_partition_feeds {block max_distance} {
     }
   }
   return $feeds
-}
-
-# Signal nets with M7 wires or vias within clearance (um) of the given
-# straps, from their routed wires.
-proc feed_crossing_nets {block feeds clearance} {
-  set margin [expr {round($clearance * [$block getDbUnitsPerMicron])}]
-  set boxes [lmap feed $feeds {
-    lassign $feed name x0 y0 x1 y1
-    list [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1
-  }]
-  return [signal_nets_in $block $boxes M7]
-}
-
-# Signal nets with a wire point or a via inside one of the boxes ({x0 y0 x1
-# y1} in database units), on the given layer or on any layer if it is "".
-# Decoder op codes: PATH 0, JUNCTION 1, SHORT 2, VWIRE 3, POINT 4,
-# POINT_EXT 5, VIA 6, TECH_VIA 7, END_DECODE 12.
-proc signal_nets_in {block boxes {layer ""}} {
-  set only [expr {$layer eq "" ? -1 : [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]}]
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set level 0
-    set hit 0
-    set point {}
-    while {!$hit} {
-      set op [$decoder next]
-      if {$op == 12} break
-      set check 0
-      switch -- $op {
-        0 - 1 - 2 - 3 {
-          set level [[$decoder getLayer] getRoutingLevel]
-        }
-        4 - 5 {
-          set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-          set check [expr {$only < 0 || $level == $only}]
-        }
-        6 - 7 {
-          set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-          set bottom [[$via getBottomLayer] getRoutingLevel]
-          set top [[$via getTopLayer] getRoutingLevel]
-          set check [expr {$only < 0 || $bottom == $only || $top == $only}]
-          set level [expr {$level == $bottom ? $top : $bottom}]
-        }
-      }
-      if {$check && $point ne ""} {
-        lassign $point x y
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            set hit 1
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend found [$net getName]
-    }
-  }
-  return $found
 }

@@ -8,7 +8,8 @@ read_db $::env(TOP_DIR)/cts.odb
 source $::env(TOP_FLOW)/libs.tcl
 read_built_sdc bpa_top slow
 set_kit_rc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_kit_dont_use
+derate_partition_outputs
 source $::env(TOP_FLOW)/layers.tcl
 
 source $::env(TOP_FLOW)/clamp_nets.tcl
@@ -20,20 +21,30 @@ protect_clamp_nets
 # 6,800 of 7,000 overflows (T4). It takes the default rule.
 [[[ord::get_db_block] findBTerm tck] getNet] setNonDefaultRule NULL
 
-# Few rip-up rounds: over the SRAMs each round took about 40 s and gained
-# little, so what is left there goes to the detailed router
+# Rip-up rounds: over the SRAMs each round took about 40 s in T6
 pin_access
-global_route -allow_congestion -congestion_iterations 2 -verbose \
+global_route -allow_congestion -congestion_iterations 6 -verbose \
   -congestion_report_file $::env(TOP_DIR)/reports/global_route_congestion.rpt
+
+# Shift-mode hold at the input ports, measured on the tree's database by
+# shift_hold.tcl (10 ps target, which leaves the routed wires a few ps)
+source $::env(TOP_FLOW)/shift_buffers.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+buffer_shift_ports $block $::env(TOP_DIR)/reports/shift_hold_ports.txt 10.0 shift_port
+detailed_placement
+global_route -end_incremental -allow_congestion
 
 # Repair on global-route parasitics, as at the tree: setup at the slow
 # corner, hold at the fast one, each followed by legal placement and an
 # incremental route of the nets that moved
-# Slew and load keep a margin for the detailed router's detours: T5 had
-# 16 slew misses at global route and 130 after routing.
+# Slew and load keep a margin for the detailed router's detours. T5 had 16
+# slew misses at global route and 130 after routing, and T6, with 15% of
+# slew margin, 29 after routing. The partitions' input pins carry the
+# boundary slew budget of their views as a limit.
 estimate_parasitics -global_routing
 source $::env(TOP_FLOW)/repair.tcl
-repair_design_all -slew_margin 15 -cap_margin 10
+repair_design_all -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -1,15 +1,14 @@
-# Second set of M8 straps on the routed top, for static drop (add_second_m8,
-# called by the ECO stage).
+# Top power grid additions to pdngen's straps: a second M8 strap of each
+# rail (add_second_m8) and the supply-free area around the ping-pong SRAMs
+# (clear_sram_area), both called by the power-grid stage.
 #
-# T6's sign-off read 2.58% of drop on VDD_BA, 2.60% on VSS and 2.23% on
-# VDD_AON against 2.1%. In its current maps M8 carried the largest currents
-# outside the partitions' pins (up to 4.1 mA in one 1.6 um strap on
-# VDD_BA): M8 takes each rail's current sideways from the bumps (M9, every
-# 50 um) to the M7 straps, and had one 1.6 um strap of each rail every
-# 10 um. M8 and M9 carry no signals (routing stops at M7), so a second
-# strap of each rail fits halfway between the pairs, 0.9 um from its
-# neighbours as on M9, with copies of the M7-M8 and M8-M9 vias of the strap
-# next to it. Nothing below M8 changes, so the signal routing stands.
+# M8 takes each rail's current sideways from the bumps (M9, every 50 um) to
+# the M7 straps. With one 1.6 um strap of each rail every 10 um, T6's
+# sign-off read 2.2 to 2.6% of drop, and M8 carried the largest currents
+# outside the partitions' pins (up to 4.1 mA in one strap). M8 and M9 carry
+# no signals, so a second strap of each rail fits halfway between the
+# pairs, 0.9 um from its neighbours as on M9, with copies of the M7-M8 and
+# M8-M9 vias of the strap next to it.
 
 # Shapes of each net by layer, to check that a copied via lands on its own net
 proc boxes_on {net layer} {
@@ -133,107 +132,167 @@ proc add_second_m8 {block} {
   return $straps
 }
 
-# The supply straps in the outer halos of the ping-pong SRAMs.
+# The ping-pong SRAMs' area.
 #
-# M6 is the only horizontal layer over the SRAMs, and T6's M6 over them was
-# nearly full (up to 47 wires across 3 um, 47 tracks, at the east SRAM's
-# east edge). Every other M6 strap pair is cut over each SRAM (Top power
-# grid), and the cut pairs ended exactly at the SRAM's edges. A signal wire
-# on a freed track had to leave M6 before the strap's end, where M4 is
-# still under the SRAM's obstruction, and drop to M4 just past the edge, in
-# the 2 um halo, beside a VSS and a VDD_AON strap of the spine's M5 pitch
-# that run the SRAM's whole height 0.75 um from the edge. 68 of the 83
-# violations after T6's first ECO lay on that edge of the east SRAM, most
-# of them at the ends of the cut pairs and beside the full pair at its
-# foot. clear_outer_halos takes out those two M5 straps with their vias and
-# shortens each cut M6 strap that ends at an SRAM's outer edge by the halo,
-# with the vias on the part taken away, so that the wires can drop from M6
-# anywhere across the halo. The halo has no rows, so the M5 straps there
-# fed no cell rail; they only joined the M6 straps, which the M7 straps also
-# join. It returns the halo zones ({x0 y0 x1 y1}, database units), for the
-# caller to route the signal nets there again.
-proc clear_outer_halos {block halo} {
+# M6 is the only horizontal routing layer over the two SRAMs, and the
+# spine's east-west signals cross them on it, nearly filling it. A wire has
+# to leave M6 past an SRAM's side edge, where M4 is free again, and the
+# SRAMs' pins (M4, on one side edge) are reached along M4 from the halo. In
+# T6 the cut M6 strap pairs ended exactly at the SRAMs' edges and an M5
+# strap pair stood in each outer halo, and most of the route's last
+# violations lay there. Here no supply strap ends or runs in a band of
+# `clearance` um outside each side edge, which covers the placement halo:
+# the M5 straps in the band are taken out with their vias. Every other M6
+# pair (odd pairs from the SRAMs' foot) is cut over the SRAMs and their
+# bands. The other pairs are cut over the bands and over each SRAM's side
+# strips beyond its outermost M5 straps, and keep a piece over the SRAM
+# that ends `end_margin` um past those straps. The SRAMs' M4 rails then keep
+# the M5 straps over them, each met by an M6 pair every 10.8 um, and the M6
+# over the side strips and bands is free for the wires that leave it there.
+# Returns the cleared bands as {x0 y0 x1 y1} in database units.
+proc clear_sram_area {block clearance end_margin} {
   set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($halo * $dbu)}]
-  set zones {}
+  set clearance [expr {round($clearance * $dbu)}]
+  set end_margin [expr {round($end_margin * $dbu)}]
+  set srams {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "bpa_part"} continue
-    set box [$inst getBBox]
-    # The outer side is the one away from the SRAM's signal pins
-    set pin_x 0
-    set pins 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-      set pin_x [expr {$pin_x + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-      incr pins
-    }
-    if {$pins == 0} {
-      error "grid.tcl: [$inst getName] has no signal pins"
-    }
-    if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
-      lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax] east]
-    } else {
-      lappend zones [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax] west]
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend srams [$inst getBBox]
     }
   }
-  if {[llength $zones] != 2} {
-    error "grid.tcl: expected 2 ping-pong SRAMs, found [llength $zones]"
+  if {[llength $srams] != 2} {
+    error "grid.tcl: expected 2 ping-pong SRAMs, found [llength $srams]"
   }
-  set straps 0
-  set shortened 0
+  set low [tcl::mathfunc::min {*}[lmap box $srams {$box yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap box $srams {$box yMax}]]
+  set bands {}
+  set spans {}
+  foreach box $srams {
+    lappend bands [list [expr {[$box xMin] - $clearance}] $low [$box xMin] $high]
+    lappend bands [list [$box xMax] $low [expr {[$box xMax] + $clearance}] $high]
+    lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+  }
+
+  # M5 straps in the bands
+  set m5_straps 0
   set vias 0
   foreach name {VDD_AON VSS} {
     foreach swire [[$block findNet $name] getSWires] {
-      # Parts to clear: whole M5 straps in a zone, and the zone's stretch of
-      # each M6 strap that ends at the zone's SRAM edge
-      set clear {}
+      set gone {}
       foreach box [$swire getWires] {
-        if {[$box isVia]} continue
-        set layer [[$box getTechLayer] getName]
-        foreach zone $zones {
-          lassign $zone x0 y0 x1 y1 side
-          if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-          if {$layer eq "M5" && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
-            lappend clear [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
-            incr straps
-          }
-          if {$layer eq "M6" && $side eq "east" && [$box xMin] == $x0 && [$box xMax] > $x1} {
-            lappend clear [list $box $x0 [$box yMin] $x1 [$box yMax] [list $x1 [$box yMin] [$box xMax] [$box yMax]]]
-            incr shortened
-          }
-          if {$layer eq "M6" && $side eq "west" && [$box xMax] == $x1 && [$box xMin] < $x0} {
-            lappend clear [list $box $x0 [$box yMin] $x1 [$box yMax] [list [$box xMin] [$box yMin] $x0 [$box yMax]]]
-            incr shortened
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+        foreach band $bands {
+          lassign $band x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+            lappend gone [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbSBox_destroy $box
+            incr m5_straps
+            break
           }
         }
       }
-      foreach entry $clear {
-        lassign $entry strap cx0 cy0 cx1 cy1 rest
-        set layer [$strap getTechLayer]
-        set type [$strap getWireShapeType]
-        # Vias on the cleared part. The list is read again each time: the
-        # vias of a part cleared before are gone.
-        foreach box [$swire getWires] {
-          if {![$box isVia]} continue
-          set via [sbox_via $box]
-          if {[[$via getBottomLayer] getName] ne [$layer getName] && [[$via getTopLayer] getName] ne [$layer getName]} continue
-          lassign [$box getViaXY] x y
-          if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [sbox_via $box]
+        if {"M5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        lassign [$box getViaXY] x y
+        foreach strap $gone {
+          lassign $strap x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
             odb::dbSBox_destroy $box
             incr vias
+            break
           }
-        }
-        odb::dbSBox_destroy $strap
-        if {$rest ne ""} {
-          odb::dbSBox_create $swire $layer {*}$rest $type
         }
       }
     }
   }
-  puts "grid: outer halos of the ping-pong SRAMs: $straps M5 straps taken out, $shortened M6 straps shortened, $vias vias taken out"
-  if {$straps == 0 || $shortened == 0} {
-    error "grid.tcl: no M5 strap or no cut M6 strap at the SRAMs' outer halos"
+
+  # Cuts of the M6 pairs: odd pairs over each SRAM and its bands, the others
+  # beside the M5 straps left over the SRAM
+  set cuts_odd $spans
+  set cuts_even {}
+  foreach box $srams span $spans {
+    set over {}
+    foreach name {VDD_AON VSS} {
+      foreach strap [boxes_on [$block findNet $name] M5] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 < $high && $y1 > $low} {
+          lappend over $x0 $x1
+        }
+      }
+    }
+    if {[llength $over] == 0} {
+      error "grid.tcl: no M5 strap over an SRAM"
+    }
+    lassign $span left right
+    set first [expr {[tcl::mathfunc::min {*}$over] - $end_margin}]
+    set last [expr {[tcl::mathfunc::max {*}$over] + $end_margin}]
+    lappend cuts_even [list $left $first] [list $last $right]
   }
-  return [lmap zone $zones {lrange $zone 0 3}]
+
+  set m6_straps {}
+  foreach name {VDD_AON VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+        if {[$box yMin] < $low || [$box yMax] > $high} continue
+        lappend m6_straps [list [$box yMin] $box $swire]
+      }
+    }
+  }
+  set levels [lsort -integer -unique [lmap entry $m6_straps {lindex $entry 0}]]
+  set cut 0
+  foreach entry $m6_straps {
+    lassign $entry y box swire
+    set cuts [expr {[lsearch -exact $levels $y] / 2 % 2 ? $cuts_odd : $cuts_even}]
+    set y_low [$box yMin]
+    set y_high [$box yMax]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach span $cuts {
+      lassign $span left right
+      set pieces [concat {*}[lmap piece $pieces {
+        lassign $piece piece_low piece_high
+        if {$right <= $piece_low || $left >= $piece_high} {
+          list $piece
+        } else {
+          list [list $piece_low $left] [list $right $piece_high]
+        }
+      }]]
+    }
+    set type [$box getWireShapeType]
+    set layer [$box getTechLayer]
+    odb::dbSBox_destroy $box
+    foreach piece $pieces {
+      lassign $piece piece_low piece_high
+      if {$piece_high > $piece_low} {
+        odb::dbSBox_create $swire $layer $piece_low $y_low $piece_high $y_high $type
+      }
+    }
+    # Only vias to the strap itself: the rails' M1-M2 via arrays also lie
+    # in its y range, and one array spans a whole row
+    foreach via [$swire getWires] {
+      if {![$via isVia]} continue
+      set definition [sbox_via $via]
+      if {"M6" ni [list [[$definition getBottomLayer] getName] [[$definition getTopLayer] getName]]} continue
+      lassign [$via getViaXY] x y
+      if {$y < $y_low || $y > $y_high} continue
+      foreach span $cuts {
+        lassign $span left right
+        if {$x > $left && $x < $right} {
+          odb::dbSBox_destroy $via
+          incr vias
+          break
+        }
+      }
+    }
+    incr cut
+  }
+  puts [format "grid: SRAM area, %d M5 straps taken out of the %.1f um bands, %d M6 straps cut, %d vias taken out" \
+    $m5_straps [expr {$clearance / double($dbu)}] $cut $vias]
+  if {$m5_straps == 0 || $cut == 0} {
+    error "grid.tcl: no M5 strap in the SRAMs' bands or no M6 strap cut"
+  }
+  return $bands
 }

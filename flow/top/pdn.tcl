@@ -84,66 +84,12 @@ foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
-# Every other M6 pair is cut over the ping-pong SRAMs. M6 is the only
-# horizontal routing layer across them, and the spine's signals need its
-# tracks there more than the SRAMs need the straps. The SRAMs' M5 straps
-# still meet an M6 pair every 10.8 um.
-set sram_boxes [lmap inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  $inst getBBox
-}]
-set sram_low [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]
-set sram_high [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]
-set m6_straps {}
-foreach net_name {VDD_AON VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-      if {[$box yMin] < $sram_low || [$box yMax] > $sram_high} continue
-      lappend m6_straps [list [$box yMin] $box $swire]
-    }
-  }
-}
-set m6_straps [lsort -integer -index 0 $m6_straps]
-set cut_straps 0
-foreach entry $m6_straps {
-  lassign $entry y box swire
-  set pair [expr {[lsearch -exact [lsort -integer -unique [lmap e $m6_straps {lindex $e 0}]] $y] / 2}]
-  if {$pair % 2 == 0} continue
-  set y_low [$box yMin]
-  set y_high [$box yMax]
-  set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach sram $sram_boxes {
-    set pieces [concat {*}[lmap piece $pieces {
-      lassign $piece low high
-      if {[$sram xMax] <= $low || [$sram xMin] >= $high} {
-        list $piece
-      } else {
-        list [list $low [$sram xMin]] [list [$sram xMax] $high]
-      }
-    }]]
-  }
-  set type [$box getWireShapeType]
-  set layer [$box getTechLayer]
-  odb::dbSBox_destroy $box
-  foreach piece $pieces {
-    lassign $piece low high
-    if {$high > $low} {
-      odb::dbSBox_create $swire $layer $low $y_low $high $y_high $type
-    }
-  }
-  foreach via [$swire getWires] {
-    if {![$via isVia] || [$via yMin] < $y_low || [$via yMax] > $y_high} continue
-    foreach sram $sram_boxes {
-      if {[$via xMin] >= [$sram xMin] && [$via xMax] <= [$sram xMax]} {
-        odb::dbSBox_destroy $via
-        break
-      }
-    }
-  }
-  incr cut_straps
-}
-puts "pdn: $cut_straps M6 straps cut over the ping-pong SRAMs"
+# Ping-pong SRAM area, see grid.tcl. The band is wider than the 2 um
+# placement halo, so that no strap ends inside a halo.
+source $::env(TOP_FLOW)/grid.tcl
+set sram_strap_clearance 3.0
+set sram_strap_end_margin 0.3
+clear_sram_area $block $sram_strap_clearance $sram_strap_end_margin
 
 # Split: everything of VDD_AON south of the spine edge goes to VDD_BA, and the
 # M7 and M9 straps that cross the edge are cut with a gap up to the first row.
@@ -194,6 +140,12 @@ foreach inst $partitions {
   [$inst findITerm VDD] connect $vdd_ba
 }
 global_connect
+
+# Static drop: a second M8 strap of each rail, and M7 feed straps into the
+# partitions' middles (grid.tcl, feed.tcl)
+source $::env(TOP_FLOW)/feed.tcl
+add_second_m8 $block
+add_partition_feeds $block 1.5
 
 write_db $::env(TOP_DIR)/pdn.odb
 foreach net {VDD_AON VDD_BA VSS} {

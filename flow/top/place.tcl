@@ -1,13 +1,14 @@
 # Top placement: port buffers, global placement, electrical repair, legal placement
 
+source flow/common/platform.tcl
+
 read_db $::env(TOP_DIR)/pins.odb
 source $::env(TOP_FLOW)/libs.tcl
 read_sdc $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_kit_rc
+set_kit_dont_use
+derate_partition_outputs
 set block [ord::get_db_block]
-
-# Cells the resizer may not use: the platform's list, and DFFHQx4, which has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $::env(TOP_FLOW)/clamp_nets.tcl
 protect_clamp_nets
@@ -176,6 +177,27 @@ foreach buffer $anchored {
 # location ahead of electrical repair, which buffers their long hops
 source flow/common/scan.tcl
 stitch_scan_chains scan_in scan_out 2 8 snake_order
+
+# Tie cells
+# Synthesis leaves one tie cell for each constant, and T6 had one TIEHI on
+# 118 unused set and reset pins (0.52 ns of slew at its global route).
+# repair_design leaves constant nets alone, so each pin gets a tie cell of
+# its own here.
+set ties [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict set ties [$master getName]/[$mterm getName] 1
+    }
+  }
+}
+foreach tie [dict keys $ties] {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 
 # Electrical repair, then legal placement
 estimate_parasitics -placement

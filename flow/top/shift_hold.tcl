@@ -1,17 +1,23 @@
-# Hold slack of each input port in the shift mode, on the routed top's
-# parasitics, for the ECO stage. A session of its own, because the ECO's
-# repair runs in the flow's mode, which times the functional clocks only.
-# In shift the tester's inputs count from tck's mean arrival, and the
-# clk_cfg registers get tck later than that mean (T6: 75 ps at FF), so the
-# AXI ports miss hold there and not in func.
+# Hold slack of each input port in the shift mode, for the stage that
+# buffers the ports. A session of its own, because the flow's repair runs in
+# the flow's mode, which times the functional clocks only. In shift the
+# tester's inputs count from tck's mean arrival, and the clk_cfg registers
+# get tck later than that mean (T6: 75 ps at FF), so the AXI ports miss hold
+# there and not in func. Reads SHIFT_DB with SHIFT_SPEF, or with placement
+# parasitics if SHIFT_SPEF is empty, and writes SHIFT_REPORT.
 
 source flow/common/platform.tcl
 source flow/common/clock.tcl
 
-read_db $::env(TOP_DIR)/route.odb
+read_db $::env(SHIFT_DB)
 source $::env(TOP_FLOW)/libs.tcl
-read_spef -corner slow $::env(TOP_DIR)/eco.spef
-read_spef -corner fast $::env(TOP_DIR)/eco.spef
+set_kit_rc
+if {$::env(SHIFT_SPEF) ne ""} {
+  read_spef -corner slow $::env(SHIFT_SPEF)
+  read_spef -corner fast $::env(SHIFT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set ::SIGNOFF_MODE shift
 read_built_sdc bpa_top fast
 # With test_mode held at 1 the clock gates' test enable is 1, and OpenSTA
@@ -23,8 +29,8 @@ read_built_sdc bpa_top fast
 # of the shift mode's paths.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-set out [open $::env(TOP_DIR)/reports/eco_shift_ports.txt w]
-puts $out "# port, worst hold slack in ps in the shift mode (both corners), from eco_shift.tcl"
+set out [open $::env(SHIFT_REPORT) w]
+puts $out "# port, worst hold slack in ps in the shift mode (both corners), from shift_hold.tcl"
 set count 0
 foreach port [get_ports * -filter "direction == input"] {
   set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
@@ -34,4 +40,4 @@ foreach port [get_ports * -filter "direction == input"] {
   incr count
 }
 close $out
-puts [format "eco_shift: %d ports timed, worst hold %.1f ps" $count [sta::worst_slack -min]]
+puts [format "shift_hold: %d ports timed, worst hold %.1f ps" $count [sta::worst_slack -min]]
