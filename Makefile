@@ -8,11 +8,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: part-signoff top-gds
 
 # Every level from synthesis to GDS, the sign-off command at each level and
-# the project's own simulations. The partition's run comes first, because the
-# top's check of its levels reads it.
+# the project's own checks and simulations, on RTL and on the final
+# netlists. The partition's run comes first, because the top's check of its
+# levels reads it.
 # The top's DRC markers are placed by nested-drc after its run.
 signoff: part-signoff sim-reset4 sim-poweroff top-gds
-	$(MAKE) final-checks flat-timing sim-scan wells
+	$(MAKE) final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells
 	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4; status=$$?; \
 	$(MAKE) nested-drc || status=1; exit $$status
 
@@ -38,3 +39,5 @@ include flow/top.mk
 include flow/flat/flat.mk
 include sim/sims.mk
 include sim/scan/scan.mk
+include sim/mbist/mbist.mk
+include flow/handoff.mk

@@ -4,6 +4,7 @@
 module bpa_poweroff_tb;
 
 `include "bpa_sim_harness.svh"
+`include "bpa_part_outputs.svh"
 `include "aon_flops.svh"
 
   localparam string CASE_DIR = "tests/cases/poweroff/";
@@ -68,45 +69,62 @@ module bpa_poweroff_tb;
     .scan_out    ()
   );
 
-  // Partition outputs of the tested copy while the rail is off
-`define BPA_FORCE_PART(p) \
-    force p.pb_ack = 1'bx; \
-    force p.pb_err = 1'bx; \
-    force p.pb_rdata = 'x; \
-    force p.rd_sum = 'x; \
-    force p.bist_fail = 'x; \
-    force p.st_state = 'x; \
-    force p.st_bursts = 'x; \
-    force p.st_nbins_m1 = 'x; \
-    force p.st_overrun = 1'bx; \
-    force p.st_mask_fail = 1'bx; \
-    force p.st_fail_burst = 'x; \
-    force p.st_fail_bin = 'x; \
-    force p.st_above = 'x; \
-    force p.st_below = 'x; \
-    force p.st_ignored = 'x; \
-    force p.scan_out = 'x;
-
-`define BPA_RELEASE_PART(p) \
-    release p.pb_ack; \
-    release p.pb_err; \
-    release p.pb_rdata; \
-    release p.rd_sum; \
-    release p.bist_fail; \
-    release p.st_state; \
-    release p.st_bursts; \
-    release p.st_nbins_m1; \
-    release p.st_overrun; \
-    release p.st_mask_fail; \
-    release p.st_fail_burst; \
-    release p.st_fail_bin; \
-    release p.st_above; \
-    release p.st_below; \
-    release p.st_ignored; \
-    release p.scan_out;
-
   int rail_offs = 0;
   longint off_cycles = 0;
+
+`ifdef BPA_START_TOP
+  // Netlist flops start from random values, the same in both copies, and the
+  // partitions' flops and SRAM words take new ones whenever the rail goes
+  // off. An X would stay in places where the silicon has a known value,
+  // because the gates reconverge on it. The top's u_readout.bin[3] takes
+  // QN AND NOT QN in reset, for example, and bit 0 of a partition's new sum
+  // takes the same form of the unused old sum in burst 0.
+  int start_seed = 1;
+  bit [`BPA_START_TOP_BITS-1:0] top_state;
+  bit [`BPA_START_PART_BITS-1:0] part_state;
+
+  initial begin
+    void'($value$plusargs("seed=%d", start_seed));
+    for (int k = 0; k < `BPA_START_TOP_BITS; k += 32)
+      top_state[k +: 32] = $random(start_seed);
+    `BPA_START_TOP(dut, top_state)
+    `BPA_START_TOP(reference, top_state)
+  end
+
+  function automatic bit [127:0] sram_word(input int memory, input int word);
+    bit [63:0] state;
+    bit [127:0] value;
+    state = {32'(start_seed), 8'(memory), 12'(rail_offs), 12'(word)} ^ 64'h9E37_79B9_7F4A_7C15;
+    for (int round = 0; round < 6; round++) begin
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      if (round >= 4)
+        value[64 * (round - 4) +: 64] = state;
+    end
+    return value;
+  endfunction
+
+  task automatic new_part_state;
+    for (int k = 0; k < `BPA_START_PART_BITS; k += 32)
+      part_state[k +: 32] = $random(start_seed);
+  endtask
+
+  task automatic lose_part_state;
+    new_part_state();
+    `BPA_START_PART(`BPA_PART0(dut), part_state)
+    `BPA_START_PART(`BPA_PART0(reference), part_state)
+    new_part_state();
+    `BPA_START_PART(`BPA_PART1(dut), part_state)
+    `BPA_START_PART(`BPA_PART1(reference), part_state)
+    new_part_state();
+    `BPA_START_PART(`BPA_PART2(dut), part_state)
+    `BPA_START_PART(`BPA_PART2(reference), part_state)
+    new_part_state();
+    `BPA_START_PART(`BPA_PART3(dut), part_state)
+    `BPA_START_PART(`BPA_PART3(reference), part_state)
+  endtask
+`endif
 
   // Both copies' SRAMs lose their contents with the rail, as the silicon does
   always @(pwr_ba_good) begin
@@ -124,6 +142,9 @@ module bpa_poweroff_tb;
       `BPA_CLEAR_SRAMS(`BPA_PART1(reference))
       `BPA_CLEAR_SRAMS(`BPA_PART2(reference))
       `BPA_CLEAR_SRAMS(`BPA_PART3(reference))
+`ifdef BPA_START_PART
+      lose_part_state();
+`endif
     end else begin
       `BPA_RELEASE_PART(`BPA_PART0(dut))
       `BPA_RELEASE_PART(`BPA_PART1(dut))
@@ -135,6 +156,16 @@ module bpa_poweroff_tb;
   always @(posedge clk_core)
     if (pwr_ba_good !== 1'b1)
       off_cycles++;
+
+  // Progress of a gate-level run
+  int progress = 0;
+  initial void'($value$plusargs("progress=%d", progress));
+
+  always @(posedge clk_core)
+    if (progress > 0 && cycle % progress == 0) begin
+      $display("[%0t] cycle %0d", $realtime, cycle);
+      $fflush();
+    end
 
   // Always-on flops of both copies. A bit that is known in the reference
   // must be known and equal in the tested copy, else the unknown partition
@@ -196,6 +227,7 @@ module bpa_poweroff_tb;
       compare_port("axi_irq", axi_irq, reference.axi_irq);
       compare_port("pwr_ba_req", pwr_ba_req, reference.pwr_ba_req);
       compare_port("tdo", tdo, reference.tdo);
+      compare_port("scan_out", scan_out, reference.scan_out);
     end
   end
 
@@ -215,15 +247,16 @@ module bpa_poweroff_tb;
     res_tready = ($urandom_range(3) != 0);
   end
 
-
   logic [63:0] frame [0:256];
   int frame_length = 0;
   int frames = 0;
   int words = 0;
   logic [1:0] frame_channel;
 
+  // Beats before the resets are not counted, since a netlist's random start
+  // can show one
   always @(posedge clk_core) begin
-    if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+    if (check_data && res_tvalid === 1'b1 && res_tready === 1'b1) begin
       if (words <= 256)
         frame[words] = res_tdata;
       words++;
@@ -334,16 +367,34 @@ module bpa_poweroff_tb;
       error($sformatf("channel 0 STATUS 0x%08h after the rail went off, expected IDLE and unlocked", status));
   endtask
 
+  task automatic finish_run;
+    $display("%0d always-on flop bits checked, %0d differ from the reference, %0d never known",
+             AON_BITS, flop_failures, flops_unknown());
+    $display("%0d failures at the top ports", port_failures);
+    $display("VDD_BA off %0d times for %0d cycles of %0d", rail_offs, off_cycles, cycle);
+    if (errors == 0)
+      $display("POWEROFF PASS (%0d cycles)", cycle);
+    else
+      $display("POWEROFF FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // The self-test stops after its first failures
+  int max_errors = 0;
+  initial void'($value$plusargs("max_errors=%d", max_errors));
+
+  always @(negedge clk_core) begin
+    #0.2;
+    if (max_errors > 0 && errors >= max_errors)
+      finish_run();
+  end
+
   // Workload after power-up against the model
   logic [31:0] setup [0:31];
   logic [35:0] samples [0:255];
   logic [63:0] expected [0:15];
 
-  task automatic workload;
-    logic [31:0] status;
-    int first_frame;
-    first_frame = frames;
-
+  task automatic start_workload;
     for (int bin = 0; bin <= setup[1][9:0]; bin++)
       reg_write(16'h8000 + 16'(4 * bin), setup[4]);
     reg_write(channel_reg(0, CH_THR_HI), setup[2]);
@@ -353,7 +404,14 @@ module bpa_poweroff_tb;
     arm_channel(setup[0], setup[1]);
     for (int number = 0; number < setup[5]; number++)
       send_sample(samples[number][31:16], samples[number][15:0], samples[number][32]);
+  endtask
 
+  task automatic workload;
+    logic [31:0] status;
+    int first_frame;
+    first_frame = frames;
+
+    start_workload();
     wait_frame(first_frame + 1, 4000);
     if (frame_length != setup[7]) begin
       error($sformatf("workload frame of %0d words, expected %0d", frame_length, setup[7]));
@@ -372,6 +430,51 @@ module bpa_poweroff_tb;
     if (status[4] !== setup[8][0])
       error($sformatf("STATUS 0x%08h, mask fail expected %0d", status, setup[8][0]));
     $display("[%0t] workload frame of %0d words compared", $realtime, frame_length);
+  endtask
+
+  // The workload again, with VDD_BA lost halfway through its readout, which
+  // starts while the last samples are sent. The readout is seen on the
+  // partition's rd_en port, which keeps its name in the netlist.
+  task automatic cut_workload;
+    logic [31:0] status;
+    logic [63:0] trailer;
+    int waited;
+    int first_frame;
+    first_frame = frames;
+
+    waited = 0;
+    fork
+      start_workload();
+      begin
+        while (`BPA_PART0(dut).rd_en !== 1'b1 && waited < 4000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        core_cycles(8);
+        $display("[%0t] VDD_BA lost in the middle of the workload's readout", $realtime);
+        lose_rail();
+      end
+    join
+    if (waited >= 4000) begin
+      error("readout of channel 0 never started");
+      return;
+    end
+    wait_power_state(PWR_OFF, 200);
+    reg_read(REG_PWR_STATUS, status);
+    if (status[9] !== 1'b1)
+      error($sformatf("PWR_STATUS 0x%08h after the loss, expected the loss flag", status));
+
+    wait_frame(first_frame + 1, 4000);
+    trailer = frame[frame_length - 1];
+    if (trailer[33:32] !== STATUS_LOSS || trailer[10:0] !== 11'(setup[1][9:0] + 1)
+        || frame_length >= setup[7])
+      error($sformatf("cut frame: %0d words, trailer 0x%016h", frame_length, trailer));
+    else
+      $display("[%0t] frame closed after %0d data words, status %0d", $realtime, frame_length - 1,
+               trailer[33:32]);
+    reg_read(channel_reg(0, CH_STATUS), status);
+    if (status[2:0] !== 3'b000)
+      error($sformatf("channel 0 STATUS 0x%08h after the rail went off, expected IDLE and unlocked", status));
   endtask
 
   initial begin
@@ -395,16 +498,24 @@ module bpa_poweroff_tb;
     check_flops = 1'b1;
     core_cycles(50);
 
-    $display("[%0t] power-up", $realtime);
-    power_up();
-    reg_write(channel_reg(0, CH_COEF + 16'(4 * (setup[9] - 1))), 32'h0000_4000);
-    run_bist();
-    cut_readout(1'b1);
+    // The short sequence of the netlist run cuts the workload's readout in
+    // place of the two long runs, which take 10,000 of the 12,600 cycles
+    if ($test$plusargs("short")) begin
+      $display("[%0t] power-up", $realtime);
+      power_up();
+      cut_workload();
+    end else begin
+      $display("[%0t] power-up", $realtime);
+      power_up();
+      reg_write(channel_reg(0, CH_COEF + 16'(4 * (setup[9] - 1))), 32'h0000_4000);
+      run_bist();
+      cut_readout(1'b1);
 
-    $display("[%0t] power-up", $realtime);
-    power_up();
-    run_bist();
-    cut_readout(1'b0);
+      $display("[%0t] power-up", $realtime);
+      power_up();
+      run_bist();
+      cut_readout(1'b0);
+    end
 
     $display("[%0t] power-up and workload", $realtime);
     start = cycle;
@@ -416,15 +527,7 @@ module bpa_poweroff_tb;
     power_down();
     core_cycles(300);
 
-    $display("%0d always-on flop bits checked, %0d differ from the reference, %0d never known",
-             AON_BITS, flop_failures, flops_unknown());
-    $display("%0d failures at the top ports", port_failures);
-    $display("VDD_BA off %0d times for %0d cycles of %0d", rail_offs, off_cycles, cycle);
-    if (errors == 0)
-      $display("POWEROFF PASS (%0d cycles)", cycle);
-    else
-      $display("POWEROFF FAIL (%0d errors)", errors);
-    $finish;
+    finish_run();
   end
 
 endmodule
