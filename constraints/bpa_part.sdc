@@ -51,14 +51,23 @@ if {$mode eq "func"} {
 
 # Boundary electrical
 # The top delivers its signals to the partition's input pins within the
-# boundary slew budget, which the partition's timing views carry as each
-# input's max_transition for the top's repair. The clock keeps a driver,
-# which is left out of the session that writes timing views, because
-# write_timing_model adds the driver's delay to every arc.
+# boundary slew budget, and the partition's timing views carry it as each
+# input's max_transition for the top's repair. The flow times the inputs'
+# late paths with that slew and their early paths from a BUFx4, the sharper
+# edge, which binds for hold. The sign-off modes drive every input from the
+# BUFx4 that the sign-off's port table names. Drivers are left out of the
+# session that writes timing views, because write_timing_model adds the
+# driver's delay to every arc.
 set ::boundary_slew 200
-set_input_transition $::boundary_slew [all_inputs -no_clocks]
-if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set view [expr {[info exists ::timing_view] && $::timing_view}]
+if {$mode eq "flow"} {
+  set_input_transition -max $::boundary_slew [all_inputs -no_clocks]
+  if {!$view} {
+    set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  }
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

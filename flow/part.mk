@@ -65,10 +65,12 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/global_route.odb flow/part/route.tcl
 $(PART_BUILD)/fill.odb: $(PART_BUILD)/route.odb flow/part/fill.tcl
 	$(call part_stage,flow/part/fill.tcl,11_fill)
 
-# Vt swaps on the routed database for the last setup misses
-$(PART_BUILD)/eco.odb: $(PART_BUILD)/fill.odb flow/part/eco_extract.tcl flow/part/eco.tcl $(PART_SDC)
+# Vt swaps on the routed database for the last setup misses at the slow
+# corner and the last hold misses at the fast one, a session each
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/fill.odb flow/part/eco_extract.tcl flow/part/eco.tcl flow/part/eco_hold.tcl $(PART_SDC)
 	$(call part_stage,flow/part/eco_extract.tcl,11_eco_extract)
 	$(call part_stage,flow/part/eco.tcl,11_eco)
+	$(call part_stage,flow/part/eco_hold.tcl,11_eco_hold)
 
 # The DEF, netlist, SPEF and abstract LEF come with the final database.
 $(PART_BUILD)/final.odb: $(PART_BUILD)/eco.odb flow/part/final.tcl flow/common/clock.tcl flow/common/summary.tcl $(PART_SDC)

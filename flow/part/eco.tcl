@@ -49,4 +49,4 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "ECO: %d cells to SLVT, setup worst %.1f ps, hold worst %.1f ps at the slow corner" \
         $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
 
-write_db build/bpa_part/eco.odb
+write_db build/bpa_part/eco_setup.odb
