@@ -63,6 +63,9 @@ proc upsize_slew_drivers {target dont_use buffer_cell} {
       set lib_cell [get_lib_cells -of_objects $cell]
       set cell_name [get_name $lib_cell]
       if {![regexp {_ASAP7_75t_(\w+)$} $cell_name -> vt]} continue
+      # A tie cell's net is split at placement, and sizing one crashed the
+      # resizer (T6's route, whose one TIEHI drove 118 pins)
+      if {[string match TIE* $cell_name]} continue
       set area [get_property $lib_cell area]
       set best ""
       # Equivalent cells within the cell's own library (one per threshold
