@@ -67,7 +67,8 @@ $(PART_BUILD)/fill.odb: $(PART_BUILD)/route.odb flow/part/fill.tcl
 
 # Vt swaps on the routed database for the last setup misses at the slow
 # corner and the last hold misses at the fast one, a session each
-$(PART_BUILD)/eco.odb: $(PART_BUILD)/fill.odb flow/part/eco_extract.tcl flow/part/eco.tcl flow/part/eco_hold.tcl $(PART_SDC)
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/fill.odb flow/part/eco_extract.tcl flow/part/eco.tcl flow/part/eco_hold.tcl \
+  flow/part/eco_slew.tcl $(PART_SDC)
 	$(call part_stage,flow/part/eco_extract.tcl,11_eco_extract)
 	$(call part_stage,flow/part/eco.tcl,11_eco)
 	$(call part_stage,flow/part/eco_hold.tcl,11_eco_hold)

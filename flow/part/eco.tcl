@@ -49,4 +49,8 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "ECO: %d cells to SLVT, setup worst %.1f ps, hold worst %.1f ps at the slow corner" \
         $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Slew, 20 ps under the library's 320 ps
+source flow/part/eco_slew.tcl
+puts "ECO: [swap_slew_drivers 300] drivers to SLVT for slew at the slow corner"
+
 write_db build/bpa_part/eco_setup.odb

@@ -47,4 +47,9 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "ECO: %d buffers to RVT, hold worst %.1f ps, setup worst %.1f ps at the fast corner" \
         $swapped [sta::worst_slack -min] [sta::worst_slack -max]]
 
+# Slew, 20 ps under the library's 320 ps
+source flow/part/eco_slew.tcl
+puts "ECO: [swap_slew_drivers 300] drivers to SLVT for slew at the fast corner"
+puts [format "ECO: hold worst %.1f ps at the fast corner" [sta::worst_slack -min]]
+
 write_db build/bpa_part/eco.odb

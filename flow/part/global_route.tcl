@@ -19,7 +19,10 @@ global_route -congestion_report_file build/bpa_part/reports/global_route_congest
 # Repair on global route parasitics
 estimate_parasitics -global_routing
 read_built_sdc bpa_part slow
-repair_design
+# Slew and load keep a margin for the detailed router's detours. Run D2,
+# repaired without one, had 58 SE pins of one BUFx24 in the scan-enable tree
+# at 0.329 ns (SS) and 0.354 ns (FF) against 0.32 after routing.
+repair_design -slew_margin 20 -cap_margin 20
 # A few cells on the filter's multiplier paths go to SLVT here, which sizing
 # alone did not close.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
