@@ -89,13 +89,23 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 # ECO on the routed database: shift-mode hold at the input ports, hold in
 # func, slew at SS, and the nets of the router's last violations routed
 # again. Extraction and the shift mode's port slacks run in sessions of
-# their own.
+# their own. An ECO route that stops on a pin without an access point
+# (DRT-1231) is run again with that pin's net routed again too, up to three
+# attempts.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl \
   flow/top/shift_buffers.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
 	$(call top_stage,flow/top/shift_hold.tcl,8_eco_shift,SHIFT_DB=$(TOP_BUILD)/route.odb \
 	  SHIFT_SPEF=$(TOP_BUILD)/eco.spef SHIFT_REPORT=$(TOP_BUILD)/reports/eco_shift_ports.txt)
-	$(call top_stage,flow/top/eco.tcl,8_eco,,$(TOP_ROUTE_OPENROAD))
+	rm -f $(TOP_BUILD)/reports/eco_access_pins.txt
+	for attempt in 1 2 3; do \
+	  $(TOP_ENV) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_eco.log 2>&1 && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_eco.log | head -1); \
+	  cp $(TOP_BUILD)/logs/8_eco.log $(TOP_BUILD)/logs/8_eco_attempt$$attempt.log; \
+	  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_eco.log; exit 1; }; \
+	  echo "$$pin" >> $(TOP_BUILD)/reports/eco_access_pins.txt; \
+	  test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_eco.log; exit 1; }; \
+	done
 
 # The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
 # (as T6's first final files did, before its ECO had routed).

@@ -106,6 +106,31 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+# Pins that an earlier attempt's detailed route found without an access
+# point (DRT-1231): their nets are routed again too
+set access_file $::env(TOP_DIR)/reports/eco_access_pins.txt
+set access_nets 0
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach pin [split [string trim [read $file]] \n] {
+    set cut [string last / $pin]
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\\" ""] $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco.tcl: no instance for the pin $pin of $access_file"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set again [$net getName] 1
+      incr access_nets
+    }
+  }
+  close $file
+}
+puts "eco: $access_nets nets of pins without an access point in an earlier attempt"
 set destroyed [destroy_wires $block [dict keys $again]]
 set added [llength $new_insts]
 puts "eco: $added new cells, $edited nets edited, $violations route violations, $destroyed nets lose their wires"
@@ -118,9 +143,10 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Six passes (iterations 0 to 5). In the fourth attempt on T6, with ten,
-# the sixth pass ran 42 minutes on one thread at the east ping-pong SRAM's
-# pins (94 violations after the fifth, 83 after the sixth).
-detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter 5 \
+# As many passes as the main route. T6's ECO stopped after six, because its
+# sixth pass had run 42 minutes on one thread at the east ping-pong SRAM's
+# strap ends; T7's grid has none there, and its main route reached no
+# violation in its twelfth pass.
+detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1 -droute_end_iter 14 \
   -drc_report_iter_step 1
 write_db $::env(TOP_DIR)/eco.odb
