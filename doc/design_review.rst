@@ -65,8 +65,9 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Clamp-enable flops with an asynchronous set from ``pwr_ba_good`` low,
        and the frame ends with the power-loss status.
      - top:power (loss during a readout), ``make sim-poweroff`` (partition
-       outputs forced unknown, loss in the middle of a readout), run on the
-       RTL and not yet on the final netlists
+       outputs forced unknown, loss in the middle of a readout) on the RTL,
+       and ``make sim-poweroff-netlist`` on the final netlists (a loss 8
+       cycles into a readout, from a random start)
    * - DR-6
      - Power-down dropped the request without waiting for power-good to fall,
        and a power-up soon after saw the old power-good.

@@ -232,10 +232,22 @@ delay of clk_core as its latency, and both clocks see the same edge at the
 boundary. The budget is 55% of the clk_core period, because a clk_cfg edge is
 captured by the next clk_core edge.
 
-The inputs are driven by ``BUFx4_ASAP7_75t_L`` and the outputs carry 4 fF, the
-clamp's AND2 input and about 20 um of wire in the spine. The session that
-writes timing views sets ``timing_view`` to 1 and leaves the driver out,
-because ``write_timing_model`` would add its delay to every arc.
+The outputs carry 4 fF, the clamp's AND2 input and about 20 um of wire in
+the spine. The inputs have a boundary slew budget of 200 ps at SS
+(specification, Partition boundary). The flow times every data input with
+that input transition, and the sign-off modes drive the inputs with a
+``BUFx4_ASAP7_75t_L``, as the sign-off's own port table does. The sign-off
+asks for a driving cell on every input. The session that writes timing views
+sets ``timing_view`` to 1 and leaves every driver out, because
+``write_timing_model`` would add its delay to every arc, and it writes 200 ps
+as each input pin's ``max_transition`` into the views, so the top's repair
+holds the budget at the pins.
+
+In run C the inputs went from the pin to loads anywhere in the partition,
+many of them hold buffers, and flat timing of T6 found 101 of those loads
+over the library's 320 ps slew limit at SS (worst 0.628 ns at
+``u_part3/hold3776/A``). The top's repair saw only the pin's capacitance, and
+the partition's own run saw a BUFx4 at the pin.
 
 Partition clock tree and routing
 --------------------------------
@@ -322,10 +334,12 @@ buffers and global route 94 more. Hold binds on the input ports, whose
 minimum delay is 0 at the mean arrival, and on the scan paths between
 neighbouring flops.
 
-Every input port that reaches a gate rather than a buffer gets a ``BUFx2``
-next to its pin (288 ports). Sign-off wants a buffer at each port, and two
-``cfg_coef`` bits went straight into OR gates in the first routed run. Timing
-repair is told not to remove buffers, so these stay.
+Every data input gets a ``BUFx2`` next to its pin at the tree stage (289
+ports in run D), and the net from the pin to it is marked dont-touch, so that
+the hold buffers that repair adds come after it and the top's wire ends on
+one small input. Sign-off wants a buffer at each port, and timing repair is
+told not to remove buffers. Run D's tree stage inserted 1,525 hold
+buffers, against 2,154 in run C.
 
 Cells go to SLVT only in the repair at global route, where sizing alone left
 the filter's multiplier paths a few ps short. SLVT is 19.0% of the cells
@@ -734,68 +748,74 @@ over the spine, VDD_BA only over the partitions and channels, and VSS is one
 continuous grid. ``check_power_grid`` finds each of the three nets in one
 piece.
 
-Every other M6 strap pair is cut over the x range of each ping-pong SRAM,
-because M6 is the only horizontal routing layer across them (see Spine
-congestion). The SRAMs' M5 straps still meet an M6 pair every 10.8 um. The
-cut removes 8 straps and their vias, and ``check_power_grid`` still finds
-every net in one piece.
-
 M8 and M9 are not signal layers, so their width costs nothing. M7 is shared
 with the south pins' wires, and its straps take 11% of its tracks.
 
-Straps added by the ECO stage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The ping-pong SRAMs' area is laid out in the same stage (``clear_sram_area``
+in ``flow/top/grid.tcl``), because M6 is the only horizontal routing layer
+across them (see Spine congestion) and the spine's east-west signals fill most
+of it there. Two parameters set it:
 
-T6's sign-off read 2.23% of static drop on VDD_AON, 2.58% on VDD_BA and
-2.60% on VSS against 2.1%, at its own power (160.6 mW, partitions 35.3 mW
-each), where the floorplan estimate above had 20 mW a partition. Its current
-maps showed two causes. The sign-off draws each partition's whole current at
-the partition's middle on each of its M6 pins, and the nearest M7 strap of a
-rail lay 3.6 to 4.7 um from that middle in two partitions for each rail
-(VDD_BA: u_part1 and u_part3; VSS: u_part0 and u_part2); single 0.288 um
-M6 segments between such a strap and a middle took up to 11 mV of the 18 mV
-(their current times the M6 sheet resistance). Outside the pins the largest
-currents ran along M8 (up to 4.1 mA in one strap).
+============================ ======= ==============================================
+parameter                    value   meaning
+============================ ======= ==============================================
+``sram_strap_clearance``     3.0 um  band outside each SRAM side edge with no supply
+                                     strap, wider than the 2 um placement halo
+``sram_strap_end_margin``    0.3 um  how far the kept M6 pairs run past the
+                                     outermost M5 straps over an SRAM
+============================ ======= ==============================================
 
-The ECO stage therefore adds, on the routed database and before its
-detailed route:
+The spine's M5 straps in the bands are taken out with their vias (one VSS and
+one VDD_AON strap in each outer band, none in the pin-side bands). Every other
+M6 pair, counted from the SRAMs' foot, is cut over both SRAMs and their bands.
+The other pairs are cut over the bands and over each SRAM's side strips beyond
+its outermost M5 straps, so over the west SRAM they run from 161.94 to
+173.65 um and over the east one from 194.34 to 206.05 um. The SRAMs' M4 rails
+keep the M5 straps over them, and each meets an M6 pair every 10.8 um, whose
+pieces reach the M7 straps. No strap ends inside a halo, and the wires that
+leave M6 at an SRAM's edge find free M6 over its outer 4 um and across the
+band.
+
+In T6 the cut pairs ended exactly at the SRAMs' edges and each outer halo had
+an M5 strap pair, and most of the route's last violations lay there (Top back
+end: scan, routing and the ping-pong SRAM pins). The first trial of the new
+area, with only the odd pairs cut over the bands, reached global route with 53
+overflows, all on M6 and M4 at the east SRAM's east side (x = 206 to 210 um),
+where the strip of ``u_part2`` starts and the wires to its pins under the SRAM
+leave M6. With the even pairs kept only over the SRAMs' middles, global route
+had none (run record Closure: partition runs D to D3, top T7, section Top
+power grid and the ping-pong SRAMs' edges).
+
+Static drop
+~~~~~~~~~~~
+
+The stage also adds, before any cell is placed:
 
 * a second M8 strap of each rail halfway between the pairs (0.9 um from its
   neighbours, as on M9), with copies of the M7-M8 and M8-M9 vias of the strap
-  beside it; a strap that would get no via (one VSS strap on the top row,
-  above the M9 straps' ends) is left out. M8 has no signals, so nothing
-  below it moves (``flow/top/grid.tcl``);
+  beside it. A strap that would get no via (one VSS strap on the top row,
+  above the M9 straps' ends) is left out (``add_second_m8``);
 * an M7 strap of a rail beside each partition middle that has none within
-  1.5 um, on the free M7 place nearest to the middle (0.3 um from other
-  supply straps and from the column of every south pin, whose wire runs up
-  across the partition), with vias to the partition's pins of that rail and
-  to the rail's M8 straps. The signal nets with M7 wires or vias on that
-  place lose their wires and are routed again with the ECO's other nets
-  (``flow/top/feed.tcl``);
-* in the 2 um halo of each ping-pong SRAM's outer edge (east of the east
-  SRAM, west of the west one), the spine's VSS and VDD_AON M5 straps are
-  taken out with their vias, and each M6 strap that is cut over the SRAM
-  and ended at that edge now ends 2 um further out, past the halo. The halo
-  has no rows, so those M5 straps fed no rail, and every piece of the grid
-  still reaches the M7 straps. The wires that leave M6 at the SRAM's edge
-  can then drop to M4 anywhere across the halo instead of on the few tracks
-  between the strap's end, the SRAM's obstruction and the M5 pair
-  (``clear_outer_halos`` in ``flow/top/grid.tcl``; Top back end: scan,
-  routing and the ping-pong SRAM pins, Second ECO round on T6).
+  1.5 um, on the free M7 place nearest to the middle, 0.3 um from other
+  supply straps, with vias to the partition's pins of that rail and to the
+  rail's M8 straps (``flow/top/feed.tcl``). The south pins are placed after
+  the grid and keep clear of these straps like any other.
 
-``check_power_grid`` finds each of the three nets in one piece afterwards.
-The M8 straps stand 0.9 um apart over their whole length; the deck's M8.S.8
-asks 1 um there, a rule that the platform's own grids break too (M9) and that
-the sign-off does not judge.
+T6's sign-off read 2.23% of static drop on VDD_AON, 2.58% on VDD_BA and 2.60%
+on VSS against 2.1%, at its own power (160.6 mW, partitions 35.3 mW each).
+The sign-off draws each partition's whole current at the partition's middle
+on each of its M6 pins, and the nearest M7 strap of a rail lay 3.6 to 4.7 um
+from that middle in two partitions for each rail. Single 0.288 um M6 segments
+between such a strap and a middle took up to 11 mV of the 18 mV, and outside
+the pins the largest currents ran along M8 (up to 4.1 mA in one strap). With
+the same straps added by an ECO on T6's route, the sign-off read 1.71% on
+VDD_AON, 1.62% on VSS and 1.44% on VDD_BA. T6 drew them in its ECO stage,
+which then had to reroute about 4,500 nets, and T7 draws them here.
 
-On T6 with the first ECO's straps the sign-off read 1.70% on VDD_AON, 1.56%
-on VSS and 1.41% on VDD_BA at the same 160.6 mW (Top back end: scan, routing
-and the ping-pong SRAM pins, Final files and sign-off of T6 with its ECO).
-Two of those feed straps (u_part1, u_part3) covered a south pin's column,
-and the router left six violations at those pins; the search has kept clear
-of the south pins' columns since, which moved three of the four feed straps
-0.4 to 1.5 um from their partition's middle (figures of that round in Top
-back end, Second ECO round on T6).
+``check_power_grid`` finds each of the three nets in one piece at the end of
+the stage. The M8 straps stand 0.9 um apart over their whole length; the
+deck's M8.S.8 asks 1 um there, a rule that the platform's own grids break too
+(M9) and that the sign-off does not judge.
 
 Bumps
 ~~~~~
@@ -806,14 +826,15 @@ line. The script tries the first column's x in 10 nm steps and keeps the one
 whose 16 um footprints stay inside the die and furthest from the channels
 and die edges. It stops with an error when no offset keeps every footprint
 off the channels. On this outline the die edges bind, so the columns come out
-centred on the die, 0.384 um inside each edge and at least 6.208 um from a
+centred on the die, 0.38 um inside the west edge and 0.388 um inside the east
+one, and at least 6.208 um from a
 channel. The grid script centres the M9 pairs on the same columns, so a
 change of that rule needs both scripts.
 
 ========= ====================================================================
 item      value with 84.24 x 136.62 um partitions
 ========= ====================================================================
-columns   x = 8.384 + 50k um, k = 0 to 7, two over each partition
+columns   x = 8.38 + 50k um, k = 0 to 7, two over each partition
 rows      y = 160.00, 110.00, 60.00 and 10.00 um
 net       VDD where column + row index is even, VSS otherwise. VDD in the
           spine row is VDD_AON, VDD below it VDD_BA.
@@ -1116,54 +1137,64 @@ detailed routing. Final slack comes from ``extract_parasitics`` with the
 platform's extraction rules, run after the database and DEF are written
 because extraction drops the router's patches.
 
-The global route after the clock tree has two rip-up rounds. Each took
-about 40 s while the SRAM crossing was full, so the default 50 were not
-affordable. The stage then repairs on the global route's parasitics as the
-tree stage does on placement ones: ``repair_design``, setup at the slow
-corner with a 10 ps margin and hold at the fast one with 10 ps, each
-followed by legal placement and an incremental route of the nets that
-changed.
+The global route after the clock tree has six rip-up rounds. It then adds
+the shift-mode buffers at the input ports (see Shift-mode hold) and repairs
+on the global route's parasitics as the tree stage does on placement ones:
+``repair_design`` with 25% of slew margin and 20% of load margin, setup at
+the slow corner with a 10 ps margin and hold at the fast one with 10 ps,
+each followed by legal placement and an incremental route of the nets that
+changed. T6's repair kept 15% of slew margin and had 29 pins over the limit
+after routing.
 
-========================================== ========= ===== ===== ===== ========= ===========
-run                                        overflow  M2    M4    M6    WNS slow  hold fast
-========================================== ========= ===== ===== ===== ========= ===========
-channel-first read multiplexer, no repair  2,547     826   1,009 712   -106.6    -16.0
-field-first read multiplexer, no repair    268       9     86    173   -52.8     -5.8
-same, repair at global route               276       39    37    198   -7.8      +10.4
-========================================== ========= ===== ===== ===== ========= ===========
+The flow's sessions time the partitions' early arcs at 0.84 instead of the
+SDC's 0.95 (``derate_partition_outputs``). A partition view keeps one delay
+for each arc, the late one, and with the top's early derate on it the top read
+hold on the partitions' outputs 16 to 18 ps better than flat timing did (run
+record Closure: partition runs D to D3, top T7, section The views' hold on
+the partitions' outputs). At 0.84 the arc of
+178 ps is 20 ps earlier, which covers that gap. The sign-off reads the SDC
+alone.
 
-Slack is in ps, for the functional mode. The overflow is counted before the
-repair, whose incremental route does not report it again. The second row
-ran on the partition's previous views, and the last row has 2 more on M3.
-What overflows now lies in two
-places: along the south edge under ``u_part2`` near the channel to
-``u_part3`` (184), on ``axi_rdata``, ``axi_rresp`` and ``axi_rvalid``,
-which run along the edge from their pins, and in the spine just east of
-the SRAM pair (74). The worst setup path after repair starts at
-``res_tready``, an input with 355 ps of its period outside, and ends at the
-``res_tdata`` flops of the stream (-7.8 ps, TNS -93.8 ps).
+===================================== ========== ==========
+figure (T7)                           global     detailed
+                                      route      route
+===================================== ========== ==========
+overflow                              0          -
+violations after the last pass        -          0 (pass 12)
+setup slack at SS (ps)                +5.2       -
+hold slack at FF (ps)                 +8.0       -
+run time at 8 threads                 22 min     45 min
+===================================== ========== ==========
 
-On placement parasitics the tree stage's database reads, in ps:
+T6's detailed route ended after fifteen passes with 60 violations, 54 of
+them on M6 at the east SRAM's east edge, in 2 hours 29 minutes. T7's passes
+read 10,486, 2,483, 1,462, 151, 12, 6, 6, 2, 2, 2, 2 and 0.
 
-====== ====== ========= ========= ========= =========
-mode   corner setup WNS setup TNS hold WNS  hold TNS
-====== ====== ========= ========= ========= =========
-func   slow   16.2      0         19.2      0
-func   fast   184.7     0         13.5      0
-baoff  slow   16.2      0         19.2      0
-baoff  fast   184.7     0         13.5      0
-shift  slow   603.9     0         30.4      0
-shift  fast   705.9     0         4.8       0
-====== ====== ========= ========= ========= =========
+ECO
+~~~
 
-Before the TAP's chain the shift mode missed hold by 414 ps (see
-Shift-mode hold). Its last 4.8 ps at the fast corner are on ``res_tready``
-to the stream's counter, a port path.
+``make top-eco`` runs on the routed database with its extracted parasitics.
+It repairs what the estimates before the route missed: shift-mode hold at
+the input ports (slacks from ``flow/top/shift_hold.tcl`` on the route's
+parasitics), hold in func at FF with 5 ps of margin, and slew over 290 ps at
+SS. New and sized cells are legalized with every other cell locked, and the
+edited nets, the nets of cells beside new ones and the nets of the router's
+last violations lose their wires and are routed again.
 
-Detailed routing has not been run on the current database, because its
-global route still overflows. On the previous database, with 2,547
-overflows, it stopped 2.5 minutes into its first pass with DRT-0255: the
-maze router found no path for net ``net5653`` to
-``u_pingpong.g_half[1].u_sram.u_ram/addr_in[5]``, in the worker box from
-(191.52, 175.56) to (195.51, 179.55) um at the east SRAM's pin edge. That is
-the top of the pair's logic channel, next to the most congested gcells.
+On T7 the routed database read setup +10.9 ps at SS and hold -14.7 ps at FF
+(296 endpoints, TNS -620 ps), and the shift mode's worst port -28.2 ps
+(``axi_wdata[28]``), against +8.0 ps and -10.7 ps on the estimates before
+the route. The ECO therefore adds 131 buffers on 64 input ports for
+shift-mode hold and 361 hold buffers, and sizes 2 cells for slew. With the
+cells beside them, 6,629 nets are routed again. That is far more than the
+few nets the ECO was meant to keep. The cause is the gap between the global
+route's estimate and the extraction at the fast corner, 23 ps on hold in
+func and about 18 ps on the shift mode's ports, which the margins before the
+route do not cover. Where in the paths that gap arises was not traced.
+
+The ECO's first attempt on T7 stopped in its third detailed-route pass on a
+pin without an access point (DRT-1231, ``u_axi.axi_rdata[13]`` SI, a net the
+ECO had not edited). The stage now runs again in that case with the pin's
+net routed again too. The second attempt was stopped by the machine's memory
+while the top's sign-off and other runs shared it, and T7's sign-off ran on
+its route without the ECO.

@@ -187,6 +187,61 @@ was not measured in that run.
      - 35
      - 3,062.0
      - top-backend
+   * - D
+     - bpa_part
+     - GDS, views, sign-off (port buffers, boundary slew budget)
+     - 26,590
+     - +7.2
+     - 0
+     - -3.2 (FF)
+     - 0
+     - 0
+     - 3,393.9
+     - closure
+   * - D2
+     - bpa_part
+     - from the tree stage (inputs' early edge from a BUFx4), GDS, sign-off
+     - 26,929
+     - +8.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 3,418.8
+     - closure
+   * - D3
+     - bpa_part
+     - from global route (20% slew and load margin), GDS, sign-off
+     - 26,945
+     - +9.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 3,423.6
+     - closure
+   * - T7 trial
+     - bpa_top
+     - global route (SRAM area, grid in its stage), run C's views
+     - 22,546
+     - +7.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - -
+     - 3,070.8
+     - closure
+   * - T7
+     - bpa_top
+     - global route
+     - 22,644
+     - +5.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - -
+     - 3,080.5
+     - closure
    * - S1
      - bpa_part
      - synthesis

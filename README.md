@@ -12,37 +12,43 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block after detailed routing and its ECO (run T6,
-second ECO round):
-the spine
-with the top's logic and the two ping-pong SRAMs along the north edge, and
-the four partitions below it, drawn as their abstracts, with the three
-routing channels between them and the south pins' M7 wires crossing them.
-The top after its clock tree is in runs/images/bpa_top_cts.png, and the
-partition's own placement in runs/images/bpa_part_place.png.
+The picture is the whole block after detailed routing (run T7, before its
+ECO): the spine with the top's logic and the two ping-pong SRAMs along the
+north edge, and the four partitions below it, drawn as their abstracts, with
+the three routing channels between them and the south pins' M7 wires
+crossing them. The top after its clock tree is in runs/images/bpa_top_cts.png,
+and the partition's own placement in runs/images/bpa_part_place.png.
 
 The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
-**The design is not signed off.** The channel partition is: its full
-sign-off run on the routed layout of run C gives SIGNOFF PASS (29 checks
-pass, again at 1dc0128), and a rebuild of the partition from a clean clone
-with `make part-gds part-views` gave the same final netlist and DEF. The top
-was carried from its floorplan again (run T6) and through an ECO on its
-routed database (`make top-eco`: tie cells split, drivers sized for slew at
-SS, hold repaired in func and, at the input ports, in shift, a second M8
-strap of each rail and M7 feed straps into the partitions, the ping-pong
-SRAMs' outer halos cleared of supply straps, the router's last violations
-routed again) to GDS and a full sign-off run: SIGNOFF OPEN, with slack and ir
-passing and routing, drc, lvs and electrical open, each on the pending list
-(two of them 'tool:' items, below). The route has 35 violations left, all at
-the ping-pong SRAMs' edges and two south pins (83 after the first ECO
-round), and slew misses the limit on the three loads of one net. Every open
-item is listed in signoff/pending with its figure. The own flat timing is not
-met either: one hold path misses by 0.1 ps at FF, and 101 input pins inside
-the partitions are over the slew limit behind the top's wires, which neither
-level's sign-off run checks (runs/top-backend.rst, Second ECO round on T6).
+**The design is not signed off, and release 1.0 has not been made.** The
+last runs (run record "Closure: partition runs D to D3, top T7") took each
+open class of T6 to its cause:
+
+- The channel partition now buffers every input at its pin and carries the
+  boundary slew budget of 200 ps into its views (specification, Partition
+  boundary). Its run D3 (flow at 6311906) gives SIGNOFF FAIL with one check
+  open: slew on 49 SE pins of one net of its scan-enable tree, 0.377 ns at SS
+  against 0.32. Every other check passes, among them setup +9.2 ps at SS,
+  hold +9.5 ps at FF and IR 0.243%. Run C, signed off before these changes,
+  is no longer the partition in the top.
+- The top was built again from its floorplan (T7, flow at 6183497) with its
+  whole power grid drawn before placement and the ping-pong SRAMs' area
+  designed there. Global route had no overflow (97 in T6), and detailed
+  route ended its twelfth pass with no violation in 45 minutes (T6: 60 after
+  fifteen passes in 2.5 hours). Its ECO, which repairs the hold that the
+  extracted wires miss, has not finished: its first attempt stopped on a pin
+  without an access point, and its second was stopped by memory while other
+  runs shared the machine.
+- The top's sign-off on T7's route without the ECO (SIGNOFF FAIL) passes
+  routing, lvs shorts and electrical, which were open on T6. It fails slack
+  (hold at FF -14.7 ps, the ECO's work), ir (VDD_AON 2.47% against 2.1%, at
+  the west SRAM, a cost of the new SRAM area), and crossings (one chain end
+  that its configuration did not name, mended since).
+
+Every open item stands in signoff/pending with its figure.
 
 The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
 report, a review finding or a failing test. One has come since: 1dc0128 makes
@@ -76,26 +82,25 @@ described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (last run with the partition's simulation checks of 1dc0128) | partition sign-off on run C, f294472; last run at 1dc0128 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and ir among them; routing (35), drc, lvs and electrical (3 pins) open, all listed in signoff/pending | top sign-off with --record on T6 after its second ECO round, flow at a020cbf |
-| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +7.9 ps slack, routed and extracted | run C, f294472 |
-| partition hold at FF | 8 ps uncertainty, 5% OCV | +9.0 ps slack | run C, f294472 |
-| partition clock slew at TT | 60 ps | 18.8 ps | run C, f294472 |
-| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 26,917 routed | run C, f294472 |
-| partition utilization | 53% | 53.1% placed, 55.6% routed | P4, 6caf660; C, f294472 |
-| SLVT share | 28% at most | 18.9% of the routed partition (5,083 of 26,917 cells, counted from its netlist) | run C, f294472 |
-| partition IR drop | 0.3% | 0.234% | run C, f294472 |
-| partition DRC, LVS, routing | clean | clean | run C, f294472 |
-| top cells | 14,000 planned, 28,000 at most | 19,023 at synthesis, 22,271 routed, 22,559 after the ECO | T6, second ECO round, flow at a020cbf |
-| top setup at SS | 888.9 ps | +4.6 ps in the sign-off run (+2.8 ps before the ECO) | T6, second ECO round, flow at a020cbf |
-| top hold | 8 ps uncertainty | +4.0 ps FF func and baoff, +3.6 ps FF shift, +5.7 ps SS shift (before the ECO -5.7 ps FF func, -31.7 ps FF shift) | T6, second ECO round, flow at a020cbf |
-| top routing | no overflow, no DRC | 97 overflows at global route; 60 violations after the route's fifteen passes, 35 after the ECO's six (open; 83 in the first ECO round) | T6, second ECO round, flow at a020cbf |
-| top slew | 0.32 ns | 3 pins over at SS, worst 0.378 ns (open; 29 pins and 0.389 ns after the first ECO round) | sign-off run on T6, second ECO round, flow at a020cbf |
-| SLVT share, whole chip | 28% at most | 16.5% of 130,227 cells (top 5.4%, partition 18.9%), `make final-checks` | T6, second ECO round, flow at a020cbf, and run C, f294472 |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T6, second ECO round, flow at a020cbf |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T6, second ECO round, flow at a020cbf, with run C, f294472 |
-| flat timing | met in every mode and corner | not met: setup +4.6 ps SS; hold -0.1 ps at FF in func and shift (one path, partition output to its clamp's capture flop); 101 pins inside the partitions over the slew limit at SS, worst 0.628 ns, `make flat-timing` | T6, second ECO round, flow at a020cbf, with run C, f294472 |
-| top IR drop | 2.1% | VDD_AON 1.71%, VSS 1.62%, VDD_BA 1.44% at 160.6 mW (before the ECO's straps 2.23%, 2.60%, 2.58%) | sign-off run on T6, second ECO round, flow at a020cbf |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (slew on 49 SE pins of one scan-enable net, worst 0.377 ns at SS, 0.412 ns at FF) | partition sign-off with --record on run D3, flow at 6311906 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on T7's route without its ECO: routing, lvs shorts and electrical pass; slack (hold), ir (VDD_AON) and crossings fail; the two 'tool:' rows as before | top sign-off with --record on T7's route, flow at 6183497 |
+| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.2 ps slack, routed and extracted | run D3, 6311906 |
+| partition hold at FF | 8 ps uncertainty, 5% OCV | +9.5 ps slack | run D3, 6311906 |
+| partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; 49 pins inside over 320 ps (open) | run D3, 6311906 |
+| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 26,945 routed | run D3, 6311906 |
+| partition utilization | 53% | 53.1% placed, 55.2% routed | P4, 6caf660; D3, 6311906 |
+| SLVT share | 28% at most | 19.0% of the routed partition (5,122 of 26,945 cells, counted from its netlist) | run D3, 6311906 |
+| partition IR drop | 0.3% | 0.243% | run D3, 6311906 |
+| partition DRC, LVS, routing | clean | clean | run D3, 6311906 |
+| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 22,644 routed (before the ECO) | T7, 6183497 |
+| top setup at SS | 888.9 ps | +10.9 ps on the route's parasitics, +9.2 ps in flat timing | T7 route, 6183497 |
+| top hold | 8 ps uncertainty | -14.7 ps FF func and baoff (149 endpoints), -3.1 ps TT, shift ports to -28.7 ps; the ECO that repairs them has not finished (open) | T7 route, 6183497 |
+| top routing | no overflow, no DRC | 0 overflows at global route, 0 violations after the route's twelfth pass | T7, 6183497 |
+| top slew | 0.32 ns | no pin over | sign-off run on T7's route, 6183497 |
+| SLVT share, whole chip | 28% at most | 16.6% of 130,424 cells (top 5.35%, partition 19.0%), `make final-checks` | T7 route and run D3 |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T7 route, 6183497 |
+| flat timing | met in every mode and corner | not met: setup +9.2 ps SS; hold -14.7 ps FF func and baoff, -28.7 ps FF shift (the unfinished ECO's work); 196 pins over the slew limit, all the D3 scan-enable net in the four partitions; no pin over at the partitions' inputs (101 in T6), `make flat-timing` | T7 route with run D3 |
+| top IR drop | 2.1% | VDD_AON 2.47% (open), VSS 1.60%, VDD_BA 1.41% at the sign-off's power | sign-off run on T7's route, 6183497 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
@@ -112,17 +117,19 @@ standard library.
 | --- | --- |
 | `make ci` | the test command: everything CI runs (lock, model, benches with coverage and mutants, own simulations, the partition through global placement, early constraint checks of both levels) |
 | `make bench-part`, `make bench-top` | the testbenches on the RTL through `signoff` |
-| `make sim-reset4`, `make sim-poweroff` | the four-state reset and power-off simulations |
+| `make sim-reset4`, `make sim-poweroff` | the four-state reset and power-off simulations on the RTL |
+| `make sim-poweroff-netlist`, `make sim-mbist` | the power-off simulation and memory BIST (March C- over all 18 SRAMs, VDD_BA on and off) on the final netlists |
+| `make handoff HANDOFF_RUN=...` | the hand-off views of both levels into build/handoff/, with the UPF checked against the final netlist (integration notes, Views) |
 | `make part-place`, `make top-place` | each level through placement |
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database (tie cells, slew sizing, hold in func and shift, the ECO's power straps and the SRAMs' halos, the router's last violations; the final stage reads it, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database (shift-mode hold at the input ports, hold in func, slew sizing, the router's last violations; run again on a pin without an access point; the final stage reads it, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
 | `make top-final-image` | the layout picture above, from the final DEF |
 | `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
-| `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest` | each own check on a bad input, where it must fail |
-| `make signoff` | every level to GDS and the full sign-off run at each |
+| `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest`, `make sim-mbist-selftest`, `make sim-poweroff-selftest`, `make handoff-selftest` | each own check on a bad input, where it must fail |
+| `make signoff` | every level to GDS, the full sign-off run at each and the own checks and netlist simulations (not yet run from a clean clone) |
 
 ## Layout of the repository
 
