@@ -242,6 +242,17 @@ was not measured in that run.
      - -
      - 3,080.5
      - closure
+   * - T7 route
+     - bpa_top
+     - detailed route, GDS, sign-off without the ECO
+     - 22,644
+     - +10.9
+     - 0
+     - -28.7 (FF)
+     - 0
+     - 0
+     - 3,080.5
+     - closure
    * - S1
      - bpa_part
      - synthesis

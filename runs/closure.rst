@@ -213,7 +213,12 @@ Sign-off of T7's route
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/bpa_top.toml --record`` on T7's route with run D3's
-partition (about 40 minutes at -j 5, beside the ECO):
+partition (48 minutes at -j 5, beside the ECO) gave SIGNOFF FAIL, 21 checks
+passing. Routing, lvs and electrical failed only on the pending rows of T6
+that no longer had anything under them, and levels on the partition's own
+FAIL. drc is open on the 'tool:' rule M4.W.3 alone (9,412 markers, every one
+on a nested SRAM pin by ``make nested-drc``), with no marker of a route
+violation:
 
 ================================ ======================== ========================
 check                            T6 after its ECO round 2 T7 route, no ECO
@@ -227,6 +232,7 @@ slack                            pass                     hold -14.7 ps FF func
 ir (2.1%)                        1.71 / 1.62 / 1.44%      2.47 / 1.60 / 1.41%
                                  (VDD_AON / VSS / VDD_BA)
 crossings                        pass                     1 unlisted chain end
+drc route markers                13                       none
 ================================ ======================== ========================
 
 The three classes that T6 left open at the SRAMs' edges and the south pins
@@ -241,8 +247,11 @@ on ``scan_out[8]``, which the configuration's entry for chain ends did not
 name because the top's chains are stitched by location; it names it since.
 
 Own checks on T7's route with run D3: ``make final-checks`` passes (SLVT
-5.35% at the top, 16.6% of 130,424 cells over the chip, 604 clamps), and
-``make wells`` finds all 1,335 n-wells tied. Flat timing reads setup +9.2 ps
+5.35% at the top, 16.6% of 130,424 cells over the chip, 604 clamps), ``make
+wells`` finds all 1,335 n-wells tied, ``make nested-drc`` places all 9,412
+M4.W.3 markers on nested SRAM pins, ``make sim-scan`` shifts both patterns
+through all ten chains (2,253 cycles, 26 minutes beside the other runs), and
+``make sim-mbist`` passes its three runs (6 minutes). Flat timing reads setup +9.2 ps
 at SS, hold -14.7 ps at FF in func and -28.7 ps in shift, and 196 pins over
 the slew limit, every one on run D3's scan-enable net in the four partitions.
 No partition input pin is over the limit (101 in T6).

@@ -1,28 +1,28 @@
 name,figure,value
 bpa_part,bench_cycles_per_sample,2
-bpa_part,cell_area_um2,3420.51
+bpa_part,cell_area_um2,3423.62
 bpa_part,core_area_um2,11448.7
 bpa_part,die_area_um2,11508.9
 bpa_part,excepted_endpoints,0
 bpa_part,exceptions,2
-bpa_part,hold_slack_ns,0.009033
+bpa_part,hold_slack_ns,0.009451
 bpa_part,period_ns,0.8889
-bpa_part,power_mw,35.3192
-bpa_part,setup_slack_ns,0.007906
+bpa_part,power_mw,35.3522
+bpa_part,setup_slack_ns,0.009245
 bpa_part,synth_cells,25375
 bpa_part,timed_endpoints,9968
-bpa_part,wire_length_um,134517
+bpa_part,wire_length_um,131461
 bpa_top,bench_readout_cycles_per_bin,0.8147
-bpa_top,cell_area_um2,3061.99
+bpa_top,cell_area_um2,3080.54
 bpa_top,core_area_um2,67239.6
 bpa_top,die_area_um2,67259.4
 bpa_top,excepted_endpoints,248
 bpa_top,exceptions,20
-bpa_top,hold_slack_ns,0.003553
-bpa_top,max_delays_ns,32.1693
+bpa_top,hold_slack_ns,-0.028725
+bpa_top,max_delays_ns,32.1675
 bpa_top,period_ns,0.8889
-bpa_top,power_mw,160.597
-bpa_top,setup_slack_ns,0.004623
+bpa_top,power_mw,160.726
+bpa_top,setup_slack_ns,0.010928
 bpa_top,synth_cells,19017
 bpa_top,timed_endpoints,25233
-bpa_top,wire_length_um,283906
+bpa_top,wire_length_um,285174

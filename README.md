@@ -45,8 +45,9 @@ open class of T6 to its cause:
 - The top's sign-off on T7's route without the ECO (SIGNOFF FAIL) passes
   routing, lvs shorts and electrical, which were open on T6. It fails slack
   (hold at FF -14.7 ps, the ECO's work), ir (VDD_AON 2.47% against 2.1%, at
-  the west SRAM, a cost of the new SRAM area), and crossings (one chain end
-  that its configuration did not name, mended since).
+  the west SRAM, a cost of the new SRAM area), crossings (one chain end that
+  its configuration did not name, mended since) and levels (the partition's
+  FAIL). Its drc has no route marker, only the 'tool:' rule below.
 
 Every open item stands in signoff/pending with its figure.
 
@@ -61,7 +62,7 @@ Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
 check stands in for each (both were tried again with signoff 1.6d, with the
 same result):
-- drc, rule M4.W.3: 9,668 markers in T6 after its second ECO round (9,412 after the first), every one on a supply pin of an
+- drc, rule M4.W.3: 9,412 markers on T7's route (9,668 in T6 after its second ECO round), every one on a supply pin of an
   SRAM inside a partition. The partition's GDS holds those SRAMs as empty
   cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
   on their 0.096 um pins stands alone in the top's GDS. The sign-off takes
@@ -83,7 +84,7 @@ described in runs/.
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (slew on 49 SE pins of one scan-enable net, worst 0.377 ns at SS, 0.412 ns at FF) | partition sign-off with --record on run D3, flow at 6311906 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on T7's route without its ECO: routing, lvs shorts and electrical pass; slack (hold), ir (VDD_AON) and crossings fail; the two 'tool:' rows as before | top sign-off with --record on T7's route, flow at 6183497 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on T7's route without its ECO, 21 checks pass: no route violation, short or slew miss (routing, lvs and electrical fail only on T6's stale pending rows, since removed); slack (hold), ir (VDD_AON), crossings and levels (the partition's FAIL) fail; drc open on the 'tool:' row M4.W.3 alone (9,412 markers) | top sign-off with --record on T7's route, flow at 6183497 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.2 ps slack, routed and extracted | run D3, 6311906 |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +9.5 ps slack | run D3, 6311906 |
 | partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; 49 pins inside over 320 ps (open) | run D3, 6311906 |
@@ -100,7 +101,7 @@ described in runs/.
 | SLVT share, whole chip | 28% at most | 16.6% of 130,424 cells (top 5.35%, partition 19.0%), `make final-checks` | T7 route and run D3 |
 | clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T7 route, 6183497 |
 | flat timing | met in every mode and corner | not met: setup +9.2 ps SS; hold -14.7 ps FF func and baoff, -28.7 ps FF shift (the unfinished ECO's work); 196 pins over the slew limit, all the D3 scan-enable net in the four partitions; no pin over at the partitions' inputs (101 in T6), `make flat-timing` | T7 route with run D3 |
-| top IR drop | 2.1% | VDD_AON 2.47% (open), VSS 1.60%, VDD_BA 1.41% at the sign-off's power | sign-off run on T7's route, 6183497 |
+| top IR drop | 2.1% | VDD_AON 2.47% (open), VSS 1.60%, VDD_BA 1.41% at 160.7 mW | sign-off run on T7's route, 6183497 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
