@@ -253,7 +253,8 @@ M4.W.3 markers on nested SRAM pins, ``make sim-scan`` shifts both patterns
 through all ten chains (2,253 cycles, 26 minutes beside the other runs), and
 ``make sim-mbist`` passes its three runs (6 minutes), and ``make
 sim-poweroff-netlist`` passes (3,597 always-on flop bits, 2,829 cycles, 5
-minutes). Flat timing reads setup +9.2 ps
+minutes). ``make handoff`` built every view from these final files and
+passed its UPF check. Flat timing reads setup +9.2 ps
 at SS, hold -14.7 ps at FF in func and -28.7 ps in shift, and 196 pins over
 the slew limit, every one on run D3's scan-enable net in the four partitions.
 No partition input pin is over the limit (101 in T6).
