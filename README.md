@@ -94,16 +94,16 @@ described in runs/.
 | partition IR drop | 0.3% | 0.243% | run D3, 6311906 |
 | partition DRC, LVS, routing | clean | clean | run D3, 6311906 |
 | top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 22,644 routed (before the ECO) | T7, 6183497 |
-| top setup at SS | 888.9 ps | +10.9 ps on the route's parasitics, +9.2 ps in flat timing | T7 route, 6183497 |
-| top hold | 8 ps uncertainty | -14.7 ps FF func and baoff (149 endpoints), -3.1 ps TT, shift ports to -28.7 ps; the ECO that repairs them has not finished (open) | T7 route, 6183497 |
+| top setup at SS | 888.9 ps | +10.9 ps on the route's parasitics, +9.2 ps in flat timing | T7 route, flow 6183497 |
+| top hold | 8 ps uncertainty | -14.7 ps FF func and baoff (149 endpoints), -3.1 ps TT, shift ports to -28.7 ps; the ECO that repairs them has not finished (open) | T7 route, flow 6183497 |
 | top routing | no overflow, no DRC | 0 overflows at global route, 0 violations after the route's twelfth pass | T7, 6183497 |
 | top slew | 0.32 ns | no pin over | sign-off run on T7's route, 6183497 |
-| SLVT share, whole chip | 28% at most | 16.6% of 130,424 cells (top 5.35%, partition 19.0%), `make final-checks` | T7 route and run D3 |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T7 route, 6183497 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T7 route with run D3 |
-| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: 3,597 always-on flop bits, a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | T7 route with run D3 |
-| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | T7 route with run D3 |
-| flat timing | met in every mode and corner | not met: setup +9.2 ps SS; hold -14.7 ps FF func and baoff, -28.7 ps FF shift (the unfinished ECO's work); 196 pins over the slew limit, all the D3 scan-enable net in the four partitions; no pin over at the partitions' inputs (101 in T6), `make flat-timing` | T7 route with run D3 |
+| SLVT share, whole chip | 28% at most | 16.6% of 130,424 cells (top 5.35%, partition 19.0%), `make final-checks` | T7 route (flow 6183497) and run D3 (6311906) |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T7 route, flow 6183497 |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T7 route (flow 6183497) with run D3 (6311906) |
+| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: 3,597 always-on flop bits, a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | T7 route (flow 6183497) with run D3 (6311906) |
+| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | T7 route (flow 6183497) with run D3 (6311906) |
+| flat timing | met in every mode and corner | not met: setup +9.2 ps SS; hold -14.7 ps FF func and baoff, -28.7 ps FF shift (the unfinished ECO's work); 196 pins over the slew limit, all the D3 scan-enable net in the four partitions; no pin over at the partitions' inputs (101 in T6), `make flat-timing` | T7 route (flow 6183497) with run D3 (6311906) |
 | top IR drop | 2.1% | VDD_AON 2.47% (open), VSS 1.60%, VDD_BA 1.41% at 160.7 mW | sign-off run on T7's route, 6183497 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
