@@ -79,3 +79,8 @@ proc kit_fillers {} {
   }
   return $fillers
 }
+
+# Fanout limit of the partition's electrical repair, which otherwise leaves
+# high-fanout nets such as the scan enable's as long wires with one strong
+# driver
+set max_fanout 20

@@ -22,6 +22,9 @@ read_built_sdc bpa_part slow
 # Slew and load keep a margin for the detailed router's detours. Run D2,
 # repaired without one, had 58 SE pins of one BUFx24 in the scan-enable tree
 # at 0.329 ns (SS) and 0.354 ns (FF) against 0.32 after routing.
+# Run D3, with the margin but no fanout limit, still had 49 SE pins of one
+# 57-load net at 0.377 ns: the limit of the place stage holds here too.
+set_max_fanout $::max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 # A few cells on the filter's multiplier paths go to SLVT here, which sizing
 # alone did not close.

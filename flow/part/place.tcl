@@ -11,6 +11,10 @@ set_kit_dont_use
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # Electrical repair
+# A fanout limit splits the scan-enable tree's nets into local groups. Run
+# D3's repair left net36, a BUFx24 with 57 loads over about 30 x 30 um, and
+# after routing its wire gave 49 SE pins 0.377 ns at SS against 0.32.
+set_max_fanout $::max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 
