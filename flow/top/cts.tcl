@@ -43,8 +43,18 @@ foreach gate [partition_gates] {
 }
 
 # Trees for clk_core, clk_cfg and tck at the slow corner
+# The tree's wires take the default rule. With the tree builder's
+# double-spaced rule on its upper levels, extraction read those nets' wires
+# 30 to 45% lighter than the flow's estimates, which know no spacing rule:
+# in T7 clk_core's registers came 50 ps earlier at SS (25 ps at FF) after
+# routing than at global route, tck's 57 ps, and clk_cfg's, whose ruled nets
+# are short, 4 ps later. The hold repair had balanced clk_core against
+# clk_cfg on the estimate, so the routed top missed hold by up to 14.7 ps
+# at FF on 149 clk_core to clk_cfg paths and by 28.7 ps at the shift mode's
+# input ports, which count from clk_core's mean arrival.
 sta::set_cmd_scene [sta::find_scene slow]
 clock_tree_synthesis \
+  -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \

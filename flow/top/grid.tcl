@@ -145,8 +145,8 @@ proc add_second_m8 {block} {
 # the M5 straps in the band are taken out with their vias. Every other M6
 # pair (odd pairs from the SRAMs' foot) is cut over the SRAMs and their
 # bands. The other pairs are cut over the bands and over each SRAM's side
-# strips beyond its outermost M5 straps, and keep a piece over the SRAM
-# that ends `end_margin` um past those straps. The SRAMs' M4 rails then keep
+# strips beyond its outermost M5 and M7 straps, and keep a piece over the
+# SRAM that ends `end_margin` um past those straps. The SRAMs' M4 rails then keep
 # the M5 straps over them, each met by an M6 pair every 10.8 um, and the M6
 # over the side strips and bands is free for the wires that leave it there.
 # Returns the cleared bands as {x0 y0 x1 y1} in database units.
@@ -225,6 +225,19 @@ proc clear_sram_area {block clearance end_margin} {
     }
     if {[llength $over] == 0} {
       error "grid.tcl: no M5 strap over an SRAM"
+    }
+    # The pieces also reach the outermost M7 straps over the SRAM, so that
+    # each piece meets every M7 strap of its rail above the SRAM. In T7 the
+    # west SRAM's pieces ended 0.7 um short of a VDD_AON M7 strap, met only
+    # one, and the sign-off read 17.3 mV (2.47%) at the SRAM against 9.9 mV
+    # at the east one, whose pieces met every strap.
+    foreach name {VDD_AON VSS} {
+      foreach strap [boxes_on [$block findNet $name] M7] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 < $high && $y1 > $low} {
+          lappend over $x0 $x1
+        }
+      }
     }
     lassign $span left right
     set first [expr {[tcl::mathfunc::min {*}$over] - $end_margin}]
