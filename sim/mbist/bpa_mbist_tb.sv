@@ -105,8 +105,7 @@ module bpa_mbist_tb;
 
   // trst_n's release passes a two-flop synchronizer in the TAP, so TMS
   // stays high for two more cycles before Run-Test/Idle
-  task automatic tap_start;
-    tap_reset();
+  task automatic tap_idle;
     repeat (2) tap_step(1'b1);
     tap_step(1'b0);
   endtask
@@ -273,19 +272,9 @@ module bpa_mbist_tb;
       $finish;
     end
 
-    // Resets from an unknown start
-    rst_core_n = 1'bx;
-    rst_cfg_n = 1'bx;
-    trst_n = 1'bx;
-    #0.5;
-    fork
-      core_reset();
-      cfg_reset();
-      tap_start();
-    join
-    check_core = 1'b1;
-    check_cfg = 1'b1;
-    check_tap = 1'b1;
+    // Resets from an unknown start, then the TAP to Run-Test/Idle
+    reset_from_unknown();
+    tap_idle();
     core_cycles(20);
 
     // VDD_BA on, or off after a power-up and a power-down

@@ -482,18 +482,7 @@ module bpa_poweroff_tb;
     $readmemh({CASE_DIR, "setup.hex"}, setup);
     $readmemh({CASE_DIR, "samples.hex"}, samples);
     $readmemh({CASE_DIR, "frame.hex"}, expected);
-    rst_core_n = 1'bx;
-    rst_cfg_n = 1'bx;
-    trst_n = 1'bx;
-    #0.5;
-    fork
-      core_reset();
-      cfg_reset();
-      tap_reset();
-    join
-    check_core = 1'b1;
-    check_cfg = 1'b1;
-    check_tap = 1'b1;
+    reset_from_unknown();
     check_data = 1'b1;
     check_flops = 1'b1;
     core_cycles(50);

@@ -405,6 +405,23 @@
   bit check_data = 1'b0;
   bit check_parts = 1'b0;
 
+  // All three resets from an unknown start, together, then the checks of the
+  // three clock domains' ports on
+  task automatic reset_from_unknown;
+    rst_core_n = 1'bx;
+    rst_cfg_n = 1'bx;
+    trst_n = 1'bx;
+    #0.5;
+    fork
+      core_reset();
+      cfg_reset();
+      tap_reset();
+    join
+    check_core = 1'b1;
+    check_cfg = 1'b1;
+    check_tap = 1'b1;
+  endtask
+
   int port_failures = 0;
 
   task automatic check_port(input string name, input logic [63:0] value, input int width);
