@@ -56,6 +56,19 @@ repair_timing -hold -hold_margin 10 -skip_vt_swap
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Setup once more on the routes of the moved and new cells. In T8's first
+# global route the setup repair left +0.7 ps, and after the hold buffers and
+# their incremental route the estimate read -58.9 ps at SS (TNS -1,339 ps):
+# place3528, which the placement stage had put between the two ping-pong
+# SRAMs, 36 um from its driver, got a route on M2 and M3 round the east
+# SRAM's top, and its OA211x2 load took 91 ps.
+estimate_parasitics -global_routing
+read_built_sdc bpa_top slow
+repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 
