@@ -93,7 +93,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 # (DRT-1231) is run again with that pin's net routed again too, up to three
 # attempts.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl \
-  flow/top/shift_buffers.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl
+  flow/top/shift_buffers.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl flow/part/eco_slew.tcl
 	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
 	$(call top_stage,flow/top/shift_hold.tcl,8_eco_shift,SHIFT_DB=$(TOP_BUILD)/route.odb \
 	  SHIFT_SPEF=$(TOP_BUILD)/eco.spef SHIFT_REPORT=$(TOP_BUILD)/reports/eco_shift_ports.txt)

@@ -4,6 +4,7 @@
 #   parasitics);
 # - hold buffers where the routed parasitics miss hold at the fast corner,
 #   setup at the slow corner guarded by the repair itself;
+# - SLVT twins on the last setup misses at the slow corner;
 # - larger drivers where the extracted wires put a pin over 290 ps of slew
 #   at SS, and an input port's net over that guided up its own M7 column
 #   (upsize.tcl);
@@ -60,6 +61,17 @@ set sized_names [dict create]
 foreach inst $sized {
   dict set sized_names [$inst getName] 1
 }
+
+# Setup at the slow corner: the cells of every path under 5 ps take their
+# SLVT twin, which has the same footprint and pins, so no wire changes (the
+# partition ECO's procedure). T8's global route left -4.1 ps at SS on the
+# input port res_tready's path through an OR3 chain, which the flow's
+# repairs, run without Vt swaps, did not close.
+source flow/part/eco_slew.tcl
+read_built_sdc bpa_top slow
+set swapped [swap_path_cells max 5.0 {^(.*)_ASAP7_75t_(?:L|R)$} SL setup]
+puts [format "eco: %d cells to SLVT for setup, setup %.1f ps" $swapped [sta::worst_slack -max]]
+read_built_sdc bpa_top fast
 
 # Hold
 repair_timing -hold -hold_margin 5 -skip_vt_swap
