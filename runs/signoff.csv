@@ -1,17 +1,17 @@
 name,figure,value
 bpa_part,bench_cycles_per_sample,2
-bpa_part,cell_area_um2,3423.62
+bpa_part,cell_area_um2,3519.57
 bpa_part,core_area_um2,11448.7
 bpa_part,die_area_um2,11508.9
 bpa_part,excepted_endpoints,0
 bpa_part,exceptions,2
-bpa_part,hold_slack_ns,0.009451
+bpa_part,hold_slack_ns,0.008713
 bpa_part,period_ns,0.8889
-bpa_part,power_mw,35.3522
-bpa_part,setup_slack_ns,0.009245
+bpa_part,power_mw,35.4813
+bpa_part,setup_slack_ns,0.009796
 bpa_part,synth_cells,25375
 bpa_part,timed_endpoints,9968
-bpa_part,wire_length_um,131461
+bpa_part,wire_length_um,139848
 bpa_top,bench_readout_cycles_per_bin,0.8147
 bpa_top,cell_area_um2,3080.54
 bpa_top,core_area_um2,67239.6
