@@ -342,8 +342,17 @@ told not to remove buffers. Run D's tree stage inserted 1,525 hold
 buffers, against 2,154 in run C.
 
 Cells go to SLVT only in the repair at global route, where sizing alone left
-the filter's multiplier paths a few ps short. SLVT is 19.0% of the cells
-in the final layout, well under the 28% limit.
+the filter's multiplier paths a few ps short. SLVT is 18.8% of the cells
+in run E's final layout, well under the 28% limit.
+
+The electrical repair at placement and at global route holds every net to a
+fanout of 20 (``max_fanout`` in the platform script). Without the limit,
+repair left long nets with one strong driver, and the router lengthened them
+past the slew limit: run D3's scan-enable net ``net36``, a BUFx24 with 57
+loads over about 30 x 30 um, gave 49 SE pins 0.377 ns at SS against
+0.32 ns. With the limit, run E's placement stage split 416 nets with 758
+buffers, and its ECO found no pin over 300 ps at either corner (run record
+Closure: partition run E, top T8).
 
 Routing
 ~~~~~~~
@@ -762,19 +771,27 @@ parameter                    value   meaning
 ``sram_strap_clearance``     3.0 um  band outside each SRAM side edge with no supply
                                      strap, wider than the 2 um placement halo
 ``sram_strap_end_margin``    0.3 um  how far the kept M6 pairs run past the
-                                     outermost M5 straps over an SRAM
+                                     outermost M5 and M7 straps over an SRAM
 ============================ ======= ==============================================
 
 The spine's M5 straps in the bands are taken out with their vias (one VSS and
 one VDD_AON strap in each outer band, none in the pin-side bands). Every other
 M6 pair, counted from the SRAMs' foot, is cut over both SRAMs and their bands.
 The other pairs are cut over the bands and over each SRAM's side strips beyond
-its outermost M5 straps, so over the west SRAM they run from 161.94 to
+its outermost M5 and M7 straps, so over the west SRAM they run from 160.43 to
 173.65 um and over the east one from 194.34 to 206.05 um. The SRAMs' M4 rails
 keep the M5 straps over them, and each meets an M6 pair every 10.8 um, whose
-pieces reach the M7 straps. No strap ends inside a halo, and the wires that
-leave M6 at an SRAM's edge find free M6 over its outer 4 um and across the
-band.
+pieces meet every M7 strap over the SRAM. No strap ends inside a halo, and
+the wires that leave M6 at an SRAM's edge find free M6 over its outer 2.5 to
+4 um and across the band.
+
+In T7 the pieces stopped at the outermost M5 straps (161.94 um over the west
+SRAM), 0.7 um short of the VDD_AON M7 strap at 160.73 um, so each piece met
+only one VDD_AON M7 strap, at 170.73 um. Sign-off read 17.3 mV (2.47%) on
+VDD_AON at the west SRAM against 9.9 mV at the east one, whose pieces met
+every strap. The floorplan IR run (``make top-ir``, estimated loads) on T7's
+floorplan read 8.79 mV at the west SRAM with the old pieces and 6.76 mV with
+the new ones.
 
 In T6 the cut pairs ended exactly at the SRAMs' edges and each outer halo had
 an M5 strap pair, and most of the route's last violations lay there (Top back
@@ -1061,6 +1078,18 @@ its registers): 183.8 ps at the slow corner and 118.1 ps at the fast one.
    counts from the built tree. Setup is repaired with a 10 ps margin, hold
    at the fast corner with 15 ps, and the cells are legalized.
 
+The trees' wires take the default routing rule (``-apply_ndr none``). The
+tree builder's own rule doubles the spacing of the upper levels, and the
+flow's estimates, which know no spacing rule, then read those nets' wires 30
+to 45% heavier than extraction did. Measured on T7 (flow 6183497) with run
+D3's views, clk_core's registers came 50 ps earlier at SS and 25 ps earlier
+at FF after routing than at global route (mean 496.0 against 446.3 ps at
+SS), tck's 57 ps earlier, and clk_cfg's, whose ruled nets are short, 4 ps
+later. Hold had been repaired on the estimate, so T7's route missed hold by
+up to 14.7 ps at FF on 149 clk_core to clk_cfg paths, and by 28.7 ps at the
+shift mode's input ports, whose budgets count from clk_core's mean arrival
+(run record Closure: partition run E, top T8).
+
 The measurement is our own (``reports/cts_clock_arrivals.txt``), with the
 sign-off tool's arrival at each register, midway between early and late, on
 placement parasitics before repair:
@@ -1143,8 +1172,13 @@ on the global route's parasitics as the tree stage does on placement ones:
 ``repair_design`` with 25% of slew margin and 20% of load margin, setup at
 the slow corner with a 10 ps margin and hold at the fast one with 10 ps,
 each followed by legal placement and an incremental route of the nets that
-changed. T6's repair kept 15% of slew margin and had 29 pins over the limit
-after routing.
+changed, and last a second setup repair with a 5 ps margin after the hold
+buffers' incremental route. T6's repair kept 15% of slew margin and had 29
+pins over the limit after routing. In T8's first global route the hold
+repair's 322 buffers and their incremental route took setup from +0.7 to
+-58.9 ps at SS: a buffer that placement had put between the ping-pong SRAMs
+got a route round the east SRAM's top. With the second setup repair the
+stage ended at -4.1 ps (run record Closure: partition run E, top T8).
 
 The flow's sessions time the partitions' early arcs at 0.84 instead of the
 SDC's 0.95 (``derate_partition_outputs``). A partition view keeps one delay
@@ -1176,8 +1210,9 @@ ECO
 ``make top-eco`` runs on the routed database with its extracted parasitics.
 It repairs what the estimates before the route missed: shift-mode hold at
 the input ports (slacks from ``flow/top/shift_hold.tcl`` on the route's
-parasitics), hold in func at FF with 5 ps of margin, and slew over 290 ps at
-SS. New and sized cells are legalized with every other cell locked, and the
+parasitics), setup under 5 ps at SS by SLVT twins (same footprint and pins,
+so no wire changes), hold in func at FF with 5 ps of margin, and slew over
+290 ps at SS. New and sized cells are legalized with every other cell locked, and the
 edited nets, the nets of cells beside new ones and the nets of the router's
 last violations lose their wires and are routed again.
 

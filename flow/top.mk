@@ -86,31 +86,42 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl fl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
-# ECO on the routed database: shift-mode hold at the input ports, hold in
-# func, slew at SS, and the nets of the router's last violations routed
-# again. Extraction and the shift mode's port slacks run in sessions of
-# their own. An ECO route that stops on a pin without an access point
-# (DRT-1231) is run again with that pin's net routed again too, up to three
-# attempts.
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl \
-  flow/top/shift_buffers.tcl flow/top/upsize.tcl flow/top/eco_cells.tcl flow/part/eco_slew.tcl
-	$(call top_stage,flow/top/eco_extract.tcl,8_eco_extract)
-	$(call top_stage,flow/top/shift_hold.tcl,8_eco_shift,SHIFT_DB=$(TOP_BUILD)/route.odb \
-	  SHIFT_SPEF=$(TOP_BUILD)/eco.spef SHIFT_REPORT=$(TOP_BUILD)/reports/eco_shift_ports.txt)
-	rm -f $(TOP_BUILD)/reports/eco_access_pins.txt
-	for attempt in 1 2 3; do \
-	  $(TOP_ENV) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_eco.log 2>&1 && break; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_eco.log | head -1); \
-	  cp $(TOP_BUILD)/logs/8_eco.log $(TOP_BUILD)/logs/8_eco_attempt$$attempt.log; \
-	  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_eco.log; exit 1; }; \
-	  echo "$$pin" >> $(TOP_BUILD)/reports/eco_access_pins.txt; \
-	  test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_eco.log; exit 1; }; \
-	done
+# ECO on the routed database, in two rounds: shift-mode hold at the input
+# ports, setup swaps, slew (the partitions' input pins too), hold in func,
+# and the nets of the router's last violations routed again. Round 2 runs on
+# round 1's database for what round 1's own reroute left. Extraction and the
+# shift mode's port slacks run in sessions of their own. A round whose route
+# stops on a pin without an access point (DRT-1231) is run again with that
+# pin's net routed again too, up to three attempts.
+ECO_SCRIPTS = flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/shift_buffers.tcl \
+  flow/top/upsize.tcl flow/top/eco_cells.tcl flow/part/eco_slew.tcl
+
+# $(call eco_round,ROUND,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
+define eco_round
+$(call top_stage,flow/top/eco_extract.tcl,8_$(3)_extract,ECO_ROUND=$(1))
+$(call top_stage,flow/top/shift_hold.tcl,8_$(3)_shift,SHIFT_DB=$(TOP_BUILD)/$(2).odb \
+  SHIFT_SPEF=$(TOP_BUILD)/$(3).spef SHIFT_REPORT=$(TOP_BUILD)/reports/$(3)_shift_ports.txt)
+rm -f $(TOP_BUILD)/reports/$(3)_access_pins.txt
+for attempt in 1 2 3; do \
+  $(TOP_ENV) ECO_ROUND=$(1) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_$(3).log 2>&1 && break; \
+  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_$(3).log | head -1); \
+  cp $(TOP_BUILD)/logs/8_$(3).log $(TOP_BUILD)/logs/8_$(3)_attempt$$attempt.log; \
+  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_$(3).log; exit 1; }; \
+  echo "$$pin" >> $(TOP_BUILD)/reports/$(3)_access_pins.txt; \
+  test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_$(3).log; exit 1; }; \
+done
+endef
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(ECO_SCRIPTS)
+	$(call eco_round,1,route,eco)
+
+$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb $(ECO_SCRIPTS)
+	$(call eco_round,2,eco,eco2)
 
 # The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
 # (as T6's first final files did, before its ECO had routed).
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco.odb,$(TOP_BUILD)/route.odb)
+TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco2.odb,$(TOP_BUILD)/route.odb)
 
 $(TOP_BUILD)/final.odb: $(TOP_FINAL_SOURCE) flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,9_final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))

@@ -428,9 +428,9 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_regfile.cfg_coef", "u_regfile.cfg_thr_hi", "u_seq.clamp_en"]
+from = ["u_part*.scan_out", "u_regfile.cfg_*", "u_seq.clamp_en"]
 to = ["scan_out"]
-reason = "chain ends and the clamps' enables on scan_out, read only in shift mode; the top's two chains are stitched by location, so their last flops follow the placement (T6: cfg_coef, T7: cfg_thr_hi)"
+reason = "chain ends and the clamps' enables on scan_out, read only in shift mode; the top's two chains are stitched by location, so their last flops are configuration registers that follow the placement (T6 and T8: cfg_coef, T7: cfg_thr_hi)"
 
 # AXI4-Lite byte offsets
 [[allow]]

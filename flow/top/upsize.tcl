@@ -18,13 +18,28 @@
 # unit (ps). Writes reports/eco_slew.txt and returns the sized instances
 # (database objects); the added buffers are new instances, which the
 # caller finds by name.
-proc slew_over {target} {
+#
+# With boundary given (ps), the partitions' input pins are checked against
+# it too: the sign-off holds them to the boundary slew budget that the
+# partition's views carry. T8's first ECO round left three of them over
+# 0.2 ns (u_part3/pb_wdata[29] 0.2066 ns), since this check read standard
+# cells only. prefix names the added buffers and the report.
+proc slew_over {target {boundary ""}} {
   set over {}
   foreach cell [get_cells *] {
-    if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} continue
-    foreach pin [get_pins -of_objects $cell] {
+    set master [get_property $cell ref_name]
+    if {[string match *_ASAP7_75t_* $master]} {
+      set limit $target
+      set pins [get_pins -of_objects $cell]
+    } elseif {$master eq "bpa_part" && $boundary ne ""} {
+      set limit $boundary
+      set pins [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      continue
+    }
+    foreach pin $pins {
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $target} {
+      if {$slew ne "" && $slew > $limit} {
         lappend over [list [get_full_name $pin] $slew]
       }
     }
@@ -32,14 +47,14 @@ proc slew_over {target} {
   return [lsort -real -decreasing -index 1 $over]
 }
 
-proc upsize_slew_drivers {target dont_use buffer_cell} {
+proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_slew}} {
   set buffered [dict create]
   set added {}
-  set out [open [file join $::env(TOP_DIR) reports eco_slew.txt] w]
-  puts $out "# upsize_slew_drivers, target $target ps: pins over the target, worst slew in ps, per round"
+  set out [open [file join $::env(TOP_DIR) reports $prefix.txt] w]
+  puts $out "# upsize_slew_drivers, target $target ps, partition inputs $boundary ps: pins over the target, worst slew in ps, per round"
   set sized [dict create]
   for {set round 0} {$round < 4} {incr round} {
-    set over [slew_over $target]
+    set over [slew_over $target $boundary]
     puts $out "round $round: [llength $over] pins over"
     set drivers [dict create]
     foreach entry $over {
@@ -96,7 +111,7 @@ proc upsize_slew_drivers {target dont_use buffer_cell} {
         foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
           set net [get_nets -quiet -of_objects $driver]
           if {$net eq ""} continue
-          set buffer eco_slew_[dict size $buffered]
+          set buffer ${prefix}_[dict size $buffered]
           insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
             -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
             -buffer_name $buffer -net_name $buffer
@@ -113,13 +128,13 @@ proc upsize_slew_drivers {target dont_use buffer_cell} {
     }
     if {$changed == 0} break
   }
-  set over [slew_over $target]
+  set over [slew_over $target $boundary]
   puts $out "after: [llength $over] pins over"
   foreach entry $over {
     puts $out [format "  %s %.1f" {*}$entry]
   }
   close $out
-  puts "upsize: [dict size $sized] cells sized, [llength $added] buffers added, [llength $over] pins left over $target ps"
+  puts "upsize: [dict size $sized] cells sized, [llength $added] buffers added, [llength $over] pins left over the targets"
   return [dict values $sized]
 }
 

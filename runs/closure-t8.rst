@@ -1,0 +1,193 @@
+Closure: partition run E, top T8
+=================================
+
+Partition run D3 failed its sign-off on one class (slew on 49 SE pins of a
+scan-enable net), and the top's T7 left hold at FF (the ECO's work, which did
+not finish) and the drop on VDD_AON at the west ping-pong SRAM (run record
+Closure: partition runs D to D3, top T7). This record takes those classes to
+their causes. Both levels were built again from synthesis with an empty
+build folder: partition run E with the flow at a6b46c8, the top's T8 with
+its flow at 194b64e and run D3's views up to its route, run E's views from
+its ECO on. No stage of either level was reused from an earlier run.
+
+Partition: fanout limit
+-----------------------
+
+D3's slew misses were all on ``net36``: ``wire36``, a BUFx24 that repair had
+put on the scan-enable tree, drove 57 loads (SE pins, another BUFx16f and a
+BUFx24) over about 20 x 30 um, and its own input came from ``wire3890``
+with 37 loads and 202 ps of slew. Electrical repair had only the slew and
+load limits to work with, and it met them on the estimate by a chain of
+strong drivers on long nets, which the router lengthened past 0.32 ns.
+
+Run E holds every net to a fanout of 20 in the electrical repair at
+placement and at global route (``max_fanout`` in the platform script). The
+placement stage found 416 nets over it and inserted 758 buffers; global
+route's repair found 17 and inserted 29. Both ECO sessions found no pin over
+300 ps at either corner, so no driver was swapped for slew.
+
+=================================== =========== ===========
+figure                              run D3      run E
+=================================== =========== ===========
+cells, final                        26,945      27,824
+cell area (um2)                     3,423.6     3,519.6
+SLVT share                          19.0%       18.8%
+setup at SS, sign-off (ps)          +9.2        +9.8
+hold at FF, sign-off (ps)           +9.5        +8.7
+pins over 0.32 ns                   49 (SS)     none
+power (mW)                          35.35       35.48
+sign-off verdict                    FAIL        PASS
+=================================== =========== ===========
+
+Three nets still have more than 20 loads after run E's global route
+(``place1195`` with 63, ``place1579`` with 38, ``place1501`` with 24, the
+flow's report ``global_route_electrical.rpt``), whose slew read 142 to 205
+ps there. Which repair step merged their loads again after the fanout
+repair was not traced; none of them is over the slew limit after routing.
+
+Run E took 62 minutes from synthesis to its views at 4 threads, with the top
+beside it. Its sign-off with ``--record`` took 16 minutes at -j 4 and gave
+SIGNOFF PASS, 28 checks, once the pending row of D3's electrical class was
+removed (the first run failed electrical only on that stale row).
+``signoff run --release`` on the same files: see Release candidate below.
+
+Top: the clock tree against its estimate
+----------------------------------------
+
+On T7's route hold missed at FF on 149 clk_core to clk_cfg paths (worst
+``u_pb_master.pb_addr[0]`` to ``u_axi.aw_held`` SI, -14.7 ps) that had +14.6
+ps on the global route's estimate, and the shift mode's input ports by up to
+28.7 ps. The same path at FF, on T7's global route database with its
+estimate and on its route with the extracted SPEF:
+
+=============================================== ======== =========
+point on ``pb_addr[0]`` to ``aw_held`` SI (ps)  estimate extracted
+=============================================== ======== =========
+launch clock at the flop (clk_core)             261.3    237.9
+data arrival                                    355.3    330.2
+capture clock at the flop (clk_cfg)             325.3    329.8
+slack                                           +14.6    -14.7
+=============================================== ======== =========
+
+Loading one corner or both in the session made no difference (+14.6 ps
+either way). The registers' mean arrivals of each clock, from the flow's
+own report, on T7's global route and on its route:
+
+========= ====== ========== ==========
+clock     corner estimate   extracted
+========= ====== ========== ==========
+clk_core  slow   496.0      446.3
+clk_core  fast   280.4      255.5
+clk_cfg   slow   505.4      509.3
+clk_cfg   fast   293.3      295.5
+tck       slow   668.4      611.9
+tck       fast   406.1      368.3
+========= ====== ========== ==========
+
+clk_core's tree came 50 ps earlier at SS after routing, and clk_cfg's 4 ps
+later, so a tree balance made on the estimate was 28 ps off at FF on the
+paths between them. The nets of the trees' upper levels had the tree
+builder's double-spaced rule (``CTS_NDR_0`` to ``CTS_NDR_3``), and their
+extracted wire capacitance was 28 to 46% under the estimate, which knows no
+spacing rule; the leaf nets without the rule agreed within 13%:
+
+============================= ======== ========= =========
+net (T7)                      rule     estimate  extracted
+                                       (fF)      (fF)
+============================= ======== ========= =========
+``core_clk`` (clock mux)      NDR_0    9.2       6.6
+``clknet_0_core_clk_regs``    NDR_1    16.5      11.5
+``clknet_1_0_1_core_clk_regs`` NDR_1   15.0      8.1
+``clknet_0_cfg_clk``          NDR_3    12.6      9.8
+``clknet_4_2__leaf_core...``  none     19.1      20.0
+``clknet_3_3_0_cfg_clk``      none     19.3      21.8
+============================= ======== ========= =========
+
+T8 builds its trees with the default rule (``-apply_ndr none``). The gap
+narrowed and did not close. On T8 (first global route against the route's
+extraction) clk_core's mean came 23 ps earlier at SS and 11 ps at FF, and
+clk_cfg's 13 ps and 9 ps later:
+
+========= ====== ========== ==========
+clock     corner estimate   extracted
+========= ====== ========== ==========
+clk_core  slow   537.2      513.9
+clk_core  fast   300.0      288.6
+clk_cfg   slow   540.4      553.5
+clk_cfg   fast   320.2      329.6
+tck       slow   643.7      625.3
+tck       fast   383.6      371.9
+========= ====== ========== ==========
+
+T8's worst hold path after routing, ``u_readout.u_db.product_low_4[11]`` to
+``u_regfile.cfg_coef[78]`` SI, had +11.9 ps on its global route's estimate
+and -28.3 ps extracted. Of the 40 ps, the launch clock is 13 ps earlier,
+the data path 14 ps faster (the two repeaters ``wire8392`` and ``wire8391``
+of a long scan-chain wire, and the wire into the SI pin, 11.6 against 5.4
+ps) and the capture clock 13 ps later (``clk_cfg``'s port net, 25.4 against
+29.3 ps, and two of its tree's levels). The estimate is thus off in both
+directions on wires of both kinds, and the hold repair before the route,
+with 10 ps of margin on all paths, does not cover it on the clk_core to
+clk_cfg paths. Not done in this session, and the next change: a hold margin
+of about 40 ps on those paths alone (an inter-clock hold uncertainty in the
+flow's sessions, not in the sign-off's SDC), and the shift mode's port
+target raised by as much, judged by the ECO's size.
+
+Top: drop at the west ping-pong SRAM
+------------------------------------
+
+T7's sign-off read 17.3 mV (2.47%) on VDD_AON at the west SRAM's centre
+(166.31, 160.13 um) and 9.9 mV at the east one's. The even M6 pairs over
+each SRAM ended 0.3 um past its outermost M5 straps, which over the west
+SRAM is 161.94 um, 0.7 um short of the VDD_AON M7 strap at 160.73 um. Each
+piece there met one VDD_AON M7 strap (at 170.73 um), 4.4 um from the
+centre; over the east SRAM every piece met every M7 strap, one of them 1 um
+from the centre. T8's pieces also reach the outermost M7 straps over each
+SRAM (``clear_sram_area``), so the west pieces run from 160.43 um. The
+floorplan IR run (``flow/top/ir.tcl``, estimated loads: 2.5 mW an SRAM) on
+T7's floorplan read 8.79 mV at the west SRAM before and 6.76 mV after, and
+4.55 mV at the east SRAM in both.
+
+Top: global route
+-----------------
+
+T8's first global route (28 minutes with its shift-mode session) read setup
+-58.9 ps at SS (TNS -1,339 ps), hold +10.0 ps at FF, no overflow. Its setup
+repair had reached +0.7 ps; the hold repair's 322 buffers and their
+incremental route then left ``place3528``, a BUFx12f that the placement
+stage had put between the two ping-pong SRAMs 36 um from its driver, with a
+route on M2 and M3 round the east SRAM's top, and its OA211x2 load took 91
+ps. The stage now ends with one more setup repair after the hold buffers'
+incremental route. Run again from the tree's database:
+
+==================================== ========== ==========
+figure                               T7         T8
+==================================== ========== ==========
+overflow                             0          0
+setup at SS (ps)                     +5.2       -4.1
+hold at FF (ps)                      +8.0       +10.0
+hold buffers at global route         105        322
+shift-mode port buffers              66         95
+cells                                22,644     23,023
+==================================== ========== ==========
+
+The -4.1 ps is on ``res_tready`` into ``u_stream.frames_sent[7]``, through an
+OR3 chain that the flow's repairs, run without Vt swaps, do not close; the
+ECO now swaps the cells of paths under 5 ps at SS to SLVT.
+
+Top: detailed route
+-------------------
+
+T8's detailed route ended its twelfth pass with no violation in 34 minutes
+at 8 threads (T7: 45 minutes). The passes read 7,842, 2,001, 1,497, 147,
+47, 26, 25, 25, 2, 2, 2 and 0.
+
+Top: ECO
+--------
+
+On T8's route with its extracted parasitics the ECO read hold -28.3 ps at FF
+and setup +1.3 ps at SS, and the shift mode's worst input port -41.3 ps.
+It swapped 15 cells to SLVT (setup then +7.2 ps), and with the shift-mode
+port buffers and hold buffers added 560 cells and edited 999 nets; with the
+nets of the 5,498 cells beside the new ones, 6,499 nets lost their wires.
+That is the size of T7's ECO again, for the cause above.
