@@ -20,7 +20,7 @@
 # with its own prefix.
 set round $::env(ECO_ROUND)
 set source [dict get {1 route 2 eco} $round]
-set name [dict get {1 eco 2 eco2} $round]
+set eco_name [dict get {1 eco 2 eco2} $round]
 set violations_file [dict get {1 route_drc 2 eco_drc} $round]
 
 source flow/common/platform.tcl
@@ -30,8 +30,8 @@ source flow/common/summary.tcl
 read_db $::env(TOP_DIR)/$source.odb
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
-read_spef -corner slow $::env(TOP_DIR)/$name.spef
-read_spef -corner fast $::env(TOP_DIR)/$name.spef
+read_spef -corner slow $::env(TOP_DIR)/$eco_name.spef
+read_spef -corner fast $::env(TOP_DIR)/$eco_name.spef
 read_built_sdc bpa_top fast
 set_kit_rc
 set_kit_dont_use
@@ -55,7 +55,7 @@ global_route -start_incremental
 # Shift-mode hold at the input ports (shift_buffers.tcl), to 5 ps on the
 # route's parasitics
 source $::env(TOP_FLOW)/shift_buffers.tcl
-buffer_shift_ports $block $::env(TOP_DIR)/reports/${name}_shift_ports.txt 5.0 ${name}_shift
+buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt 5.0 ${eco_name}_shift
 
 # Slew at the slow corner on the route's parasitics (upsize.tcl): the
 # drivers of pins over 290 ps, 30 ps under the library's limit, take larger
@@ -63,7 +63,7 @@ buffer_shift_ports $block $::env(TOP_DIR)/reports/${name}_shift_ports.txt 5.0 ${
 source $::env(TOP_FLOW)/upsize.tcl
 unset_case_analysis [get_ports test_mode]
 # The partitions' inputs to 185 ps, 15 ps under the boundary budget
-set sized [upsize_slew_drivers 290 $::kit_dont_use BUFx4f_ASAP7_75t_L 185 ${name}_slew]
+set sized [upsize_slew_drivers 290 $::kit_dont_use BUFx4f_ASAP7_75t_L 185 ${eco_name}_slew]
 # Input ports whose own wire is over the target get guides up their M7
 # column after the global route below
 set slew_ports [slew_ports_over 290]
@@ -131,7 +131,7 @@ while {[gets $report line] >= 0} {
 close $report
 # Pins that an earlier attempt's detailed route found without an access
 # point (DRT-1231): their nets are routed again too
-set access_file $::env(TOP_DIR)/reports/${name}_access_pins.txt
+set access_file $::env(TOP_DIR)/reports/${eco_name}_access_pins.txt
 set access_nets 0
 if {[file exists $access_file]} {
   set file [open $access_file]
@@ -170,6 +170,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # sixth pass had run 42 minutes on one thread at the east ping-pong SRAM's
 # strap ends; T7's grid has none there, and its main route reached no
 # violation in its twelfth pass.
-detailed_route -output_drc $::env(TOP_DIR)/reports/${name}_drc.rpt -verbose 1 -droute_end_iter 14 \
+detailed_route -output_drc $::env(TOP_DIR)/reports/${eco_name}_drc.rpt -verbose 1 -droute_end_iter 14 \
   -drc_report_iter_step 1
-write_db $::env(TOP_DIR)/$name.odb
+write_db $::env(TOP_DIR)/$eco_name.odb
