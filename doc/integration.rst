@@ -213,16 +213,17 @@ is 2.4% at the peak load. It is shared as 0.3% inside a partition (from its
 M6 pins to its cells) and 2.1% at the top (from the bumps to the partition
 pins and to the top's cells). Each level's figures come from its sign-off
 run on the workload test of its own testbench. The figures below come from
-the partition's run D3 and from T7's route without its ECO, which draws
-160.7 mW in its sign-off's power run (each partition 35.35 mW).
+the partition's run E and from T8 after its second ECO round (run record
+Closure: partition run E, top T8), which draws 161.3 mW in its sign-off's
+power run (each partition 35.48 mW).
 
 ========== ========== ========== ================================
 level      net        budget     static drop
 ========== ========== ========== ================================
-bpa_top    VDD_AON    2.1%       2.47% (over the budget)
-bpa_top    VDD_BA     2.1%       1.41%
+bpa_top    VDD_AON    2.1%       1.83% (12.8 mV, west ping-pong SRAM)
+bpa_top    VDD_BA     2.1%       1.42%
 bpa_top    VSS        2.1%       1.60%
-bpa_part   VDD, VSS   0.3%       0.243% (worst of the two)
+bpa_part   VDD, VSS   0.3%       0.234% (worst of the two)
 ========== ========== ========== ================================
 
 Sequencing and clamps
@@ -266,7 +267,7 @@ request, which is accepted once ``pwr_ba_good`` has been seen low.
 Every partition output bit (151 per partition, 604 in all) passes an AND2
 clamp on VDD_AON at the partition's pin, which holds it at 0 while the
 partition's clamp-enable flop is set. ``make final-checks`` found all 604 in
-T6's final netlist. In test mode the clamps pass, so the partitions' scan
+T8's final netlist. In test mode the clamps pass, so the partitions' scan
 outputs reach ``scan_out``.
 
 Resets and modes
@@ -331,7 +332,7 @@ stage inverts and a chain of odd length inverts its data. Flops with an
 asynchronous set or reset have no scan twin and stay out of the chains, and
 so do the TAP's flops, which leaves 116 flops of the top and none of the
 partition outside. The lengths below were counted with the chain tracer of
-``make sim-scan`` on T6's final netlist (second ECO round) with run C's final
+``make sim-scan`` on T8's final netlist (second ECO round) with run E's final
 partition netlist.
 
 ===================== ============================ ========== ===============
@@ -347,8 +348,8 @@ Shift needs ``test_mode`` and ``scan_en`` at 1, VDD_BA on with
 ``pwr_ba_good`` high, the resets released and ``tms`` held high, so the TAP
 stays in Test-Logic-Reset. ``tck`` runs at up to 50 MHz. ``clk_core`` and
 ``clk_cfg`` may keep running, because the test clock muxes keep them out.
-``make sim-scan`` shifts 0101 and 0011 through every chain, and its recorded
-run on T6 after the second ECO round, with run C, passed.
+``make sim-scan`` shifts 0101 and 0011 through every chain, and its run on
+T8 after the second ECO round, with run E, passed (23 minutes).
 
 Memory BIST runs March C- on all 18 SRAMs at once on clk_core, so clk_core
 must run and ``rst_core_n`` be released also for a start over the TAP. A
@@ -363,12 +364,13 @@ written again before the next run.
 Not signed off
 --------------
 
-Neither level is signed off, and no release run from a clean clone has been
-made. The partition's run D3 gives SIGNOFF FAIL with electrical alone open.
-The top's sign-off ran on T7's route without its ECO, whose detailed route
-had not finished, and gives SIGNOFF FAIL. Every open item stands in
-signoff/pending with its figure. Two of them are items where the sign-off
-counts the partitions' insides wrongly, and an own check stands in for each.
+The partition is signed off: run E gives SIGNOFF PASS, and ``signoff run
+--release`` on its files passes too. The top, T8 after its second ECO round,
+gives SIGNOFF OPEN: every check passes but two where the sign-off counts the
+partitions' insides wrongly, which stand in signoff/pending with reasons
+that begin with 'tool:', each with an own check standing in. Its
+``signoff run --release`` fails on those two rows. No release run from a
+clean clone has been made.
 
 .. list-table::
    :header-rows: 1
@@ -377,39 +379,18 @@ counts the partitions' insides wrongly, and an own check stands in for each.
    * - item
      - state
      - reason
-   * - partition electrical
-     - 49 SE pins over the 0.32 ns slew limit at SS, worst 0.377 ns (0.412 ns
-       at FF)
-     - One net of the scan-enable tree, 57 loads over about 30 x 30 um, is
-       longer after routing than the repair before it estimated.
-   * - top slack
-     - hold misses by 14.7 ps at FF in func (149 endpoints) and by 3.1 ps at
-       TT, and the shift mode's ports by up to 28.7 ps
-     - The ECO that repairs them on the extracted wires has not finished.
-   * - top IR drop
-     - VDD_AON 2.47% against 2.1%, at the west ping-pong SRAM
-     - The M6 straps over the SRAMs were shortened to free their edges for
-       routing, and the SRAMs' straps now reach the grid through fewer vias.
-   * - top crossings
-     - one chain end on ``scan_out[8]`` not named
-     - The top's chains follow the placement. The configuration names the
-       new end, and the sign-off has not run with it.
    * - top DRC, rule M4.W.3
-     - 9,412 markers, counted wrongly by the sign-off
+     - 9,668 markers, counted wrongly by the sign-off
      - Every marker lies on a supply pin of an SRAM inside a partition. The
        partition's GDS holds the SRAMs as empty cells, so the M4 of the via
        arrays on their pins stands alone in the top's GDS. ``make
        nested-drc`` places every marker and fails on any that is not on
        such a pin.
    * - top LVS, wells
-     - 992 n-wells with no tap, counted wrongly by the sign-off
+     - 996 n-wells with no tap, counted wrongly by the sign-off
      - The top's run counts each partition's n-wells as reaching no tap,
        although the partition's own run finds every one tied. ``make wells``
        checks the top's GDS with taps at any depth and finds all 1,335 tied.
-   * - flat timing (``make flat-timing``)
-     - hold as in the top's slack, and 196 pins over the slew limit
-     - The slow pins are the partition's own scan-enable net in the four
-       instances. No partition input is over the limit.
    * - four-state reset simulation
      - run on the RTL only
      - The power-off simulation runs on the final netlists from a random

@@ -253,6 +253,61 @@ was not measured in that run.
      - 0
      - 3,080.5
      - closure
+   * - E
+     - bpa_part
+     - synthesis to GDS (fanout limit 20), sign-off
+     - 27,824
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,519.6
+     - closure-t8
+   * - T8 first
+     - bpa_top
+     - global route (tree on the default rule), run D3's views
+     - 23,003
+     - -58.9
+     - -1,339
+     - +10.0 (FF)
+     - 0
+     - -
+     - 3,112.1
+     - closure-t8
+   * - T8
+     - bpa_top
+     - global route with the last setup repair
+     - 23,023
+     - -4.1
+     - -8.7
+     - +10.0 (FF)
+     - 0
+     - -
+     - 3,115.6
+     - closure-t8
+   * - T8 ECO 1
+     - bpa_top
+     - detailed route, ECO round 1, GDS, sign-off
+     - 23,580
+     - +6.4
+     - 0
+     - -0.3 (FF, shift)
+     - 0
+     - 0
+     - 3,156.2
+     - closure-t8
+   * - T8 ECO 2
+     - bpa_top
+     - ECO round 2, GDS, sign-off (SIGNOFF OPEN, 'tool:' rows only)
+     - 23,633
+     - +2.7
+     - 0
+     - +2.5 (FF, shift)
+     - 0
+     - 0
+     - 3,160.4
+     - closure-t8
    * - S1
      - bpa_part
      - synthesis

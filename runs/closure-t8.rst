@@ -191,3 +191,164 @@ It swapped 15 cells to SLVT (setup then +7.2 ps), and with the shift-mode
 port buffers and hold buffers added 560 cells and edited 999 nets; with the
 nets of the 5,498 cells beside the new ones, 6,499 nets lost their wires.
 That is the size of T7's ECO again, for the cause above.
+
+The first round's route ended its eighth pass with no violation (passes
+9,939, 1,303, 792, 146, 18, 25, 25, 0); the round took 32 minutes with its
+extraction and shift-mode session (11.2 GB).
+
+Sign-off after the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bpa_top.toml --record`` on the final files of the
+first round with run E's partition (45 minutes at -j 5, beside the own
+checks) gave SIGNOFF FAIL, 23 checks passing:
+
+================================ ======================== ========================
+check                            T7 route, no ECO         T8, first ECO round
+================================ ======================== ========================
+routing, lvs shorts              clean                    clean
+electrical                       pass                     3 partition input pins
+                                                          over the 0.2 ns budget
+                                                          (u_part3/pb_wdata[29]
+                                                          0.2066 ns at SS)
+slack                            hold -14.7 ps FF func    setup +6.4 ps SS; hold
+                                                          -0.28 ps FF shift at one
+                                                          port (axi_araddr[15])
+ir, VDD_AON / VSS / VDD_BA       2.47 / 1.60 / 1.41%      1.83 / 1.60 / 1.42%
+crossings                        1 unlisted chain end     chain ends on cfg_coef
+                                                          again, which the entry
+                                                          no longer named
+levels                           the partition's FAIL     pass
+drc, M4.W.3 ('tool:')            9,412                    9,668
+lvs wells ('tool:')              992                      996
+power (mW)                       160.7                    161.3
+================================ ======================== ========================
+
+ir failed and crossings stood open only on their pending rows, which no
+longer had anything under them; the rows are removed. The crossing entry for
+the chain ends now names the regfile's registers by a pattern
+(``u_regfile.cfg_*``), since the top's chains are stitched by location and
+their last flops follow the placement; ``signoff run --only crossings`` with
+it passes (14 of 15 items, the fifteenth the stale pending row). The drop
+on VDD_AON at the west SRAM fell from 17.3 to 12.8 mV.
+
+The three slow partition inputs came from the round's own reroute: its
+slew check read standard cells' pins only. It now also holds the
+partitions' input pins to 185 ps, 15 ps under the budget, and the stage
+runs a second round on the first round's database for what the first
+round's reroute leaves (``ECO_ROUND``, eco2.odb).
+
+Second ECO round
+~~~~~~~~~~~~~~~~
+
+On the first round's final database with its own extraction the second
+round read hold +2.9 ps at FF and setup +6.4 ps at SS. It buffered 33 input
+ports for shift-mode hold (5 ps target), sized 7 drivers for slew (no pin
+left over either target), swapped 49 cells to SLVT for setup (+7.0 ps) and
+added hold buffers: 60 new cells and 106 edited nets, 1,173 nets routed
+again with the cells beside the new ones. Its first attempt stopped on
+DRT-1231 (``g_channel[2].u_sample.smp_i[8]`` SE, a net it had not edited).
+The second and third attempts did not take that pin's net in, because the
+round's name variable was overwritten by a loop over net names in the
+script; after the fix the round ran once more by hand, with the pin from
+the first attempt.
+
+The second round's route ended its seventh pass with no violation (passes
+4,380, 529, 342, 30, 2, 2, 0) in 17 minutes (11.3 GB). The final stage then
+read setup +2.6 ps at SS and hold +2.8 ps at FF on its own extraction.
+
+The first round ran with ``flow/top/eco.tcl`` and ``flow/top/upsize.tcl`` as
+they stood at 194b64e, before the rounds and the partition-pin slew check
+were added; the second round ran with them at 86b5b79. A build of this
+commit from an empty folder runs the first round with the partition-pin
+check too, so its first round can differ from T8's.
+
+Sign-off after the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bpa_top.toml --record`` on the final files of the
+second round with run E's partition (46 minutes at -j 5, beside the release run) gave
+SIGNOFF OPEN, 27 checks passing, open only on the two 'tool:' rows:
+
+================================ ==================================
+check                            T8, second ECO round
+================================ ==================================
+electrical                       pass (no pin over 0.32 ns, none at
+                                 a partition input over 0.2 ns)
+slack, setup SS / TT / FF (ps)   +2.7 / +147.1 / +224.9
+slack, hold SS / TT / FF (ps)    +21.0 / +13.0 / +5.2 (func); shift
+                                 +6.2 / +9.4 / +2.5
+ir, VDD_AON / VSS / VDD_BA       1.83 / 1.60 / 1.42%
+crossings                        pass
+levels                           pass
+routing, lvs shorts, grid        pass
+drc, M4.W.3 ('tool:')            9,668 markers, open
+lvs wells ('tool:')              996, open
+power (mW)                       161.3
+================================ ==================================
+
+Flat timing (``make flat-timing``, 13 minutes) on the same files:
+
+====== ====== ============ ============ =========
+mode   corner setup (ps)   hold (ps)    slew over
+====== ====== ============ ============ =========
+func   SS     +2.7         +21.0        0
+func   FF     +212.4       +5.2         0
+baoff  SS     +2.7         +21.0        0
+baoff  FF     +212.4       +5.2         0
+shift  SS     +643.0       +6.2         0
+shift  FF     +748.3       +2.5         0
+====== ====== ============ ============ =========
+
+Own checks on the same files, all passing: ``make final-checks`` (SLVT 5.39%
+at the top, 18.81% in the partition, 16.46% of 134,929 cells over the chip;
+604 clamps), ``make wells`` (1,335 n-wells tied), ``make sim-scan`` (ten
+chains of 1,128 x 8, 1,741 and 1,740 flops, 23 minutes), ``make sim-mbist``
+(18 of 18 over AXI and over the TAP, 16 untested and 2 passing with VDD_BA
+off, 6 minutes), ``make sim-poweroff-netlist`` (2,829 cycles, 5 minutes) and
+``make handoff`` (every view, UPF check passing, 4.5 minutes, after ``make
+top-bumps`` wrote the bump map that the top's stages to GDS do not).
+``make nested-drc`` places all 9,668 M4.W.3 markers on the supply pins of
+the four SRAMs in each partition, none elsewhere.
+
+Run times
+---------
+
+========================================== =============================
+stage                                      time
+========================================== =============================
+partition run E, synthesis to views        62 min at 4 threads
+partition sign-off, --record               16 min at -j 4
+partition sign-off, --release              16 min at -j 4
+top synthesis to tree                      16 min
+top global route, first (with shift hold)  28 min
+top global route, second                   15 min
+top detailed route                         34 min at 8 threads
+top ECO round 1                            32 min at 8 threads
+top ECO round 2 (the run that routed)      17 min at 8 threads
+top final and GDS                          3 min
+top sign-off, --record                     46 min at -j 5
+flat timing                                13 min
+========================================== =============================
+
+Release candidate
+-----------------
+
+No release run from a clean clone was made. Both levels' results above were
+built by ``make`` stage by stage in the working checkout, from an emptied
+build folder, with the stages and hand-run steps that this record names.
+``signoff run --release`` on them: the partition passes (29 checks); the
+top run was still going when these lines were written.
+
+Open
+----
+
+* The estimate before the route misses the routed clock trees and long
+  wires by 20 to 40 ps of hold at FF on the clk_core to clk_cfg paths, so
+  the ECO's first round edits about 1,000 nets and routes 6,500 again, and a
+  second round is needed for what that reroute leaves. Next: an
+  inter-clock hold margin on those paths in the flow's sessions and a
+  larger shift-mode port target, judged by the first round's size.
+* The two 'tool:' rows of the top's sign-off (drc M4.W.3, lvs wells), with
+  their own checks standing in.
+* Release 1.0: the release run from a clean clone.

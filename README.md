@@ -12,44 +12,45 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block after detailed routing (run T7, before its
-ECO): the spine with the top's logic and the two ping-pong SRAMs along the
-north edge, and the four partitions below it, drawn as their abstracts, with
-the three routing channels between them and the south pins' M7 wires
-crossing them. The top after its clock tree is in runs/images/bpa_top_cts.png,
-and the partition's own placement in runs/images/bpa_part_place.png.
+The picture is the whole block after its second ECO round (run T8): the
+spine with the top's logic and the two ping-pong SRAMs along the north edge,
+and the four partitions below it, drawn as their abstracts, with the three
+routing channels between them and the south pins' M7 wires crossing them.
+The top after its clock tree is in runs/images/bpa_top_cts.png, and the
+partition's own placement in runs/images/bpa_part_place.png.
 
 The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
-**The design is not signed off, and release 1.0 has not been made.** The
-last runs (run record "Closure: partition runs D to D3, top T7") took each
-open class of T6 to its cause:
+**Status: the partition is signed off; the top is SIGNOFF OPEN on the two
+'tool:' rows alone; release 1.0 has not been made.** The last runs (run
+record "Closure: partition run E, top T8") built both levels again from
+synthesis with an empty build folder:
 
-- The channel partition now buffers every input at its pin and carries the
-  boundary slew budget of 200 ps into its views (specification, Partition
-  boundary). Its run D3 (flow at 6311906) gives SIGNOFF FAIL with one check
-  open: slew on 49 SE pins of one net of its scan-enable tree, 0.377 ns at SS
-  against 0.32. Every other check passes, among them setup +9.2 ps at SS,
-  hold +9.5 ps at FF and IR 0.243%. Run C, signed off before these changes,
-  is no longer the partition in the top.
-- The top was built again from its floorplan (T7, flow at 6183497) with its
-  whole power grid drawn before placement and the ping-pong SRAMs' area
-  designed there. Global route had no overflow (97 in T6), and detailed
-  route ended its twelfth pass with no violation in 45 minutes (T6: 60 after
-  fifteen passes in 2.5 hours). Its ECO, which repairs the hold that the
-  extracted wires miss, has not finished: its first attempt stopped on a pin
-  without an access point, and its second was stopped by memory while other
-  runs shared the machine.
-- The top's sign-off on T7's route without the ECO (SIGNOFF FAIL) passes
-  routing, lvs shorts and electrical, which were open on T6. It fails slack
-  (hold at FF -14.7 ps, the ECO's work), ir (VDD_AON 2.47% against 2.1%, at
-  the west SRAM, a cost of the new SRAM area), crossings (one chain end that
-  its configuration did not name, mended since) and levels (the partition's
-  FAIL). Its drc has no route marker, only the 'tool:' rule below.
+- The channel partition, run E (flow at a6b46c8), gives **SIGNOFF PASS**
+  (28 checks), and `signoff run --release` on the same files passes too (29
+  checks). Its electrical repair now holds every net to a fanout of 20,
+  which took run D3's one open class (49 SE pins of one scan-enable net at
+  0.377 ns) to no pin over 300 ps.
+- The top, T8 (flow at 86b5b79; details in the record),
+  builds its clock trees on the default routing rule, draws the M6 pieces
+  over each ping-pong SRAM out to the M7 straps above it, ends its global
+  route with a second setup repair, and closes in two ECO rounds on the
+  routed database. Its sign-off gives **SIGNOFF OPEN**: every check passes
+  but drc (rule M4.W.3) and lvs (wells), the two 'tool:' rows below, each
+  with its own check standing in. `signoff run --release` fails on those two
+  rows, as a release run must while anything is open.
+- Flat timing of the top with the partitions' netlists is met in every mode
+  and corner (setup +2.7 ps at SS, hold +5.2 ps at FF in func and +2.5 ps in
+  shift), with no pin over the slew limit.
 
-Every open item stands in signoff/pending with its figure.
+Release 1.0 is not made: the release run from a clean clone (`make signoff`
+there, then `signoff run --release` at each level) was not run. T8's ECO
+took two rounds where the design wants one: the global route's estimate
+still misses the routed clk_core and clk_cfg trees by 20 to 40 ps of hold at
+FF on the paths between them, so the first round routes about 6,500 nets
+again (record, section Top: the clock tree against its estimate).
 
 The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
 report, a review finding or a failing test. One has come since: 1dc0128 makes
@@ -60,9 +61,9 @@ netlists are unchanged apart from source-line attributes.
 
 Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
-check stands in for each (both were tried again with signoff 1.6d, with the
-same result):
-- drc, rule M4.W.3: 9,412 markers on T7's route (9,668 in T6 after its second ECO round), every one on a supply pin of an
+check stands in for each (both were tried again with signoff 1.6d on T8,
+with the same result):
+- drc, rule M4.W.3: 9,668 markers on T8 (9,412 on T7's route), every one on a supply pin of an
   SRAM inside a partition. The partition's GDS holds those SRAMs as empty
   cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
   on their 0.096 um pins stands alone in the top's GDS. The sign-off takes
@@ -72,9 +73,9 @@ same result):
   places every M4.W.3 marker of the top's run and fails on any that is not
   on such a pin.
 - lvs, wells: the top's run counts each partition's n-wells as reaching no
-  tap (992 in T5 and T6, 248 of the 270 in each partition), although the
-  partition's own run finds them all tied. `make wells` checks the top's GDS
-  with taps at any depth.
+  tap (996 on T8, 992 in T5 to T7, about 248 of the 270 in each partition),
+  although the partition's own run finds them all tied. `make wells` checks
+  the top's GDS with taps at any depth and finds all 1,335 tied.
 
 ## Targets and results
 
@@ -83,28 +84,28 @@ described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (slew on 49 SE pins of one scan-enable net, worst 0.377 ns at SS, 0.412 ns at FF) | partition sign-off with --record on run D3, flow at 6311906 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on T7's route without its ECO, 21 checks pass: no route violation, short or slew miss (routing, lvs and electrical fail only on T6's stale pending rows, since removed); slack (hold), ir (VDD_AON), crossings and levels (the partition's FAIL) fail; drc open on the 'tool:' row M4.W.3 alone (9,412 markers) | top sign-off with --record on T7's route, flow at 6183497 |
-| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.2 ps slack, routed and extracted | run D3, 6311906 |
-| partition hold at FF | 8 ps uncertainty, 5% OCV | +9.5 ps slack | run D3, 6311906 |
-| partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; 49 pins inside over 320 ps (open) | run D3, 6311906 |
-| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 26,945 routed | run D3, 6311906 |
-| partition utilization | 53% | 53.1% placed, 55.2% routed | P4, 6caf660; D3, 6311906 |
-| SLVT share | 28% at most | 19.0% of the routed partition (5,122 of 26,945 cells, counted from its netlist) | run D3, 6311906 |
-| partition IR drop | 0.3% | 0.243% | run D3, 6311906 |
-| partition DRC, LVS, routing | clean | clean | run D3, 6311906 |
-| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 22,644 routed (before the ECO) | T7, 6183497 |
-| top setup at SS | 888.9 ps | +10.9 ps on the route's parasitics, +9.2 ps in flat timing | T7 route, flow 6183497 |
-| top hold | 8 ps uncertainty | -14.7 ps FF func and baoff (149 endpoints), -3.1 ps TT, shift ports to -28.7 ps; the ECO that repairs them has not finished (open) | T7 route, flow 6183497 |
-| top routing | no overflow, no DRC | 0 overflows at global route, 0 violations after the route's twelfth pass | T7, 6183497 |
-| top slew | 0.32 ns | no pin over | sign-off run on T7's route, 6183497 |
-| SLVT share, whole chip | 28% at most | 16.6% of 130,424 cells (top 5.35%, partition 19.0%), `make final-checks` | T7 route (flow 6183497) and run D3 (6311906) |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T7 route, flow 6183497 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` | T7 route (flow 6183497) with run D3 (6311906) |
-| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: 3,597 always-on flop bits, a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | T7 route (flow 6183497) with run D3 (6311906) |
-| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | T7 route (flow 6183497) with run D3 (6311906) |
-| flat timing | met in every mode and corner | not met: setup +9.2 ps SS; hold -14.7 ps FF func and baoff, -28.7 ps FF shift (the unfinished ECO's work); 196 pins over the slew limit, all the D3 scan-enable net in the four partitions; no pin over at the partitions' inputs (101 in T6), `make flat-timing` | T7 route (flow 6183497) with run D3 (6311906) |
-| top IR drop | 2.1% | VDD_AON 2.47% (open), VSS 1.60%, VDD_BA 1.41% at 160.7 mW | sign-off run on T7's route, 6183497 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | partition sign-off with --record, then with --release, on run E, flow at a6b46c8 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: every check passes but drc (M4.W.3, 9,668 markers) and lvs (wells, 996), the two 'tool:' rows; `--release` FAIL on those two rows | top sign-off with --record, then with --release, on T8 after its second ECO round, flow at 86b5b79, with run E |
+| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | run E, a6b46c8 |
+| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | run E, a6b46c8 |
+| partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 |
+| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | run E, a6b46c8 |
+| partition utilization | 53% | 53.1% placed (P4), 56.0% routed | P4, 6caf660; run E, a6b46c8 |
+| SLVT share | 28% at most | 18.8% of the routed partition (5,235 of 27,824 cells) | run E, a6b46c8, `make final-checks` |
+| partition IR drop | 0.3% | 0.234% (VDD), 0.228% (VSS) | run E, a6b46c8 |
+| partition DRC, LVS, routing | clean | clean | run E, a6b46c8 |
+| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 23,633 routed | T8, 86b5b79 |
+| top setup at SS | 888.9 ps | +2.7 ps (func and baoff; TT +147.1, FF +224.9), +2.7 ps in flat timing | T8, 86b5b79 |
+| top hold | 8 ps uncertainty | +5.2 ps FF func and baoff, +13.0 ps TT, +21.0 ps SS; shift +2.5 ps FF; flat timing +5.2 ps at FF in func, +2.5 ps in shift | T8, 86b5b79 |
+| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's twelfth pass and after each ECO round's route (eighth and seventh pass) | T8, 86b5b79 |
+| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs | no pin over | top sign-off on T8, 86b5b79 |
+| SLVT share, whole chip | 28% at most | 16.5% of 134,929 cells (top 5.4%, partition 18.8%), `make final-checks` | T8 (86b5b79) and run E (a6b46c8) |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T8, 86b5b79 |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` (23 minutes) | T8 (86b5b79) with run E (a6b46c8) |
+| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` (5 minutes) | T8 (86b5b79) with run E (a6b46c8) |
+| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` (6 minutes) | T8 (86b5b79) with run E (a6b46c8) |
+| flat timing | met in every mode and corner | met: setup +2.7 ps SS; hold +5.2 ps FF func and baoff, +2.5 ps FF shift; no pin over the slew limit, `make flat-timing` | T8 (86b5b79) with run E (a6b46c8) |
+| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV at the west ping-pong SRAM; T7 2.47%), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | top sign-off on T8, 86b5b79 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
@@ -128,7 +129,7 @@ standard library.
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database (shift-mode hold at the input ports, hold in func, slew sizing, the router's last violations; run again on a pin without an access point; the final stage reads it, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database in two rounds (shift-mode hold at the input ports, setup by SLVT twins, hold in func, slew sizing with the partitions' input pins, the router's last violations; a round runs again on a pin without an access point; the final stage reads round 2, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
 | `make top-final-image` | the layout picture above, from the final DEF |
 | `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
