@@ -47,7 +47,7 @@ run, and ``make sim-*`` names one of the project's own simulations.
        mode, clamp-enable flops not on a chain.
      - ``make sim-scan`` (0101 and 0011 through all ten chains on the final
        netlists, ``pwr_ba_req`` checked high in every shift cycle, passes on
-       T6 after its second ECO round with run C), ``make sim-scan-selftest``
+       T8 after its second ECO round with run E), ``make sim-scan-selftest``
        (a chain swapped and a chain cut, both seen to fail)
    * - DR-4
      - PRETRIG = 63 and a trigger ten slots after arming takes 53 ring words
@@ -105,8 +105,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Shares of 0.3% in the partition and 2.1% at the top, and an IR run at
        the floorplan sizes the M8 and M9 straps.
      - floorplan IR run (physical design, Floorplan IR estimate), sign-off ir
-       at both levels (passes, partition 0.234% on run C, top at most 1.71%
-       on T6)
+       at both levels (passes, partition 0.234% on run E, top at most 1.83%
+       on T8 after its second ECO round)
    * - DR-11
      - Configuration changed between bursts, or ``rst_cfg_n`` mid-capture,
        changed a running burst.
@@ -128,7 +128,7 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - minor
      - A virtual clk_cfg, edge-aligned, in the partition's constraints.
      - sdc and constrained checks of the partition's sign-off run (passes on
-       run C)
+       run E)
    * - DR-14
      - A TAP called 1149.1 without boundary-scan instructions.
      - minor
@@ -141,7 +141,7 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - minor
      - Fall back to an edge-aligned clock of its own, listed as related.
      - ``signoff run --early`` on the top's synthesized netlist in CI, and
-       the constrained check of the top's sign-off run (passes on T6)
+       the constrained check of the top's sign-off run (passes on T8)
    * - R2-1
      - After an idle period the filter's delay line holds old samples, and a
        capture started right after the ring fills mixes them into 14 bins.
@@ -264,8 +264,8 @@ ones at which the three reset synchronizers start released in Verilator
 the reset value of every register, power up VDD_BA and compare a short run
 with the model, sums included. The sign-off's gatesim repeats every run from
 three random starts and from all ones on the synthesized and final
-netlists. It passed on T6 for the eight runs of that time, and the three
-runs added since have not been through it yet.
+netlists. It passed in the top's sign-off on T8 after its second ECO round
+(22 of 22 items) and in the partition's on run E (20 of 20).
 
 top:transfers cuts three transfers with the reset of either side: a mask
 access from the register file through the partition bus master, in both

@@ -1088,7 +1088,11 @@ SS), tck's 57 ps earlier, and clk_cfg's, whose ruled nets are short, 4 ps
 later. Hold had been repaired on the estimate, so T7's route missed hold by
 up to 14.7 ps at FF on 149 clk_core to clk_cfg paths, and by 28.7 ps at the
 shift mode's input ports, whose budgets count from clk_core's mean arrival
-(run record Closure: partition run E, top T8).
+(run record Closure: partition run E, top T8). On T8, with the default
+rule, the gap narrowed and did not close: clk_core's registers came 23 ps
+earlier at SS (11 ps at FF) after routing and clk_cfg's 13 ps (9 ps) later,
+and long signal wires were faster than estimated too, so the ECO still
+repairs 20 to 40 ps of hold on those paths.
 
 The measurement is our own (``reports/cts_clock_arrivals.txt``), with the
 sign-off tool's arrival at each register, midway between early and late, on
@@ -1212,9 +1216,25 @@ It repairs what the estimates before the route missed: shift-mode hold at
 the input ports (slacks from ``flow/top/shift_hold.tcl`` on the route's
 parasitics), setup under 5 ps at SS by SLVT twins (same footprint and pins,
 so no wire changes), hold in func at FF with 5 ps of margin, and slew over
-290 ps at SS. New and sized cells are legalized with every other cell locked, and the
-edited nets, the nets of cells beside new ones and the nets of the router's
-last violations lose their wires and are routed again.
+290 ps at SS, and at the partitions' input pins over 185 ps, 15 ps under the
+boundary budget. New and sized cells are legalized with every other cell
+locked, and the edited nets, the nets of cells beside new ones and the nets
+of the router's last violations lose their wires and are routed again. The
+stage runs in two rounds (``ECO_ROUND``): the second on the first's database,
+with its own extraction and port slacks, for what the first round's reroute
+leaves. The final stage reads the second round's database.
+
+On T8 (run record Closure: partition run E, top T8) the first round read
+hold -28.3 ps at FF, setup +1.3 ps at SS and the shift mode's worst port
+-41.3 ps; it added 560 cells, edited 999 nets and routed 6,499 again, and
+its route reached no violation in its eighth pass (32 minutes). Its reroute
+left three partition inputs over the budget (0.2066 ns at worst) and one
+port 0.28 ps short of hold in shift. The second round added 60 cells,
+sized 7, swapped 49 to SLVT, edited 106 nets and routed 1,173 again (17
+minutes), and the sign-off then passed slack and electrical. The first
+round's size has the cause that the clock tree section describes: the
+estimate before the route misses the routed trees and long wires by 20 to
+40 ps of hold at FF on the clk_core to clk_cfg paths.
 
 On T7 the routed database read setup +10.9 ps at SS and hold -14.7 ps at FF
 (296 endpoints, TNS -620 ps), and the shift mode's worst port -28.2 ps
