@@ -875,15 +875,15 @@ Top constraints
 ``constraints/bpa_top.sdc`` serves the three sign-off modes, chosen by
 ``SIGNOFF_MODE`` (func when it is not set). Units are ps and fF.
 
-====== =================================== ==================================
-mode   clocks                              case analysis
-====== =================================== ==================================
+====== ==================================== ==================================
+mode   clocks                               case analysis
+====== ==================================== ==================================
 func   clk_core 888.9 ps, clk_cfg (clk_core ``test_mode`` = 0,
-       / 2 on its own port), tck 20 ns     ``scan_en`` = 0
-baoff  as func                             as func, and every clamp-enable
-                                           flop's output at 1
-shift  tck                                 ``test_mode`` = 1, ``scan_en`` = 1
-====== =================================== ==================================
+       / 2 on its own port), tck 20 ns      ``scan_en`` = 0
+baoff  as func                              as func, and every clamp-enable
+                                            flop's output at 1
+shift  tck                                  ``test_mode`` = 1, ``scan_en`` = 1
+====== ==================================== ==================================
 
 clk_cfg is a generated clock of clk_core on its own port, although clk_core
 does not reach that port. An early sign-off run on the constraints accepted

@@ -91,17 +91,17 @@ builder's double-spaced rule (``CTS_NDR_0`` to ``CTS_NDR_3``), and their
 extracted wire capacitance was 28 to 46% under the estimate, which knows no
 spacing rule; the leaf nets without the rule agreed within 13%:
 
-============================= ======== ========= =========
-net (T7)                      rule     estimate  extracted
-                                       (fF)      (fF)
-============================= ======== ========= =========
-``core_clk`` (clock mux)      NDR_0    9.2       6.6
-``clknet_0_core_clk_regs``    NDR_1    16.5      11.5
-``clknet_1_0_1_core_clk_regs`` NDR_1   15.0      8.1
-``clknet_0_cfg_clk``          NDR_3    12.6      9.8
-``clknet_4_2__leaf_core...``  none     19.1      20.0
-``clknet_3_3_0_cfg_clk``      none     19.3      21.8
-============================= ======== ========= =========
+================================ ======== ========= =========
+net (T7)                         rule     estimate  extracted
+                                          (fF)      (fF)
+================================ ======== ========= =========
+``core_clk`` (clock mux)         NDR_0    9.2       6.6
+``clknet_0_core_clk_regs``       NDR_1    16.5      11.5
+``clknet_1_0_1_core_clk_regs``   NDR_1    15.0      8.1
+``clknet_0_cfg_clk``             NDR_3    12.6      9.8
+``clknet_4_2__leaf_core_clk...`` none     19.1      20.0
+``clknet_3_3_0_cfg_clk``         none     19.3      21.8
+================================ ======== ========= =========
 
 T8 builds its trees with the default rule (``-apply_ndr none``). The gap
 narrowed and did not close. On T8 (first global route against the route's
@@ -328,6 +328,7 @@ top ECO round 1                            32 min at 8 threads
 top ECO round 2 (the run that routed)      17 min at 8 threads
 top final and GDS                          3 min
 top sign-off, --record                     46 min at -j 5
+top sign-off, --release                    75 min at -j 3
 flat timing                                13 min
 ========================================== =============================
 
@@ -338,7 +339,9 @@ No release run from a clean clone was made. Both levels' results above were
 built by ``make`` stage by stage in the working checkout, from an emptied
 build folder, with the stages and hand-run steps that this record names.
 ``signoff run --release`` on them: the partition passes (29 checks); the
-top run was still going when these lines were written.
+top gives SIGNOFF FAIL, 28 checks passing (the record check among them), with
+drc and lvs failing on the two 'tool:' rows, which a release run does not
+take as open (75 minutes at -j 3, beside the --record run).
 
 Open
 ----
