@@ -345,8 +345,10 @@ Cells go to SLVT only in the repair at global route, where sizing alone left
 the filter's multiplier paths a few ps short. SLVT is 18.8% of the cells
 in run E's final layout, well under the 28% limit.
 
-The electrical repair at placement and at global route holds every net to a
-fanout of 20 (``max_fanout`` in the platform script). Without the limit,
+The electrical repair at placement and at global route has a fanout limit
+of 20 (``max_fanout`` in the platform script); three nets of run E still had
+more loads after global route (63 at most), none of them over the slew
+limit. Without the limit,
 repair left long nets with one strong driver, and the router lengthened them
 past the slew limit: run D3's scan-enable net ``net36``, a BUFx24 with 57
 loads over about 30 x 30 um, gave 49 SE pins 0.377 ns at SS against

@@ -20,7 +20,7 @@ with 37 loads and 202 ps of slew. Electrical repair had only the slew and
 load limits to work with, and it met them on the estimate by a chain of
 strong drivers on long nets, which the router lengthened past 0.32 ns.
 
-Run E holds every net to a fanout of 20 in the electrical repair at
+Run E gives the electrical repair a fanout limit of 20 at
 placement and at global route (``max_fanout`` in the platform script). The
 placement stage found 416 nets over it and inserted 758 buffers; global
 route's repair found 17 and inserted 29. Both ECO sessions found no pin over

@@ -30,7 +30,7 @@ synthesis with an empty build folder:
 
 - The channel partition, run E (flow at a6b46c8), gives **SIGNOFF PASS**
   (28 checks), and `signoff run --release` on the same files passes too (29
-  checks). Its electrical repair now holds every net to a fanout of 20,
+  checks). Its electrical repair now has a fanout limit of 20,
   which took run D3's one open class (49 SE pins of one scan-enable net at
   0.377 ns) to no pin over 300 ps.
 - The top, T8 (flow at 86b5b79; details in the record),
