@@ -1222,7 +1222,7 @@ so no wire changes), hold in func at FF with 5 ps of margin, and slew over
 boundary budget. New and sized cells are legalized with every other cell
 locked, and the edited nets, the nets of cells beside new ones and the nets
 of the router's last violations lose their wires and are routed again. The
-stage runs in two rounds (``ECO_ROUND``): the second on the first's database,
+stage runs in two rounds (``ECO_SOURCE``, ``ECO_NAME``): the second on the first's database,
 with its own extraction and port slacks, for what the first round's reroute
 leaves. The final stage reads the second round's database.
 

@@ -96,27 +96,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 ECO_SCRIPTS = flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/shift_buffers.tcl \
   flow/top/upsize.tcl flow/top/eco_cells.tcl flow/part/eco_slew.tcl
 
-# $(call eco_round,ROUND,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
+# $(call eco_round,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
 define eco_round
-$(call top_stage,flow/top/eco_extract.tcl,8_$(3)_extract,ECO_ROUND=$(1))
-$(call top_stage,flow/top/shift_hold.tcl,8_$(3)_shift,SHIFT_DB=$(TOP_BUILD)/$(2).odb \
-  SHIFT_SPEF=$(TOP_BUILD)/$(3).spef SHIFT_REPORT=$(TOP_BUILD)/reports/$(3)_shift_ports.txt)
-rm -f $(TOP_BUILD)/reports/$(3)_access_pins.txt
+$(call top_stage,flow/top/eco_extract.tcl,8_$(2)_extract,ECO_SOURCE=$(1) ECO_NAME=$(2))
+$(call top_stage,flow/top/shift_hold.tcl,8_$(2)_shift,SHIFT_DB=$(TOP_BUILD)/$(1).odb \
+  SHIFT_SPEF=$(TOP_BUILD)/$(2).spef SHIFT_REPORT=$(TOP_BUILD)/reports/$(2)_shift_ports.txt)
+rm -f $(TOP_BUILD)/reports/$(2)_access_pins.txt
 for attempt in 1 2 3; do \
-  $(TOP_ENV) ECO_ROUND=$(1) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_$(3).log 2>&1 && break; \
-  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_$(3).log | head -1); \
-  cp $(TOP_BUILD)/logs/8_$(3).log $(TOP_BUILD)/logs/8_$(3)_attempt$$attempt.log; \
-  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_$(3).log; exit 1; }; \
-  echo "$$pin" >> $(TOP_BUILD)/reports/$(3)_access_pins.txt; \
-  test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_$(3).log; exit 1; }; \
+  $(TOP_ENV) ECO_SOURCE=$(1) ECO_NAME=$(2) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_$(2).log 2>&1 && break; \
+  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_$(2).log | head -1); \
+  cp $(TOP_BUILD)/logs/8_$(2).log $(TOP_BUILD)/logs/8_$(2)_attempt$$attempt.log; \
+  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_$(2).log; exit 1; }; \
+  echo "$$pin" >> $(TOP_BUILD)/reports/$(2)_access_pins.txt; \
+  test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_$(2).log; exit 1; }; \
 done
 endef
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(ECO_SCRIPTS)
-	$(call eco_round,1,route,eco)
+	$(call eco_round,route,eco)
 
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb $(ECO_SCRIPTS)
-	$(call eco_round,2,eco,eco2)
+	$(call eco_round,eco,eco2)
 
 # The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
 # (as T6's first final files did, before its ECO had routed).

@@ -13,21 +13,19 @@
 # The grid, the tie cells and the repairs with margins are all done before
 # the route, so the ECO edits a few nets only.
 #
-# The stage runs in rounds (ECO_ROUND): round 1 on the routed database,
-# round 2 on round 1's, for what round 1's own reroute left. Each round
-# reads the database of the one before, its own extraction and port slacks,
-# and the detailed router's report of the one before, and names its cells
-# with its own prefix.
-set round $::env(ECO_ROUND)
-set source [dict get {1 route 2 eco} $round]
-set eco_name [dict get {1 eco 2 eco2} $round]
-set violations_file [dict get {1 route_drc 2 eco_drc} $round]
+# The stage runs in rounds: round 1 on the routed database, round 2 on
+# round 1's, for what round 1's own reroute left. A round reads the database
+# ECO_SOURCE and the detailed router's report of the stage that wrote it,
+# its own extraction and port slacks, and writes ECO_NAME, whose name also
+# prefixes its cells and reports (flow/top.mk).
+set eco_source $::env(ECO_SOURCE)
+set eco_name $::env(ECO_NAME)
 
 source flow/common/platform.tcl
 source flow/common/clock.tcl
 source flow/common/summary.tcl
 
-read_db $::env(TOP_DIR)/$source.odb
+read_db $::env(TOP_DIR)/$eco_source.odb
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
 read_spef -corner slow $::env(TOP_DIR)/$eco_name.spef
@@ -112,7 +110,7 @@ foreach name $nets {
   dict set again $name 1
 }
 puts "eco: $neighbours cells beside new ones"
-set report [open $::env(TOP_DIR)/reports/$violations_file.rpt]
+set report [open $::env(TOP_DIR)/reports/${eco_source}_drc.rpt]
 set violations 0
 while {[gets $report line] >= 0} {
   if {[string match "violation type:*" $line]} {
