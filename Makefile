@@ -7,15 +7,25 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 all: part-signoff top-gds
 
-# Every level from synthesis to GDS, the sign-off command at each level and
-# the project's own checks and simulations, on RTL and on the final
-# netlists. The partition's run comes first, because the top's check of its
-# levels reads it.
+# Every level from synthesis to GDS, the sign-off command at each level, the
+# project's own checks and simulations on RTL and on the final netlists, and
+# the hand-off views. A release run passes SIGNOFF_ARGS="--release --record".
+# The partition's run comes first: the top's stages read its views and GDS
+# without listing them. The partition's sign-off then runs beside the top's
+# stages, and the top's beside the checks that read its final files. -k lets
+# every check run when the top's sign-off fails; the status is kept.
 # The top's DRC markers are placed by nested-drc after its run.
-signoff: part-signoff sim-reset4 sim-poweroff top-gds
-	$(MAKE) final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells
-	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4; status=$$?; \
-	$(MAKE) nested-drc || status=1; exit $$status
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN ?= $(shell git rev-parse --short HEAD)
+
+signoff:
+	$(MAKE) part-gds part-views
+	status=0; \
+	$(MAKE) -k -j 4 part-signoff top-gds top-bumps sim-reset4 sim-poweroff || status=1; \
+	$(MAKE) -k -j 4 top-signoff final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells || status=1; \
+	$(MAKE) nested-drc || status=1; \
+	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	exit $$status
 
 # Continuous integration, the test command
 ci:

@@ -68,7 +68,7 @@ $(PART_BUILD)/fill.odb: $(PART_BUILD)/route.odb flow/part/fill.tcl
 # Vt swaps on the routed database for the last setup misses at the slow
 # corner and the last hold misses at the fast one, a session each
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/fill.odb flow/part/eco_extract.tcl flow/part/eco.tcl flow/part/eco_hold.tcl \
-  flow/part/eco_slew.tcl $(PART_SDC)
+  flow/common/eco_slew.tcl $(PART_SDC)
 	$(call part_stage,flow/part/eco_extract.tcl,11_eco_extract)
 	$(call part_stage,flow/part/eco.tcl,11_eco)
 	$(call part_stage,flow/part/eco_hold.tcl,11_eco_hold)
@@ -115,7 +115,7 @@ part-timing: $(PART_BUILD)/final.odb
 	cat $(PART_BUILD)/reports/timing_*.txt
 
 part-signoff: $(PART_BUILD)/final.gds part-views
-	signoff run signoff/bpa_part.toml --out build/signoff/bpa_part_full -j 4
+	signoff run signoff/bpa_part.toml --out build/signoff/bpa_part_full -j 4 $(SIGNOFF_ARGS)
 
 # Reports and checks
 part-report: $(PART_BUILD)/place.odb

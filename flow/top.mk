@@ -34,7 +34,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-pins top-place top-ir top-image
 .PHONY: top-check top-early top-part-views top-cts top-global-route top-route top-gds
-.PHONY: top-congestion-image top-final-image top-timing top-final top-eco
+.PHONY: top-congestion-image top-final-image top-timing top-final top-eco top-signoff
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -94,7 +94,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 # stops on a pin without an access point (DRT-1231) is run again with that
 # pin's net routed again too, up to three attempts.
 ECO_SCRIPTS = flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/shift_buffers.tcl \
-  flow/top/upsize.tcl flow/top/eco_cells.tcl flow/part/eco_slew.tcl
+  flow/top/upsize.tcl flow/top/eco_cells.tcl flow/common/eco_slew.tcl
 
 # $(call eco_round,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
 define eco_round
@@ -130,6 +130,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	test -f $(PART_GDS) || { echo "no partition GDS at $(PART_GDS)"; exit 1; }
 	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/10_gds.log; exit 1; }
+
+# The sign-off command on the top's final files (make signoff runs it)
+top-signoff:
+	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4 $(SIGNOFF_ARGS)
 
 # Slack of the routed top in each sign-off mode, one corner a session
 top-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl

@@ -17,7 +17,7 @@ read_sdc constraints/bpa_part.sdc
 # The cells of every path under the margin go to SLVT, in rounds until none
 # is left, because routing parasitics differ from the repair stages' estimate
 # by a few ps.
-source flow/part/eco_slew.tcl
+source flow/common/eco_slew.tcl
 set swapped [swap_path_cells max 5.0 {^(.*)_ASAP7_75t_(?:L|R)$} SL setup]
 puts [format "ECO: %d cells to SLVT, setup worst %.1f ps, hold worst %.1f ps at the slow corner" \
         $swapped [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -15,7 +15,7 @@ read_sdc constraints/bpa_part.sdc
 # ps each, in rounds until none is left. Run D, repaired with the budget's
 # slow edge at its inputs, missed hold by up to 3.2 ps at 13 input paths with
 # the sign-off's BUFx4 edge.
-source flow/part/eco_slew.tcl
+source flow/common/eco_slew.tcl
 set swapped [swap_path_cells min 3.0 {^(BUF\w*)_ASAP7_75t_L$} R hold]
 puts [format "ECO: %d buffers to RVT, hold worst %.1f ps, setup worst %.1f ps at the fast corner" \
         $swapped [sta::worst_slack -min] [sta::worst_slack -max]]

@@ -76,7 +76,7 @@ foreach inst $sized {
 # partition ECO's procedure). T8's global route left -4.1 ps at SS on the
 # input port res_tready's path through an OR3 chain, which the flow's
 # repairs, run without Vt swaps, did not close.
-source flow/part/eco_slew.tcl
+source flow/common/eco_slew.tcl
 read_built_sdc bpa_top slow
 set swapped [swap_path_cells max 5.0 {^(.*)_ASAP7_75t_(?:L|R)$} SL setup]
 puts [format "eco: %d cells to SLVT for setup, setup %.1f ps" $swapped [sta::worst_slack -max]]
