@@ -3,29 +3,38 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci test model-test bench-part bench-top signoff
+.PHONY: all ci test model-test bench-part bench-top signoff release
 
 all: part-signoff top-gds
 
-# Every level from synthesis to GDS, the sign-off command at each level, the
-# project's own checks and simulations on RTL and on the final netlists, and
-# the hand-off views. A release run passes SIGNOFF_ARGS="--release --record".
+# Every level from synthesis to GDS, the sign-off command at each level (its
+# figures recorded in runs/signoff.csv), the project's own checks and
+# simulations on RTL and on the final netlists, and the hand-off views.
 # The partition's run comes first: the top's stages read its views and GDS
 # without listing them. The partition's sign-off then runs beside the top's
 # stages, and the top's beside the checks that read its final files. -k lets
-# every check run when the top's sign-off fails; the status is kept.
+# every check run when a sign-off fails; the status is kept.
 # The top's DRC markers are placed by nested-drc after its run.
-SIGNOFF_ARGS ?=
+# make release is the same with RELEASE=1: each level's sign-off is followed
+# by signoff run --release on the same files, which compares its figures with
+# the record that the first run wrote.
+RELEASE ?= 0
 SIGNOFF_RUN ?= $(shell git rev-parse --short HEAD)
+release_on = $(filter 1,$(RELEASE))
 
 signoff:
 	$(MAKE) part-gds part-views
 	status=0; \
-	$(MAKE) -k -j 4 part-signoff top-gds top-bumps sim-reset4 sim-poweroff || status=1; \
+	$(MAKE) -k -j 4 $(if $(release_on),part-signoff-release,part-signoff) top-gds top-bumps \
+	  sim-reset4 sim-poweroff || status=1; \
 	$(MAKE) -k -j 4 top-signoff final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells || status=1; \
 	$(MAKE) nested-drc || status=1; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(if $(release_on),$(MAKE) top-release || status=1;) \
 	exit $$status
+
+release:
+	$(MAKE) signoff RELEASE=1
 
 # Continuous integration, the test command
 ci:

@@ -16,7 +16,7 @@ endef
 
 .PHONY: part-synth part-floorplan part-scan part-pdn part-global part-place
 .PHONY: part-cts part-global-route part-route part-fill part-eco part-final part-gds part-views
-.PHONY: part-report part-check part-early part-timing part-signoff ci-place
+.PHONY: part-report part-check part-early part-timing part-signoff part-release part-signoff-release ci-place
 
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/floorplan.odb
@@ -114,8 +114,16 @@ part-timing: $(PART_BUILD)/final.odb
 	$(call part_stage,flow/part/timing.tcl,15_timing_shift_fast,SIGNOFF_MODE=shift CORNER=fast)
 	cat $(PART_BUILD)/reports/timing_*.txt
 
+# The sign-off command, its figures recorded; the release run's bars on the
+# same files after it, compared with that record
 part-signoff: $(PART_BUILD)/final.gds part-views
-	signoff run signoff/bpa_part.toml --out build/signoff/bpa_part_full -j 4 $(SIGNOFF_ARGS)
+	signoff run signoff/bpa_part.toml --out build/signoff/bpa_part_full -j 4 --record
+
+part-release:
+	signoff run signoff/bpa_part.toml --out build/signoff/bpa_part_release -j 4 --release
+
+part-signoff-release:
+	$(MAKE) part-signoff; status=$$?; $(MAKE) part-release || status=1; exit $$status
 
 # Reports and checks
 part-report: $(PART_BUILD)/place.odb

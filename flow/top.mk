@@ -34,7 +34,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-pins top-place top-ir top-image
 .PHONY: top-check top-early top-part-views top-cts top-global-route top-route top-gds
-.PHONY: top-congestion-image top-final-image top-timing top-final top-eco top-signoff
+.PHONY: top-congestion-image top-final-image top-timing top-final top-eco top-signoff top-release
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -131,9 +131,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
 	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/10_gds.log; exit 1; }
 
-# The sign-off command on the top's final files (make signoff runs it)
+# The sign-off command on the top's final files, its figures recorded; the
+# release run's bars after it, compared with that record. The release run
+# has the machine to itself (make release runs it last).
 top-signoff:
-	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 4 $(SIGNOFF_ARGS)
+	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_full -j 6 --record
+
+top-release:
+	signoff run signoff/bpa_top.toml --out build/signoff/bpa_top_release -j 6 --release
 
 # Slack of the routed top in each sign-off mode, one corner a session
 top-timing: $(TOP_BUILD)/final.odb flow/top/timing.tcl

@@ -134,7 +134,8 @@ standard library.
 | `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
 | `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest`, `make sim-mbist-selftest`, `make sim-poweroff-selftest`, `make handoff-selftest` | each own check on a bad input, where it must fail |
-| `make signoff` | every level to GDS, the full sign-off run at each and the own checks and netlist simulations (not yet run from a clean clone) |
+| `make signoff` | every level to GDS, the sign-off command at each with its figures recorded, the own checks and netlist simulations, and the hand-off views |
+| `make release` | `make signoff`, with `signoff run --release` at each level after its first run |
 
 ## Layout of the repository
 
