@@ -87,14 +87,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,8_route,,$(TOP_ROUTE_OPENROAD))
 
 # ECO on the routed database, in two rounds: shift-mode hold at the input
-# ports, setup swaps, slew (the partitions' input pins too), hold in func,
+# ports, clock-pin slew, setup swaps, slew (the partitions' input pins too), hold in func,
 # and the nets of the router's last violations routed again. Round 2 runs on
 # round 1's database for what round 1's own reroute left. Extraction and the
 # shift mode's port slacks run in sessions of their own. A round whose route
 # stops on a pin without an access point (DRT-1231) is run again with that
 # pin's net routed again too, up to three attempts.
 ECO_SCRIPTS = flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/shift_buffers.tcl \
-  flow/top/upsize.tcl flow/top/eco_cells.tcl flow/common/eco_slew.tcl
+  flow/top/upsize.tcl flow/top/clock_slew.tcl flow/top/eco_cells.tcl flow/common/eco_slew.tcl
 
 # $(call eco_round,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
 define eco_round

@@ -428,9 +428,9 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_regfile.cfg_*", "u_seq.clamp_en"]
+from = ["u_part*.scan_out", "u_regfile.*", "u_seq.clamp_en"]
 to = ["scan_out"]
-reason = "chain ends and the clamps' enables on scan_out, read only in shift mode; the top's two chains are stitched by location, so their last flops are configuration registers that follow the placement (T6 and T8: cfg_coef, T7: cfg_thr_hi)"
+reason = "chain ends and the clamps' enables on scan_out, read only in shift mode; the top's two chains are stitched by location, so their last flops are register-file flops that follow the placement (T6 and T8: cfg_coef, T7: cfg_thr_hi, the build at ab3ff8d: core_bin on clk_core)"
 
 # AXI4-Lite byte offsets
 [[allow]]

@@ -5,6 +5,8 @@
 # - hold buffers where the routed parasitics miss hold at the fast corner,
 #   setup at the slow corner guarded by the repair itself;
 # - SLVT twins on the last setup misses at the slow corner;
+# - a buffer for the registers of a clock leaf whose clock pins the routed
+#   wires put over 70 ps of slew at SS (clock_slew.tcl);
 # - larger drivers where the extracted wires put a pin over 290 ps of slew
 #   at SS, and an input port's net over that guided up its own M7 column
 #   (upsize.tcl);
@@ -54,6 +56,11 @@ global_route -start_incremental
 # route's parasitics
 source $::env(TOP_FLOW)/shift_buffers.tcl
 buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt 5.0 ${eco_name}_shift
+
+# Slew at the registers' clock pins, to 70 ps at the slow corner on the
+# route's parasitics (clock_slew.tcl), ahead of the repairs that time them
+source $::env(TOP_FLOW)/clock_slew.tcl
+buffer_clock_leaves 70 BUFx8_ASAP7_75t_L ${eco_name}_clock
 
 # Slew at the slow corner on the route's parasitics (upsize.tcl): the
 # drivers of pins over 290 ps, 30 ps under the library's limit, take larger
