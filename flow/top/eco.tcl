@@ -60,7 +60,7 @@ buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt 5.
 # Slew at the registers' clock pins, to 70 ps at the slow corner on the
 # route's parasitics (clock_slew.tcl), ahead of the repairs that time them
 source $::env(TOP_FLOW)/clock_slew.tcl
-buffer_clock_leaves 70 BUFx8_ASAP7_75t_L ${eco_name}_clock
+buffer_clock_leaves 70 ${eco_name}_clock
 
 # Slew at the slow corner on the route's parasitics (upsize.tcl): the
 # drivers of pins over 290 ps, 30 ps under the library's limit, take larger
