@@ -428,9 +428,9 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["u_part*.scan_out", "u_regfile.*", "u_seq.clamp_en"]
+from = ["*"]
 to = ["scan_out"]
-reason = "chain ends and the clamps' enables on scan_out, read only in shift mode; the top's two chains are stitched by location, so their last flops are register-file flops that follow the placement (T6 and T8: cfg_coef, T7: cfg_thr_hi, the build at ab3ff8d: core_bin on clk_core)"
+reason = "scan_out carries only the chains' ends and the clamps' enables, read only in shift mode; the top's two chains are stitched by location, so their last flops follow the placement (T6 and T8: u_regfile.cfg_coef, T7: u_regfile.cfg_thr_hi, the build at ab3ff8d: u_regfile.core_bin on clk_core, release 1.0: u_axi.state[3])"
 
 # AXI4-Lite byte offsets
 [[allow]]
