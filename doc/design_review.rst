@@ -46,8 +46,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Clamp enable AND NOT ``test_mode``, ``pwr_ba_req`` held at 1 in test
        mode, clamp-enable flops not on a chain.
      - ``make sim-scan`` (0101 and 0011 through all ten chains on the final
-       netlists, ``pwr_ba_req`` checked high in every shift cycle, passes on
-       T8 after its second ECO round with run E), ``make sim-scan-selftest``
+       netlists, ``pwr_ba_req`` checked high in every shift cycle, passes in
+       release 1.0's run), ``make sim-scan-selftest``
        (a chain swapped and a chain cut, both seen to fail)
    * - DR-4
      - PRETRIG = 63 and a trigger ten slots after arming takes 53 ring words
@@ -105,8 +105,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - Shares of 0.3% in the partition and 2.1% at the top, and an IR run at
        the floorplan sizes the M8 and M9 straps.
      - floorplan IR run (physical design, Floorplan IR estimate), sign-off ir
-       at both levels (passes, partition 0.234% on run E, top at most 1.83%
-       on T8 after its second ECO round)
+       at both levels (passes in release 1.0's run, partition 0.234%, top at
+       most 1.83%)
    * - DR-11
      - Configuration changed between bursts, or ``rst_cfg_n`` mid-capture,
        changed a running burst.
@@ -141,7 +141,8 @@ run, and ``make sim-*`` names one of the project's own simulations.
      - minor
      - Fall back to an edge-aligned clock of its own, listed as related.
      - ``signoff run --early`` on the top's synthesized netlist in CI, and
-       the constrained check of the top's sign-off run (passes on T8)
+       the constrained check of the top's sign-off run (passes in release
+       1.0's run)
    * - R2-1
      - After an idle period the filter's delay line holds old samples, and a
        capture started right after the ring fills mixes them into 14 bins.
@@ -264,8 +265,8 @@ ones at which the three reset synchronizers start released in Verilator
 the reset value of every register, power up VDD_BA and compare a short run
 with the model, sums included. The sign-off's gatesim repeats every run from
 three random starts and from all ones on the synthesized and final
-netlists. It passed in the top's sign-off on T8 after its second ECO round
-(22 of 22 items) and in the partition's on run E (20 of 20).
+netlists. It passed in both levels' sign-off in release 1.0's run (top 22 of 22
+items, partition 20 of 20).
 
 top:transfers cuts three transfers with the reset of either side: a mask
 access from the register file through the partition bus master, in both

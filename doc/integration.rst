@@ -213,9 +213,8 @@ is 2.4% at the peak load. It is shared as 0.3% inside a partition (from its
 M6 pins to its cells) and 2.1% at the top (from the bumps to the partition
 pins and to the top's cells). Each level's figures come from its sign-off
 run on the workload test of its own testbench. The figures below come from
-the partition's run E and from T8 after its second ECO round (run record
-Closure: partition run E, top T8), which draws 161.3 mW in its sign-off's
-power run (each partition 35.48 mW).
+release 1.0's run (run record Release 1.0), whose top draws 161.3 mW in its
+sign-off's power run (each partition 35.48 mW); T8 read the same.
 
 ========== ========== ========== ================================
 level      net        budget     static drop
@@ -267,7 +266,7 @@ request, which is accepted once ``pwr_ba_good`` has been seen low.
 Every partition output bit (151 per partition, 604 in all) passes an AND2
 clamp on VDD_AON at the partition's pin, which holds it at 0 while the
 partition's clamp-enable flop is set. ``make final-checks`` found all 604 in
-T8's final netlist. In test mode the clamps pass, so the partitions' scan
+release 1.0's final netlist, as in T8's. In test mode the clamps pass, so the partitions' scan
 outputs reach ``scan_out``.
 
 Resets and modes
@@ -332,8 +331,7 @@ stage inverts and a chain of odd length inverts its data. Flops with an
 asynchronous set or reset have no scan twin and stay out of the chains, and
 so do the TAP's flops, which leaves 116 flops of the top and none of the
 partition outside. The lengths below were counted with the chain tracer of
-``make sim-scan`` on T8's final netlist (second ECO round) with run E's final
-partition netlist.
+``make sim-scan`` on release 1.0's final netlists (T8 had the same).
 
 ===================== ============================ ========== ===============
 chain                 flops of                     length     polarity
@@ -348,8 +346,8 @@ Shift needs ``test_mode`` and ``scan_en`` at 1, VDD_BA on with
 ``pwr_ba_good`` high, the resets released and ``tms`` held high, so the TAP
 stays in Test-Logic-Reset. ``tck`` runs at up to 50 MHz. ``clk_core`` and
 ``clk_cfg`` may keep running, because the test clock muxes keep them out.
-``make sim-scan`` shifts 0101 and 0011 through every chain, and its run on
-T8 after the second ECO round, with run E, passed (23 minutes).
+``make sim-scan`` shifts 0101 and 0011 through every chain, and its run in
+release 1.0's run passed (18 minutes).
 
 Memory BIST runs March C- on all 18 SRAMs at once on clk_core, so clk_core
 must run and ``rst_core_n`` be released also for a start over the TAP. A
@@ -364,13 +362,16 @@ written again before the next run.
 Not signed off
 --------------
 
-The partition is signed off: run E gives SIGNOFF PASS, and ``signoff run
---release`` on its files passes too. The top, T8 after its second ECO round,
-gives SIGNOFF OPEN: every check passes but two where the sign-off counts the
-partitions' insides wrongly, which stand in signoff/pending with reasons
-that begin with 'tool:', each with an own check standing in. Its
-``signoff run --release`` fails on those two rows. No release run from a
-clean clone has been made.
+Release 1.0 (``make release`` at 6ab88a4 from a clean clone, run record
+Release 1.0). The partition is signed off: SIGNOFF PASS, and ``signoff run
+--release`` on its files passes too. The top is not: its run gives SIGNOFF
+FAIL on crossings, where the entry for the scan chains' ends did not name
+the flop that this placement put last in chain 8 (``u_axi.state[3]`` to
+``scan_out[8]``, a path read only in shift mode; the entry is mended in
+c7292aa), and its drc and lvs rows stay open where the sign-off counts the
+partitions' insides wrongly. Those two stand in signoff/pending with reasons
+that begin with 'tool:', each with an own check standing in. A release run
+takes nothing as open, so ``signoff run --release`` fails on them too.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +380,13 @@ clean clone has been made.
    * - item
      - state
      - reason
+   * - top crossings, scan chain 8's end
+     - fails in release 1.0's run; mended in the configuration after it
+     - ``u_axi.state[3]`` is chain 8's last flop in release 1.0's placement
+       and reaches ``scan_out[8]``, which is read only in shift mode. The
+       entry for the chains' ends named the register file, where the ends of
+       earlier runs were. With the entry of c7292aa, crossings passes on the
+       release's files.
    * - top DRC, rule M4.W.3
      - 9,668 markers, counted wrongly by the sign-off
      - Every marker lies on a supply pin of an SRAM inside a partition. The

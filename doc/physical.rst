@@ -1216,7 +1216,8 @@ ECO
 ``make top-eco`` runs on the routed database with its extracted parasitics.
 It repairs what the estimates before the route missed: shift-mode hold at
 the input ports (slacks from ``flow/top/shift_hold.tcl`` on the route's
-parasitics), setup under 5 ps at SS by SLVT twins (same footprint and pins,
+parasitics), slew at the registers' clock pins over 70 ps at SS (see below),
+setup under 5 ps at SS by SLVT twins (same footprint and pins,
 so no wire changes), hold in func at FF with 5 ps of margin, and slew over
 290 ps at SS, and at the partitions' input pins over 185 ps, 15 ps under the
 boundary budget. New and sized cells are legalized with every other cell
@@ -1225,6 +1226,25 @@ of the router's last violations lose their wires and are routed again. The
 stage runs in two rounds (``ECO_SOURCE``, ``ECO_NAME``): the second on the first's database,
 with its own extraction and port slacks, for what the first round's reroute
 leaves. The final stage reads the second round's database.
+
+The sign-off holds the registers' clock pins to 60 ps of slew at TT. The
+tree stage estimates the leaf nets at M5's resistance, and the router takes
+a leaf's last wires lower. T8 passed, but the first build of the release
+flow (at ab3ff8d, with run E's partition) had one clk_cfg leaf,
+``clknet_leaf_21_cfg_clk``, a BUFx8 with 11 registers spread over 78 um of
+one row, at 118.8 ps at TT (131.0 ps at SS) on its six farthest registers,
+and 73 to 78 ps at SS on the four beside the driver, whose load the far wires
+were. Every other register pin was under 58 ps at TT. On that build 78.0 ps
+at SS read 58.0 ps at TT, so the ECO's target is 70 ps at SS
+(``flow/top/clock_slew.tcl``). The registers over it on one leaf are grouped
+by place (25 um), and each group more than 10 um from the leaf's driver gets
+a copy of the driver, fed from the driver's own input net and placed at the
+group's centre, so that it keeps the same number of stages from the root.
+On that build the leaf got two copies (2 and 4 registers) and the sign-off's
+clock check passed. The copies' wires lengthen the parent net, which the
+round's own timing, on the route's parasitics, does not see: the second
+round read hold -39.9 ps at FF on the clk_cfg registers of that branch and
+added 170 cells for it (run record Release 1.0).
 
 On T8 (run record Closure: partition run E, top T8) the first round read
 hold -28.3 ps at FF, setup +1.3 ps at SS and the shift mode's worst port

@@ -308,6 +308,39 @@ was not measured in that run.
      - 0
      - 3,160.4
      - closure-t8
+   * - 1.0 first build
+     - bpa_top
+     - synthesis to GDS at ab3ff8d with run E's files, sign-off (FAIL: clocks, crossings)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - release-1.0
+   * - 1.0
+     - bpa_part
+     - release: synthesis to views, sign-off and ``--release`` (both PASS)
+     - 27,824
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,519.6
+     - release-1.0
+   * - 1.0
+     - bpa_top
+     - release: synthesis to GDS, two ECO rounds, sign-off (FAIL: crossings; 'tool:' rows open) and ``--release``
+     - 23,386
+     - +0.5
+     - 0
+     - +4.2 (FF, func)
+     - 0
+     - 0
+     - 3,136.5
+     - release-1.0
    * - S1
      - bpa_part
      - synthesis

@@ -12,45 +12,47 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block after its second ECO round (run T8): the
-spine with the top's logic and the two ping-pong SRAMs along the north edge,
-and the four partitions below it, drawn as their abstracts, with the three
-routing channels between them and the south pins' M7 wires crossing them.
-The top after its clock tree is in runs/images/bpa_top_cts.png, and the
-partition's own placement in runs/images/bpa_part_place.png.
+The picture is the whole block from release 1.0's run, after its second ECO
+round: the spine with the top's logic and the two ping-pong SRAMs along the
+north edge, and the four partitions below it, drawn as their abstracts, with
+the three routing channels between them and the south pins' M7 wires
+crossing them. The top after its clock tree is in
+runs/images/bpa_top_cts.png (T8), and the partition's own placement in
+runs/images/bpa_part_place.png.
 
 The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
-**Status: the partition is signed off; the top is SIGNOFF OPEN on the two
-'tool:' rows alone; release 1.0 has not been made.** The last runs (run
-record "Closure: partition run E, top T8") built both levels again from
-synthesis with an empty build folder:
+## Release 1.0
 
-- The channel partition, run E (flow at a6b46c8), gives **SIGNOFF PASS**
-  (28 checks), and `signoff run --release` on the same files passes too (29
-  checks). Its electrical repair now has a fanout limit of 20,
-  which took run D3's one open class (49 SE pins of one scan-enable net at
-  0.377 ns) to no pin over 300 ps.
-- The top, T8 (flow at 86b5b79; details in the record),
-  builds its clock trees on the default routing rule, draws the M6 pieces
-  over each ping-pong SRAM out to the M7 straps above it, ends its global
-  route with a second setup repair, and closes in two ECO rounds on the
-  routed database. Its sign-off gives **SIGNOFF OPEN**: every check passes
-  but drc (rule M4.W.3) and lvs (wells), the two 'tool:' rows below, each
-  with its own check standing in. `signoff run --release` fails on those two
-  rows, as a release run must while anything is open.
+**Release 1.0 is the run of `make release` at commit 6ab88a4**, in a clean
+clone with an empty build folder (run record "Release 1.0"). It built both
+levels from synthesis to GDS, ran the sign-off command at each level with
+`--record` and then with `--release`, the own checks and netlist
+simulations, and the hand-off views.
+
+- **The channel partition is signed off:** SIGNOFF PASS with `--record` (28
+  checks) and with `--release` (29 checks). Its files are byte for byte
+  those of run E.
+- **The top is not signed off.** Its run with `--record` gives SIGNOFF FAIL:
+  26 checks pass, crossings fails, and drc and lvs are open on the two
+  'tool:' rows below. `--release` gives a result not yet in at this commit.
+  - The crossings miss is in the sign-off configuration, not in the design:
+    the top's scan chain 8 ends on `u_axi.state[3]`, and the entry for the
+    chains' ends (flop to `scan_out`, read only in shift mode) named the
+    register file only, where the ends of T6 to T8 and of the first build
+    had been. Commit c7292aa names every start point into `scan_out`. With
+    that entry, on the release's own files, crossings passes (14 of 14) and
+    `signoff run --release` gives a result not yet in at this commit. That is a run of the release's
+    files with a later configuration, not a release run.
+  - Setup is met by 0.5 ps at SS (func and baoff), the thinnest of any run;
+    hold by 4.2 ps at FF in func and 5.2 ps in shift.
 - Flat timing of the top with the partitions' netlists is met in every mode
-  and corner (setup +2.7 ps at SS, hold +5.2 ps at FF in func and +2.5 ps in
+  and corner (setup +0.5 ps at SS, hold +4.2 ps at FF in func and +5.2 ps in
   shift), with no pin over the slew limit.
-
-Release 1.0 is not made: the release run from a clean clone (`make signoff`
-there, then `signoff run --release` at each level) was not run. T8's ECO
-took two rounds where the design wants one: the global route's estimate
-still misses the routed clk_core and clk_cfg trees by 20 to 40 ps of hold at
-FF on the paths between them, so the first round routes about 6,500 nets
-again (record, section Top: the clock tree against its estimate).
+- All own checks and netlist simulations pass, and `make handoff` built
+  every view (run record, Hand-off views).
 
 The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
 report, a review finding or a failing test. One has come since: 1dc0128 makes
@@ -61,51 +63,54 @@ netlists are unchanged apart from source-line attributes.
 
 Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
-check stands in for each (both were tried again with signoff 1.6d on T8,
-with the same result):
-- drc, rule M4.W.3: 9,668 markers on T8 (9,412 on T7's route), every one on a supply pin of an
-  SRAM inside a partition. The partition's GDS holds those SRAMs as empty
-  cells (the kit ships no layout for them), so the M4 of the M4-M5 via arrays
-  on their 0.096 um pins stands alone in the top's GDS. The sign-off takes
-  the SRAMs placed at the level that it checks as black boxes from their LEF
-  pins (its own note), and reports no such marker on the top's ping-pong
-  SRAMs, nor any M4.W.3 marker in the partition's own run. `make nested-drc`
-  places every M4.W.3 marker of the top's run and fails on any that is not
-  on such a pin.
+check stands in for each. Both were tried again in the release run with
+signoff 1.6d, with the same result:
+- drc, rule M4.W.3: 9,668 markers in the release run (and on T8), every one
+  on a supply pin of an SRAM inside a partition. The partition's GDS holds
+  those SRAMs as empty cells (the kit ships no layout for them), so the M4
+  of the M4-M5 via arrays on their 0.096 um pins stands alone in the top's
+  GDS. The sign-off takes the SRAMs placed at the level that it checks as
+  black boxes from their LEF pins (its own note), and reports no such marker
+  on the top's ping-pong SRAMs, nor any M4.W.3 marker in the partition's own
+  run. `make nested-drc` places every M4.W.3 marker of the top's run and
+  fails on any that is not on such a pin; it passes on the release run.
 - lvs, wells: the top's run counts each partition's n-wells as reaching no
-  tap (996 on T8, 992 in T5 to T7, about 248 of the 270 in each partition),
-  although the partition's own run finds them all tied. `make wells` checks
-  the top's GDS with taps at any depth and finds all 1,335 tied.
+  tap (996 in the release run and on T8, about 248 of the 270 in each
+  partition), although the partition's own run finds them all tied.
+  `make wells` checks the top's GDS with taps at any depth and finds all
+  1,335 tied.
 
 ## Targets and results
 
-Figures come from the run named beside them, at the commit given. Runs are
-described in runs/.
+Figures come from the run named beside them, at the commit given. "Release"
+is release 1.0's run of `make release` at 6ab88a4 (run record "Release
+1.0"). Runs are described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | partition sign-off with --record, then with --release, on run E, flow at a6b46c8 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: every check passes but drc (M4.W.3, 9,668 markers) and lvs (wells, 996), the two 'tool:' rows; `--release` FAIL on those two rows | top sign-off with --record, then with --release, on T8 after its second ECO round, flow at 86b5b79, with run E |
-| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | run E, a6b46c8 |
-| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | run E, a6b46c8 |
-| partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 |
-| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | run E, a6b46c8 |
-| partition utilization | 53% | 53.1% placed (P4), 56.0% routed | P4, 6caf660; run E, a6b46c8 |
-| SLVT share | 28% at most | 18.8% of the routed partition (5,235 of 27,824 cells) | run E, a6b46c8, `make final-checks` |
-| partition IR drop | 0.3% | 0.234% (VDD), 0.228% (VSS) | run E, a6b46c8 |
-| partition DRC, LVS, routing | clean | clean | run E, a6b46c8 |
-| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 23,633 routed | T8, 86b5b79 |
-| top setup at SS | 888.9 ps | +2.7 ps (func and baoff; TT +147.1, FF +224.9), +2.7 ps in flat timing | T8, 86b5b79 |
-| top hold | 8 ps uncertainty | +5.2 ps FF func and baoff, +13.0 ps TT, +21.0 ps SS; shift +2.5 ps FF; flat timing +5.2 ps at FF in func, +2.5 ps in shift | T8, 86b5b79 |
-| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's twelfth pass and after each ECO round's route (eighth and seventh pass) | T8, 86b5b79 |
-| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs | no pin over | top sign-off on T8, 86b5b79 |
-| SLVT share, whole chip | 28% at most | 16.5% of 134,929 cells (top 5.4%, partition 18.8%), `make final-checks` | T8 (86b5b79) and run E (a6b46c8) |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | T8, 86b5b79 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` (23 minutes) | T8 (86b5b79) with run E (a6b46c8) |
-| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` (5 minutes) | T8 (86b5b79) with run E (a6b46c8) |
-| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` (6 minutes) | T8 (86b5b79) with run E (a6b46c8) |
-| flat timing | met in every mode and corner | met: setup +2.7 ps SS; hold +5.2 ps FF func and baoff, +2.5 ps FF shift; no pin over the slew limit, `make flat-timing` | T8 (86b5b79) with run E (a6b46c8) |
-| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV at the west ping-pong SRAM; T7 2.47%), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | top sign-off on T8, 86b5b79 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, 6ab88a4 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass; crossings fails on the chain-end entry (u_axi.state[3] to scan_out); drc (M4.W.3, 9,668 markers) and lvs (wells, 996) open on the two 'tool:' rows; `--release` not finished at this commit | release, 6ab88a4 |
+| top sign-off, entry mended | SIGNOFF PASS | crossings 14 of 14; `--release` not finished at this commit | release's files, configuration at c7292aa |
+| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, 6ab88a4 (as run E) |
+| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, 6ab88a4 |
+| partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 (the release's partition is the same) |
+| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | release, 6ab88a4 |
+| partition utilization | 53% | 53.1% placed (P4), 56.4% routed | P4, 6caf660; release, 6ab88a4 |
+| SLVT share | 28% at most | 18.8% of the routed partition (5,235 of 27,824 cells) | release, 6ab88a4, `make final-checks` |
+| partition IR drop | 0.3% | 0.234% (VDD), 0.228% (VSS) | run E, a6b46c8 (release: 0.234%) |
+| partition DRC, LVS, routing | clean | clean | release, 6ab88a4 |
+| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 23,386 routed | release, 6ab88a4 |
+| top setup at SS | 888.9 ps | +0.5 ps (func and baoff; TT +140.1, FF +213.3), +0.5 ps in flat timing | release, 6ab88a4 |
+| top hold | 8 ps uncertainty | +4.2 ps FF func and baoff, +17.3 ps TT, +18.9 ps SS; shift +5.2 ps FF, +9.1 TT, +5.9 SS; flat timing +4.2 ps at FF in func, +5.2 ps in shift | release, 6ab88a4 |
+| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's twelfth pass and after each ECO round's route (eighth and seventh pass) | release, 6ab88a4 |
+| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs; 60 ps at registers' clock pins (TT) | no pin over (sign-off's electrical and clocks pass; worst clock pin 47.3 ps) | release, 6ab88a4 |
+| SLVT share, whole chip | 28% at most | 16.5% of 134,682 cells (top 5.3%, partition 18.8%), `make final-checks` | release, 6ab88a4 |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | release, 6ab88a4 |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` (18 minutes) | release, 6ab88a4 |
+| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` (4 minutes) | release, 6ab88a4 |
+| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` (8 minutes) | release, 6ab88a4 |
+| flat timing | met in every mode and corner | met: setup +0.5 ps SS; hold +4.2 ps FF func and baoff, +5.2 ps FF shift; no pin over the slew limit, `make flat-timing` (11 minutes) | release, 6ab88a4 |
+| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | release, 6ab88a4 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
