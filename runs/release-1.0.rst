@@ -194,7 +194,7 @@ func, baoff  +0.5 / +18.9     +140.1 / +17.3   +213.3 / +4.2
 shift        +625.2 / +5.9    +695.5 / +9.1    +729.9 / +5.2
 ============ ================ ================ ================
 
-Setup at SS is the thinnest of any top run (T8: +2.7 ps). IR drop: VDD_AON
+Setup at SS has 2.2 ps less margin than on T8 (+2.7 ps). IR drop: VDD_AON
 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42%, at 161.3 mW, as on T8. The worst
 register clock pin is at 47.3 ps of slew at TT. 23,386 cells, 3,136.5 um2,
 286,404 um of wire, no router violation.
@@ -238,10 +238,11 @@ check                           time      result
                                 min
 =============================== ========= ===========================================
 
-The selftests, which show each own check failing on its bad input, were
-not run again in the release run; each was seen failing on its bad input
-when it was written (run record Own checks, and Closure: partition run E,
-top T8 for sim-mbist and sim-poweroff-netlist).
+The selftests, which show each own check failing on its bad input, are not
+part of the release run. Each was seen failing on its bad input when it was
+written, on the files of T3 to T6 (commits a0459f7, ac24d5f, 768d383, ca8a92e and
+dbadbf4, and run record Own checks); the memory BIST and power-off ones
+were run again on the release's files (Open items).
 
 Hand-off views
 --------------
@@ -264,7 +265,7 @@ Open items
   pins (``make nested-drc``).
 - **lvs, wells** ('tool:' row): 996 n-wells counted untied inside the
   partitions; ``make wells`` finds all 1,335 tied.
-- **Setup at SS +0.5 ps**: met, with the least margin of any top run. The
+- **Setup at SS +0.5 ps**: met, with 2.2 ps less margin than T8. The
   ECO's setup swaps stop at paths under 5 ps on the route's parasitics, and
   round 2 read +5.8 ps there.
 - **The ECO's size**: round 1 routed 4,992 nets again, against the aim of
@@ -282,4 +283,9 @@ Open items
   sum access, the status of a power loss right after a frame's last bin.
 - **Selftests** of the own checks were not run again in the release run.
   ``make sim-mbist-selftest`` and ``make sim-poweroff-selftest`` were run on
-  the release's files beside it: running at this commit.
+  the release's files beside it, and both pass: a stuck-at bit planted in
+  ``u_part2``'s sum bank 1 (bit 37 of word 90) made BIST_STATUS name that
+  SRAM alone, and the netlist copy with one clamp bypassed failed the
+  power-off run on ``g_channel[1].u_clamps.data_q[0]``. The other
+  selftests (final-checks, sim-scan, nested-drc, wells, handoff) were not
+  run on the release's files.

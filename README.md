@@ -46,7 +46,7 @@ simulations, and the hand-off views.
     that entry, on the release's own files, crossings passes (14 of 14) and
     `signoff run --release` gives a result not yet in at this commit. That is a run of the release's
     files with a later configuration, not a release run.
-  - Setup is met by 0.5 ps at SS (func and baoff), the thinnest of any run;
+  - Setup is met by 0.5 ps at SS (func and baoff; T8: +2.7 ps);
     hold by 4.2 ps at FF in func and 5.2 ps in shift.
 - Flat timing of the top with the partitions' netlists is met in every mode
   and corner (setup +0.5 ps at SS, hold +4.2 ps at FF in func and +5.2 ps in
