@@ -3,7 +3,7 @@ Release 1.0
 
 The release run of Bongo-BPA: ``make release`` at commit 6ab88a4, in a clean
 clone of main with an empty build folder, on this machine (15 cores, 47 GB),
-started at 10:36 and ended at (not finished at this commit). ``make release`` is ``make signoff``
+started at 10:36 and ended at 14:17, 3 hours 41 minutes later. ``make release`` is ``make signoff``
 with ``RELEASE=1``: both levels from synthesis to GDS with the top's two ECO
 rounds, the sign-off command at each level with its figures recorded
 (``--record``), the own checks and simulations on RTL and on the final
@@ -33,7 +33,8 @@ Verdicts
    * - bpa_top
      - **SIGNOFF FAIL**: 26 checks pass; crossings fails; drc and lvs open
        on their 'tool:' rows (34 min at -j 6)
-     - a result not yet in at this commit
+     - **SIGNOFF FAIL**: 27 checks pass; crossings, drc and lvs fail
+       (33 min at -j 6)
 
 The partition is signed off. The top is not: its crossings miss is in the
 sign-off configuration's entry for the chains' ends (Top sign-off below),
@@ -46,9 +47,9 @@ Run times
 Wall-clock times from the stages' log files; the partition at 4 threads,
 the top's detailed routes at 8 and its other stages at 4.
 
-============================================ ==========
+============================================ =============
 stage                                        time
-============================================ ==========
+============================================ =============
 partition, synthesis to placement            8 min
 partition, clock tree                        2 min
 partition, global route                      9 min
@@ -67,12 +68,13 @@ top, ECO round 1 (8 passes)                  23 min
 top, ECO round 2 (7 passes)                  19 min
 top, final files and GDS                     2 min
 **top, synthesis to GDS**                    **93.5 min**
-top sign-off, ``--record`` (-j 6)           34 min
+top sign-off, ``--record`` (-j 6)            34 min
 own checks beside it (four at a time)        18 min
 ``make nested-drc``                          under 1 min
 ``make handoff``                             4 min
-top sign-off, ``--release`` (-j 6)           (running)
-============================================ ==========
+top sign-off, ``--release`` (-j 6)           33 min
+**make release, in all**                     **3 h 41 min**
+============================================ =============
 
 Partition
 ---------
@@ -199,12 +201,16 @@ Setup at SS has 2.2 ps less margin than on T8 (+2.7 ps). IR drop: VDD_AON
 register clock pin is at 47.3 ps of slew at TT. 23,386 cells, 3,136.5 um2,
 286,404 um of wire, no router violation.
 
-The run with ``--release`` (-j 6, after the hand-off views) gave
-a result not yet in at this commit.
+The run with ``--release`` (-j 6, after the hand-off views, 33 minutes)
+gave SIGNOFF FAIL: 27 checks pass, and crossings, drc and lvs fail, the
+last two because a release run takes nothing as open. Its crossings miss is
+the same start point.
 
 With the mended entry, ``signoff run --release`` on the same files, from a
 clone at c7292aa whose build folder is the release's, with the release's
-record copied into its runs/signoff.csv, gave a result not yet in at this commit. That run is not a
+record copied into its runs/signoff.csv, gave SIGNOFF FAIL with 28 checks
+passing and only drc and lvs failing, the two 'tool:' rows (38 minutes at
+-j 6, beside the release's own run). That run is not a
 release run: its configuration is later than the release commit.
 
 Own checks and simulations

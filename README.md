@@ -37,15 +37,16 @@ simulations, and the hand-off views.
   those of run E.
 - **The top is not signed off.** Its run with `--record` gives SIGNOFF FAIL:
   26 checks pass, crossings fails, and drc and lvs are open on the two
-  'tool:' rows below. `--release` gives a result not yet in at this commit.
+  'tool:' rows below. `--release` gives SIGNOFF FAIL: 27 checks pass, and crossings, drc and lvs fail, since a release run takes nothing as open.
   - The crossings miss is in the sign-off configuration, not in the design:
     the top's scan chain 8 ends on `u_axi.state[3]`, and the entry for the
     chains' ends (flop to `scan_out`, read only in shift mode) named the
     register file only, where the ends of T6 to T8 and of the first build
     had been. Commit c7292aa names every start point into `scan_out`. With
     that entry, on the release's own files, crossings passes (14 of 14) and
-    `signoff run --release` gives a result not yet in at this commit. That is a run of the release's
-    files with a later configuration, not a release run.
+    `signoff run --release` gives SIGNOFF FAIL with 28 checks passing and
+    only drc and lvs failing, the two 'tool:' rows. That is a run of the
+    release's files with a later configuration, not a release run.
   - Setup is met by 0.5 ps at SS (func and baoff; T8: +2.7 ps);
     hold by 4.2 ps at FF in func and 5.2 ps in shift.
 - Flat timing of the top with the partitions' netlists is met in every mode
@@ -89,8 +90,8 @@ is release 1.0's run of `make release` at 6ab88a4 (run record "Release
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, 6ab88a4 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass; crossings fails on the chain-end entry (u_axi.state[3] to scan_out); drc (M4.W.3, 9,668 markers) and lvs (wells, 996) open on the two 'tool:' rows; `--release` not finished at this commit | release, 6ab88a4 |
-| top sign-off, entry mended | SIGNOFF PASS | crossings 14 of 14; `--release` not finished at this commit | release's files, configuration at c7292aa |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass; crossings fails on the chain-end entry (u_axi.state[3] to scan_out); drc (M4.W.3, 9,668 markers) and lvs (wells, 996) open on the two 'tool:' rows; `--release` SIGNOFF FAIL, 27 checks pass (crossings, drc, lvs fail) | release, 6ab88a4 |
+| top sign-off, entry mended | SIGNOFF PASS | crossings 14 of 14; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs (the 'tool:' rows) fail | release's files, configuration at c7292aa |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, 6ab88a4 (as run E) |
 | partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, 6ab88a4 |
 | partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 (the release's partition is the same) |
