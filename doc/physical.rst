@@ -1233,8 +1233,8 @@ a leaf's last wires lower. T8 passed, but the first build of the release
 flow (at ab3ff8d, with run E's partition) had one clk_cfg leaf,
 ``clknet_leaf_21_cfg_clk``, a BUFx8 with 11 registers spread over 78 um of
 one row, at 118.8 ps at TT (131.0 ps at SS) on its six farthest registers,
-and 73 to 78 ps at SS on the four beside the driver, whose load the far wires
-were. Every other register pin was under 58 ps at TT. On that build 78.0 ps
+and 73 to 78 ps at SS on the four beside the driver, which the far wires'
+load slowed. Every other register pin was under 58 ps at TT. On that build 78.0 ps
 at SS read 58.0 ps at TT, so the ECO's target is 70 ps at SS
 (``flow/top/clock_slew.tcl``). The registers over it on one leaf are grouped
 by place (25 um), and each group more than 10 um from the leaf's driver gets
