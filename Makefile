@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci test model-test bench-part bench-top signoff release
+.PHONY: all ci test model-test bench-part bench-top signoff release checksums
 
 all: part-signoff top-gds
 
@@ -14,7 +14,9 @@ all: part-signoff top-gds
 # without listing them. The partition's sign-off then runs beside the top's
 # stages, and the top's beside the checks that read its final files. -k lets
 # every check run when a sign-off fails; the status is kept.
-# The top's DRC markers are placed by nested-drc after its run.
+# The top's DRC markers are placed by nested-drc after its run. The
+# checksums of the build's files go to build/checksums.txt once both levels
+# have their GDS, and every own check's self-test runs after the hand-off.
 # make release is the same with RELEASE=1: each level's sign-off is followed
 # by signoff run --release on the same files, which compares its figures with
 # the record that the first run wrote.
@@ -27,11 +29,25 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j 4 $(if $(release_on),part-signoff-release,part-signoff) top-gds top-bumps \
 	  sim-reset4 sim-poweroff || status=1; \
-	$(MAKE) -k -j 4 top-signoff final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells || status=1; \
+	$(MAKE) checksums || status=1; \
+	$(MAKE) -k -j 4 top-signoff final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells \
+	  chain-entry || status=1; \
 	$(MAKE) nested-drc || status=1; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) -k -j 4 $(SELFTESTS) || status=1; \
 	$(if $(release_on),$(MAKE) top-release || status=1;) \
 	exit $$status
+
+# Every own check's self-test, each on a bad copy of the run's own files,
+# after the checks themselves (nested-drc-selftest reads the top's sign-off
+# markers)
+SELFTESTS = final-checks-selftest sim-scan-selftest nested-drc-selftest wells-selftest \
+  sim-mbist-selftest sim-poweroff-selftest handoff-selftest chain-entry-selftest
+
+# Checksums of both levels' netlists, placed and final DEFs and GDS, and of
+# the partition's views, for the run record
+checksums:
+	scripts/checksums.sh build/checksums.txt
 
 release:
 	$(MAKE) signoff RELEASE=1

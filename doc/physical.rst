@@ -584,6 +584,25 @@ of its half. T5 has chains of 1,741 and 1,740 flops. The partitions' chains
 go from ``scan_in[2n+1:2n]`` straight to partition n and from its clamps to
 ``scan_out[2n+1:2n]``.
 
+Each of the top's two chains ends on a register named for it in
+flow/top/chain_ends.txt: chain 8 on ``u_regfile.cfg_coef[300]`` and chain 9
+on ``u_regfile.cfg_coef[301]``. The stitch takes those two flops out of the
+halves and puts each last in its chain, wherever the placement has put it,
+so the flop that drives each ``scan_out`` is the same in every build. Until
+release 1.0 the last flop was whatever flop the walk reached last, which
+moved with the placement (``cfg_coef`` in T6 and T8, ``cfg_thr_hi`` in T7,
+``core_bin`` in the first build at ab3ff8d and ``u_axi.state[3]`` in release
+1.0, which failed the sign-off's crossings check). The rule for the choice:
+coefficient bits of the register file are written only over AXI4-Lite while
+the channels are idle and are static in every mode in which ``scan_out`` is
+read, and these two stood nearest the ``scan_out[9:8]`` pins (138 um) in
+release 1.0's layout. The sign-off's crossing entry for ``scan_out`` names
+these two registers and no pattern of the top's registers, ``make
+chain-entry`` (in CI) fails when the entry names anything else, and
+``sim-scan`` fails a netlist whose chains end on other registers. Both
+checks' self-tests show the failure: an entry that takes any start point
+into ``scan_out``, and an ends file with the two chains swapped.
+
 The flow reads the top's SDC in its own mode, with the functional clocks,
 ``test_mode`` held at 0 and ``scan_en`` free, so the chain paths are timed
 between the functional trees and get hold repair. In T5 the repair reported

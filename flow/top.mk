@@ -96,27 +96,32 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/top/route.tcl
 ECO_SCRIPTS = flow/top/eco_extract.tcl flow/top/shift_hold.tcl flow/top/eco.tcl flow/top/shift_buffers.tcl \
   flow/top/upsize.tcl flow/top/clock_slew.tcl flow/top/eco_cells.tcl flow/common/eco_slew.tcl
 
-# $(call eco_round,SOURCE,NAME): one ECO round from SOURCE.odb into NAME.odb
+# $(call eco_round,SOURCE,NAME,MARGIN): one ECO round from SOURCE.odb into NAME.odb,
+# repairing to MARGIN ps
 define eco_round
 $(call top_stage,flow/top/eco_extract.tcl,8_$(2)_extract,ECO_SOURCE=$(1) ECO_NAME=$(2))
 $(call top_stage,flow/top/shift_hold.tcl,8_$(2)_shift,SHIFT_DB=$(TOP_BUILD)/$(1).odb \
   SHIFT_SPEF=$(TOP_BUILD)/$(2).spef SHIFT_REPORT=$(TOP_BUILD)/reports/$(2)_shift_ports.txt)
-rm -f $(TOP_BUILD)/reports/$(2)_access_pins.txt
+rm -f $(TOP_BUILD)/reports/$(2)_access_pins.txt $(TOP_BUILD)/reports/$(2)_attempts.txt
 for attempt in 1 2 3; do \
-  $(TOP_ENV) ECO_SOURCE=$(1) ECO_NAME=$(2) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_$(2).log 2>&1 && break; \
+  if $(TOP_ENV) ECO_SOURCE=$(1) ECO_NAME=$(2) ECO_MARGIN=$(3) $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/logs/8_$(2).log 2>&1; then \
+    echo "$(2) attempt $$attempt: finished" | tee -a $(TOP_BUILD)/reports/$(2)_attempts.txt; break; \
+  fi; \
   pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_BUILD)/logs/8_$(2).log | head -1); \
   cp $(TOP_BUILD)/logs/8_$(2).log $(TOP_BUILD)/logs/8_$(2)_attempt$$attempt.log; \
-  test -n "$$pin" || { tail -40 $(TOP_BUILD)/logs/8_$(2).log; exit 1; }; \
+  test -n "$$pin" || { echo "$(2) attempt $$attempt: failed" >> $(TOP_BUILD)/reports/$(2)_attempts.txt; \
+    tail -40 $(TOP_BUILD)/logs/8_$(2).log; exit 1; }; \
+  echo "$(2) attempt $$attempt: stopped on DRT-1231 at $$pin" | tee -a $(TOP_BUILD)/reports/$(2)_attempts.txt; \
   echo "$$pin" >> $(TOP_BUILD)/reports/$(2)_access_pins.txt; \
   test $$attempt -lt 3 || { tail -40 $(TOP_BUILD)/logs/8_$(2).log; exit 1; }; \
 done
 endef
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(ECO_SCRIPTS)
-	$(call eco_round,route,eco)
+	$(call eco_round,route,eco,5)
 
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb $(ECO_SCRIPTS)
-	$(call eco_round,eco,eco2)
+	$(call eco_round,eco,eco2,2)
 
 # The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
 # (as T6's first final files did, before its ECO had routed).
@@ -126,7 +131,7 @@ TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco2.odb,$(TOP_BUILD
 $(TOP_BUILD)/final.odb: $(TOP_FINAL_SOURCE) flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,9_final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/gds.sh flow/common/gds_dates.py
 	test -f $(PART_GDS) || { echo "no partition GDS at $(PART_GDS)"; exit 1; }
 	flow/top/gds.sh $(TOP_BUILD) $(PART_GDS) $(PART_VIEWS)/bpa_part.lef > $(TOP_BUILD)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/10_gds.log; exit 1; }

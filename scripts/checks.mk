@@ -164,3 +164,23 @@ wells-selftest: | $(CHECKS_BUILD)
 	  || { echo "selftest: the wells check passes the GDS without spine taps"; exit 1; }
 	$(call new_failure,wells,wells: )
 	@echo "selftest: the wells check fails on a GDS without the spine's taps"
+
+# The sign-off's crossing entry for scan_out names exactly the top's chain
+# ends of flow/top/chain_ends.txt (sim-scan checks that the netlist's chains
+# end there). The self-test's bad copy of the configuration takes any start
+# point into scan_out, as release 1.0's mended entry did.
+CHAIN_ENTRY_CHECK = python3 -B scripts/check_chain_entry.py
+.PHONY: chain-entry chain-entry-selftest
+
+chain-entry:
+	$(CHAIN_ENTRY_CHECK) signoff/bpa_top.toml flow/top/chain_ends.txt
+
+chain-entry-selftest: | $(CHECKS_BUILD)
+	sed 's/^from = \["u_part\*\.scan_out".*\]$$/from = ["*"]/' \
+	  signoff/bpa_top.toml > $(CHECKS_BUILD)/chain_entry_bad.toml
+	grep -qx 'from = \["\*"\]' $(CHECKS_BUILD)/chain_entry_bad.toml \
+	  || { echo "selftest: no bad entry was written"; exit 1; }
+	! $(CHAIN_ENTRY_CHECK) $(CHECKS_BUILD)/chain_entry_bad.toml flow/top/chain_ends.txt \
+	  > $(CHECKS_BUILD)/chain_entry_bad.log || { echo "selftest: the chain-end entry check passes '*'"; exit 1; }
+	grep -F "FAIL the entry names '*'" $(CHECKS_BUILD)/chain_entry_bad.log
+	@echo "selftest: the chain-end entry check fails on an entry that takes any start point"

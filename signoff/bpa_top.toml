@@ -428,9 +428,9 @@ reason = "scan_in reaches the partitions' chains, used only with scan_en high"
 
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_part*.scan_out", "u_regfile.cfg_coef[300]", "u_regfile.cfg_coef[301]", "u_seq.clamp_en"]
 to = ["scan_out"]
-reason = "scan_out carries only the chains' ends and the clamps' enables, read only in shift mode; the top's two chains are stitched by location, so their last flops follow the placement (T6 and T8: u_regfile.cfg_coef, T7: u_regfile.cfg_thr_hi, the build at ab3ff8d: u_regfile.core_bin on clk_core, release 1.0: u_axi.state[3])"
+reason = "scan_out carries the partitions' chain ends, the clamps' enables and the ends of the top's two chains, read only in shift mode; the stitch ends the top's chains on the two register-file coefficient bits that flow/top/chain_ends.txt names, which are static while the channels run, and sim-scan fails a netlist whose chains end elsewhere"
 
 # AXI4-Lite byte offsets
 [[allow]]

@@ -100,26 +100,80 @@ proc port_net {name} {
   return [$term getNet]
 }
 
+# Register name of a flop as the sign-off prints it: without the escapes
+# and without the suffix that synthesis gives a register of its flop type
+proc register_name {inst} {
+  return [regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)*_$} [string map {\\ {}} [$inst getName]] {}]
+}
+
+# Chain ends named in a file of lines 'CHAIN REGISTER' ('#' starts a
+# comment), as a dict from chain to register name
+proc read_chain_ends {path} {
+  set ends [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq ""} continue
+    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 0]]} {
+      error "read_chain_ends: $path: unreadable line '$line'"
+    }
+    dict set ends [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $ends
+}
+
 # One chain for each scan_in/scan_out bit from first on, over equal shares
 # of the flops, split west to east, each in the order that the named
-# procedure gives.
-proc stitch_scan_chains {scan_in_port scan_out_port chains {first 0} {order chain_order}} {
+# procedure gives. A chain named in ends (a dict from chain to register
+# name) ends on that register wherever it stands: it is taken out of the
+# shares and stitched last, so the flop that drives the chain's scan_out is
+# the named one in every build.
+proc stitch_scan_chains {scan_in_port scan_out_port chains {first 0} {order chain_order} {ends {}}} {
   set block [ord::get_db_block]
+  set end_chain [dict create]
+  dict for {chain name} $ends {
+    dict set end_chain $name $chain
+  }
   set flops {}
+  set end_flops [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [register_name $inst]
+    if {[dict exists $end_chain $name]} {
+      if {[dict exists $end_flops [dict get $end_chain $name]]} {
+        error "stitch_scan_chains: two scan flops are named $name"
+      }
+      dict set end_flops [dict get $end_chain $name] $entry
+      continue
+    }
+    lappend flops $entry
+  }
+  dict for {chain name} $ends {
+    if {![dict exists $end_flops $chain]} {
+      error "stitch_scan_chains: no scan flop $name for the end of chain $chain"
+    }
   }
   set flops [lsort -real -index 1 $flops]
-  set share [expr {int(ceil(double([llength $flops]) / $chains))}]
+  set share [expr {int(ceil(double([llength $flops] + [dict size $end_flops]) / $chains))}]
 
   set lengths {}
+  set start 0
   for {set k 0} {$k < $chains} {incr k} {
     set chain [expr {$first + $k}]
-    set members [lrange $flops [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
+    set size [expr {[dict exists $end_flops $chain] ? $share - 1 : $share}]
+    set members [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+    set ordered [$order $members]
+    if {[dict exists $end_flops $chain]} {
+      lappend members [dict get $end_flops $chain]
+      lappend ordered [dict get $end_flops $chain]
+      puts "Scan: chain $chain ends on [dict get $ends $chain]"
+    }
     set previous [port_net "$scan_in_port\[$chain\]"]
-    foreach entry [$order $members] {
+    foreach entry $ordered {
       set flop [lindex $entry 0]
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }

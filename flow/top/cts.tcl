@@ -43,6 +43,15 @@ foreach gate [partition_gates] {
 }
 
 # Trees for clk_core, clk_cfg and tck at the slow corner
+# The leaves keep the tree builder's own clustering, which bounds each
+# cluster by its load. In trial x0 of release 1.1 its leaves span up to
+# 60 um (half perimeter of the sinks), and on the first build at ab3ff8d one
+# sparse clk_cfg leaf spanned 78 um, whose routed wires gave its registers
+# 118.8 ps of clock slew at TT, which the ECO's clock-slew step patched. A
+# bound on the clusters did not serve: with -sink_clustering_max_diameter 30
+# the builder took clusters of 30 sinks up to 132 um across, and with
+# -sink_clustering_size 10 as well clusters of 10 up to 101 um (runs x1 and
+# x4 of the same trials).
 # The tree's wires take the default rule. With the tree builder's
 # double-spaced rule on its upper levels, extraction read those nets' wires
 # 30 to 45% lighter than the flow's estimates, which know no spacing rule:
@@ -126,7 +135,9 @@ repair_timing -setup -setup_margin 10 -skip_vt_swap
 read_built_sdc bpa_top fast
 repair_timing -hold -hold_margin 15 -skip_vt_swap
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: two runs of the tree stage from one placed database
+# differed after it in the orientation of four hold buffers (S against FS)
+# and in nothing else, so the step does not repeat from run to run.
 check_placement -verbose
 global_connect
 

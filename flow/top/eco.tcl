@@ -22,6 +22,10 @@
 # prefixes its cells and reports (flow/top.mk).
 set eco_source $::env(ECO_SOURCE)
 set eco_name $::env(ECO_NAME)
+# Margin in ps of the hold and shift-port repairs and of the setup swaps:
+# 5 in round 1, and in round 2 only 2, so that round 2 edits nothing where
+# round 1's route left every slack over 2 ps (flow/top.mk)
+set margin $::env(ECO_MARGIN)
 
 source flow/common/platform.tcl
 source flow/common/clock.tcl
@@ -52,10 +56,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Shift-mode hold at the input ports (shift_buffers.tcl), to 5 ps on the
-# route's parasitics
+# Shift-mode hold at the input ports (shift_buffers.tcl), to the margin on
+# the route's parasitics
 source $::env(TOP_FLOW)/shift_buffers.tcl
-buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt 5.0 ${eco_name}_shift
+buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt $margin ${eco_name}_shift
 
 # Slew at the registers' clock pins, to 70 ps at the slow corner on the
 # route's parasitics (clock_slew.tcl), ahead of the repairs that time them
@@ -78,19 +82,19 @@ foreach inst $sized {
   dict set sized_names [$inst getName] 1
 }
 
-# Setup at the slow corner: the cells of every path under 5 ps take their
+# Setup at the slow corner: the cells of every path under the margin take their
 # SLVT twin, which has the same footprint and pins, so no wire changes (the
 # partition ECO's procedure). T8's global route left -4.1 ps at SS on the
 # input port res_tready's path through an OR3 chain, which the flow's
 # repairs, run without Vt swaps, did not close.
 source flow/common/eco_slew.tcl
 read_built_sdc bpa_top slow
-set swapped [swap_path_cells max 5.0 {^(.*)_ASAP7_75t_(?:L|R)$} SL setup]
+set swapped [swap_path_cells max $margin {^(.*)_ASAP7_75t_(?:L|R)$} SL setup]
 puts [format "eco: %d cells to SLVT for setup, setup %.1f ps" $swapped [sta::worst_slack -max]]
 read_built_sdc bpa_top fast
 
 # Hold
-repair_timing -hold -hold_margin 5 -skip_vt_swap
+repair_timing -hold -hold_margin $margin -skip_vt_swap
 
 # The cells that the repairs added, and the cells that they sized
 set new_insts {}
@@ -159,6 +163,40 @@ if {[file exists $access_file]} {
   close $file
 }
 puts "eco: $access_nets nets of pins without an access point in an earlier attempt"
+
+# Pin access on the legalized cells, ahead of the route. A round of the
+# release check at e2c46a7 stopped twice in its detailed route (DRT-1231) on
+# the SI and D pins of untouched u_readout flops beside the round's new
+# cells, and routed at the third attempt, once those pins' nets had lost
+# their wires. Pins that the pin-access step leaves without a preferred
+# access point now have their nets routed again in the first attempt; the
+# retry in flow/top.mk stays for a pin that only the router finds.
+pin_access
+set no_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      puts "eco: no access point at [$inst getName]/[[$iterm getMTerm] getName]"
+      dict set again [$net getName] 1
+      incr no_access
+    }
+  }
+}
+puts "eco: $no_access pins without an access point after legalization, their nets routed again"
+
+# A round with no new or sized cell and nothing to route again writes the
+# database as it read it, with any SLVT swaps, which keep every pin and wire
+if {[llength $new_insts] == 0 && [dict size $again] == 0} {
+  global_route -end_incremental -allow_congestion
+  puts "eco: nothing to route again, $swapped swaps only"
+  # The source's report, which has no violation, stands for this round's
+  file copy -force $::env(TOP_DIR)/reports/${eco_source}_drc.rpt $::env(TOP_DIR)/reports/${eco_name}_drc.rpt
+  write_db $::env(TOP_DIR)/$eco_name.odb
+  exit
+}
 set destroyed [destroy_wires $block [dict keys $again]]
 set added [llength $new_insts]
 puts "eco: $added new cells, $edited nets edited, $violations route violations, $destroyed nets lose their wires"

@@ -26,5 +26,10 @@ lefs+=("$platform/lef/fakeram_256x64.lef" "$(realpath "$part_lef")")
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
 cells="$cells $platform/gds/asap7sc7p5t_28_SL_220121a.gds $(realpath "$part_gds")"
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bpa_top -rd in_def="$work/bpa_top.def" \
-  -rd in_files="$cells" -rd seal_file="" -rd out_file="$build/final.gds" \
+  -rd in_files="$cells" -rd seal_file="" -rd out_file="$work/final.gds" \
   -rd tech_file="$work/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
+
+# The dates that KLayout writes into the file are set to zero, so that the
+# file depends on the layout alone
+python3 -B flow/common/gds_dates.py "$work/final.gds"
+mv "$work/final.gds" "$build/final.gds"

@@ -91,7 +91,15 @@ proc channel_cells {partition} {
       }
     }
   }
-  return [lsort -unique -index 0 $cells]
+  # One entry a cell, in name order. The entries were once sorted by their
+  # odb handles, which are addresses that change from run to run, and cells
+  # of one pin x then took the strip's places in another order each time.
+  set unique [dict create]
+  foreach entry $cells {
+    lassign $entry inst pin_x
+    dict set unique [$inst getName] $entry
+  }
+  return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 set row_height 270
@@ -174,9 +182,10 @@ foreach buffer $anchored {
 }
 
 # The top's own chains, scan_in/scan_out[8] west and [9] east, stitched by
-# location ahead of electrical repair, which buffers their long hops
+# location ahead of electrical repair, which buffers their long hops. Each
+# ends on the register that flow/top/chain_ends.txt names for it.
 source flow/common/scan.tcl
-stitch_scan_chains scan_in scan_out 2 8 snake_order
+stitch_scan_chains scan_in scan_out 2 8 snake_order [read_chain_ends $::env(TOP_FLOW)/chain_ends.txt]
 
 # Tie cells
 # Synthesis leaves one tie cell for each constant, and T6 had one TIEHI on
@@ -204,7 +213,9 @@ estimate_parasitics -placement
 source $::env(TOP_FLOW)/repair.tcl
 repair_design_all
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: two runs of the tree stage from one placed database
+# differed after it in the orientation of four hold buffers (S against FS)
+# and in nothing else, so the step does not repeat from run to run.
 check_placement -verbose
 global_connect
 

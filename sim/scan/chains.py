@@ -4,6 +4,7 @@ inversion of each chain from scan_in[k] to scan_out[k]"""
 
 import argparse
 import json
+import re
 import sys
 
 import liberty
@@ -197,6 +198,41 @@ def trace_module(module, hops):
     return chains
 
 
+def register_name(cell_name):
+    """Register name of a flop cell as the sign-off prints it: without the
+    escapes and without the suffix that synthesis gives its flop type"""
+    return re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", cell_name.replace("\\", ""))
+
+
+def read_ends(path):
+    """Chain ends of a file of 'CHAIN REGISTER' lines, '#' starting a comment"""
+    ends = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or not words[0].isdigit():
+                raise ChainError(f"{path}:{number}: unreadable line {line.strip()!r}")
+            ends[int(words[0])] = words[1]
+    if not ends:
+        raise ChainError(f"{path} names no chain end")
+    return ends
+
+
+def check_ends(chains, ends):
+    """Each named chain must end on its named register"""
+    by_number = {chain["chain"]: chain for chain in chains}
+    for number, register in sorted(ends.items()):
+        if number not in by_number:
+            raise ChainError(f"no chain {number} for the end {register}")
+        members = by_number[number]["members"]
+        last = register_name(members[-1]) if members else f"scan_in[{number}]"
+        if last != register:
+            raise ChainError(f"chain {number} ends on {last}, not on {register}")
+        print(f"chains.py: chain {number} ends on {register}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="Yosys JSON of the netlist")
@@ -208,6 +244,8 @@ def main():
                         help="port value in shift mode")
     parser.add_argument("--table", required=True, help="chain, length and inversion per line, for the testbench")
     parser.add_argument("--order", required=True, help="JSON with the members of every chain")
+    parser.add_argument("--ends", help="file of 'CHAIN REGISTER' lines: the register that must end each "
+                        "named chain of the top module")
     args = parser.parse_args()
 
     library = Library(args.cells)
@@ -232,6 +270,8 @@ def main():
             lengths = ", ".join(f"{chain['length']}{'i' if chain['invert'] else ''}" for chain in chains)
             print(f"chains.py: {name}: {len(chains)} chains of {lengths} flops "
                   f"(i: inverting), {others} flops outside the chains")
+        if args.ends:
+            check_ends(result[args.top], read_ends(args.ends))
     except ChainError as error:
         sys.exit(f"chains.py: {error}")
 

@@ -73,9 +73,13 @@ $(SCAN_BUILD)/top/netlist.json: $(wildcard $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLI
 	yosys -q -l $(@D)/yosys.log -p "$(SCAN_YOSYS_MODELS); read_verilog $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST); \
 	  hierarchy -top bpa_top; write_json $@"
 
-$(SCAN_BUILD)/top/chains.txt: $(SCAN_BUILD)/top/netlist.json sim/scan/chains.py sim/scan/liberty.py
-	python3 -B sim/scan/chains.py --netlist $< --cells $(SCAN_BUILD)/asap7_cells.json --top bpa_top \
-	  --hop bpa_part --shift scan_en=1 --shift test_mode=1 --table $@ --order $(@D)/chains.json
+# The top's own chains must end on the registers that the stitch was given
+SCAN_TOP_ENDS = flow/top/chain_ends.txt
+scan_top_chains = python3 -B sim/scan/chains.py --netlist $(SCAN_BUILD)/top/netlist.json \
+  --cells $(SCAN_BUILD)/asap7_cells.json --top bpa_top --hop bpa_part --shift scan_en=1 --shift test_mode=1
+
+$(SCAN_BUILD)/top/chains.txt: $(SCAN_BUILD)/top/netlist.json sim/scan/chains.py sim/scan/liberty.py $(SCAN_TOP_ENDS)
+	$(scan_top_chains) --ends $(SCAN_TOP_ENDS) --table $@ --order $(@D)/chains.json
 
 $(SCAN_BUILD)/top/bpa_scan_tb.vvp: sim/scan/bpa_scan_tb.sv $(wildcard $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)) \
   $(SCAN_CELLS) $(SCAN_SRAMS)
@@ -101,7 +105,18 @@ $(SCAN_BUILD)/selftest/%/final.v: $(SCAN_BUILD)/part/chains.txt sim/scan/break_c
 $(SCAN_BUILD)/selftest/%/bpa_scan_tb.vvp: $(SCAN_BUILD)/selftest/%/final.v sim/scan/bpa_scan_tb.sv $(SCAN_CELLS) $(SCAN_SRAMS)
 	$(call scan_compile,$@,,$<)
 
-sim-scan-selftest: $(foreach mode,$(SCAN_BREAKS),$(SCAN_BUILD)/selftest/$(mode)/bpa_scan_tb.vvp)
+# It also passes only when the chain-end check fails on ends file whose two
+# chains are swapped, which the top's netlist does not match.
+sim-scan-selftest: $(foreach mode,$(SCAN_BREAKS),$(SCAN_BUILD)/selftest/$(mode)/bpa_scan_tb.vvp) \
+  $(SCAN_BUILD)/top/chains.txt
+	@mkdir -p $(SCAN_BUILD)/selftest/ends
+	awk 'BEGIN {n = 0} /^[0-9]/ {chain[n] = $$1; register[n] = $$2; n++} END {for (k = 0; k < n; k++) print chain[k], register[n - 1 - k]}' \
+	  $(SCAN_TOP_ENDS) > $(SCAN_BUILD)/selftest/ends/swapped.txt
+	! $(scan_top_chains) --ends $(SCAN_BUILD)/selftest/ends/swapped.txt --table $(SCAN_BUILD)/selftest/ends/chains.txt \
+	  --order $(SCAN_BUILD)/selftest/ends/chains.json > $(SCAN_BUILD)/selftest/ends/run.log 2>&1 \
+	  || { echo "sim-scan-selftest: the chain-end check passes swapped ends"; exit 1; }
+	grep -E 'chain [0-9]+ ends on .*, not on' $(SCAN_BUILD)/selftest/ends/run.log \
+	  || { echo "sim-scan-selftest: the chain-end check fails for another reason"; cat $(SCAN_BUILD)/selftest/ends/run.log; exit 1; }
 	@failed=0; \
 	for mode in $(SCAN_BREAKS); do \
 	  log=$(SCAN_BUILD)/selftest/$$mode/run.log; \
