@@ -27,11 +27,16 @@ global_route -allow_congestion -congestion_iterations 6 -verbose \
   -congestion_report_file $::env(TOP_DIR)/reports/global_route_congestion.rpt
 
 # Shift-mode hold at the input ports, measured on the tree's database by
-# shift_hold.tcl (10 ps target, which leaves the routed wires a few ps)
+# shift_hold.tcl, to a target of 30 ps. With 10 ps, release 1.0's ECO
+# rounds still added 192 and 41 buffers on 101 and 41 ports: from the tree's
+# estimate to the routed top the ports' slack fell by 22 ps at the median
+# and by up to 62 ps, beside the buffers added here. On the routed trials of
+# release 1.1, 30 ps left 39 ports under 5 ps, 284 ps short in all (x5),
+# against 66 ports and 1,365 ps with 10 ps (x0).
 source $::env(TOP_FLOW)/shift_buffers.tcl
 set block [ord::get_db_block]
 global_route -start_incremental
-buffer_shift_ports $block $::env(TOP_DIR)/reports/shift_hold_ports.txt 10.0 shift_port
+buffer_shift_ports $block $::env(TOP_DIR)/reports/shift_hold_ports.txt 30.0 shift_port
 detailed_placement
 global_route -end_incremental -allow_congestion
 
@@ -52,6 +57,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 read_built_sdc bpa_top fast
+set_flow_hold_margins
 repair_timing -hold -hold_margin 10 -skip_vt_swap
 global_route -start_incremental
 detailed_placement
