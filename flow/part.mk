@@ -98,10 +98,10 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_BUILD)/klayout.lyt flow/
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bpa_part \
 	  -rd in_def=$(PART_BUILD)/final.def -rd in_files="$(PART_CELL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(PART_BUILD)/klayout.lyt \
-	  -rd out_file=$@.tmp -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd out_file=$(PART_BUILD)/stream.gds -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(PART_BUILD)/logs/13_gds.log 2>&1 || { tail -20 $(PART_BUILD)/logs/13_gds.log; exit 1; }
-	python3 -B flow/common/gds_dates.py $@.tmp >> $(PART_BUILD)/logs/13_gds.log
-	mv $@.tmp $@
+	python3 -B flow/common/gds_dates.py $(PART_BUILD)/stream.gds >> $(PART_BUILD)/logs/13_gds.log
+	mv $(PART_BUILD)/stream.gds $@
 
 # Timing views, one corner a session
 $(PART_BUILD)/views/bpa_part_%.lib: $(PART_BUILD)/final.odb flow/part/views.tcl flow/common/clock.tcl $(PART_SDC)
