@@ -330,7 +330,10 @@ through their clamps. The ASAP7 scan flop has only a QN output, so every
 stage inverts and a chain of odd length inverts its data. Flops with an
 asynchronous set or reset have no scan twin and stay out of the chains, and
 so do the TAP's flops, which leaves 116 flops of the top and none of the
-partition outside. The lengths below were counted with the chain tracer of
+partition outside. Since release 1.1 the top's two chains end on named
+registers in every build: chain 8 on ``u_regfile.cfg_coef[300]`` and chain
+9 on ``u_regfile.cfg_coef[301]``, two filter coefficient bits that are
+static while the channels run (flow/top/chain_ends.txt). The lengths below were counted with the chain tracer of
 ``make sim-scan`` on release 1.0's final netlists (T8 had the same).
 
 ===================== ============================ ========== ===============

@@ -1158,6 +1158,18 @@ tck's skew of 107 ps at the slow corner is the TAP's falling-edge ``tdo``
 flop, whose edge passes the 17 buffers as a fall. The rising-edge registers
 of the TAP lie within 3 ps of each other.
 
+The leaves keep the tree builder's own clustering, which bounds a cluster by
+its load; their sinks span up to 60 um (half perimeter) in release 1.1's
+trial x0. Two bounds were tried for release 1.1 and did not bound them:
+``-sink_clustering_max_diameter 30`` gave clusters of 30 sinks up to 132 um
+across, and with ``-sink_clustering_size 10`` clusters of 10 up to 101 um
+(run record Release 1.1, Trials). The ECO's clock-slew step (see ECO)
+therefore stays for a leaf whose routed wires put a register pin over the
+target; it added nothing on the trials' routes. The tree stage leaves out
+``optimize_mirroring``, whose choice among flips varied between two runs
+from one placement (four hold buffers in opposite orientations, nothing
+else), and so does the placement stage.
+
 Shift-mode hold
 ~~~~~~~~~~~~~~~
 
@@ -1198,7 +1210,17 @@ on the global route's parasitics as the tree stage does on placement ones:
 the slow corner with a 10 ps margin and hold at the fast one with 10 ps,
 each followed by legal placement and an incremental route of the nets that
 changed, and last a second setup repair with a 5 ps margin after the hold
-buffers' incremental route. T6's repair kept 15% of slew margin and had 29
+buffers' incremental route. Since release 1.1 the hold repair there sees
+the clk_core to clk_cfg paths with 30 ps more uncertainty than the SDC's
+8 ps (``set_flow_hold_margins`` in ``flow/top/repair.tcl``; the sign-off
+reads the SDC alone), and the shift-mode port buffers go to a 30 ps target
+instead of 10 ps. Both cover what the estimate misses at FF against the
+routed top: on the trials' common placement they took the routed database
+from setup -12.3 ps and hold -8.6 ps (trial x0) to +8.4 and +0.3 ps (x5),
+and the shift ports' shortfall to the ECO's 5 ps from 1,365 to 284 ps, for
+216 more cells at global route. The same margin at the tree stage as well
+added 1,063 hold buffers and left the routed database at +5.2 and -1.3 ps
+(x2). T6's repair kept 15% of slew margin and had 29
 pins over the limit after routing. In T8's first global route the hold
 repair's 322 buffers and their incremental route took setup from +0.7 to
 -58.9 ps at SS: a buffer that placement had put between the ping-pong SRAMs
@@ -1245,6 +1267,20 @@ of the router's last violations lose their wires and are routed again. The
 stage runs in two rounds (``ECO_SOURCE``, ``ECO_NAME``): the second on the first's database,
 with its own extraction and port slacks, for what the first round's reroute
 leaves. The final stage reads the second round's database.
+
+Since release 1.1 the second round repairs to 2 ps instead of 5 ps
+(``ECO_MARGIN``), so that it edits nothing where the first round's route
+left every slack over 2 ps, and a round with no new or sized cell and no
+net to route again writes its source database unchanged (with any SLVT
+swaps, which keep every pin and wire) and skips the route. Before the
+route, ``pin_access`` runs on the legalized cells, and the nets of pins left
+without a preferred access point are routed again in the first attempt: a
+round of the release check at e2c46a7 stopped twice in its detailed route
+(DRT-1231) on pins of untouched ``u_readout`` flops beside new cells, and
+routed at its third attempt, once those nets had lost their wires. On
+release 1.0's route the step found no such pin, and that round had routed
+at its first attempt. The retry stays for a pin that only the router finds;
+each attempt's outcome goes to ``reports/NAME_attempts.txt``.
 
 The sign-off holds the registers' clock pins to 60 ps of slew at TT. The
 tree stage estimates the leaf nets at M5's resistance, and the router takes
@@ -1294,3 +1330,37 @@ ECO had not edited). The stage now runs again in that case with the pin's
 net routed again too. The second attempt was stopped by the machine's memory
 while the top's sign-off and other runs shared it, and T7's sign-off ran on
 its route without the ECO.
+
+Builds that repeat
+------------------
+
+A build from the committed files gives the same files in any folder and at
+any time, so that a chip team can rebuild the block and compare it with the
+release. Every OpenROAD stage runs at a fixed thread count (4, and 8 for the
+top's detailed routes), and synthesis on one core. Four things made builds
+differ until release 1.0, and each was removed at its cause for release 1.1:
+
+- The top's placement put the partition strips' cells in the order of their
+  odb handles, which are memory addresses and change from run to run. Two
+  runs of the placement stage from one database placed differently (the
+  fixed cells' area that the global placer reported differed by 0.15 um2,
+  and the rest of the placement followed). The cells now go in name order, and two runs give
+  byte-identical databases.
+- ``optimize_mirroring`` at the top's tree stage gave four hold buffers
+  opposite orientations in two runs from one placement. The top's
+  placement and tree stages leave it out. The partition's stages keep it:
+  its layout came out byte-identical in run E, release 1.0 and the release
+  check, three builds at different times and folders.
+- The synthesized netlists carried source attributes that name each RTL
+  file by its path from the flow's folder, so they held the checkout's
+  folder. ``flow/common/synth.mk`` drops them when it copies the netlist to
+  ``synth.v``; the netlists otherwise agreed between folders.
+- KLayout writes the time of the run into each GDS library and structure
+  record. ``flow/common/gds_dates.py`` sets those dates to zero, as KLayout
+  writes them when told to leave time stamps out.
+
+``make checksums`` (part of ``make signoff``) writes the SHA-256 of both
+levels' synthesized netlists, placed DEFs (written from the placement
+stage's database), final netlists, final DEFs and GDS, and of the
+partition's views, to ``build/checksums.txt``. A release's run record lists
+them (run record Release 1.1, Builds in two folders).

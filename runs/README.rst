@@ -341,6 +341,39 @@ was not measured in that run.
      - 0
      - 3,136.5
      - release-1.0
+   * - 1.1 trial x0
+     - bpa_top
+     - placement (strip order by name, named chain ends) to detailed route, release 1.0's tree and global-route settings; routed figures before any ECO
+     - 23,707 (global route)
+     - -12.3 (routed)
+     - -
+     - -8.6 (FF, routed)
+     - 0
+     - 0
+     - 3,167.7 (global route)
+     - release-1.1
+   * - 1.1 trial x2
+     - bpa_top
+     - as x0, with 30 ps more hold on clk_core to clk_cfg at the tree and global route and a 30 ps shift-port target
+     - 24,751 (global route)
+     - +5.2 (routed)
+     - -
+     - -1.3 (FF, routed)
+     - 0
+     - 0
+     - 3,236.6 (global route)
+     - release-1.1
+   * - 1.1 trial x5
+     - bpa_top
+     - as x2 with the margin at global route only (kept)
+     - 23,923 (global route)
+     - +8.4 (routed)
+     - -
+     - +0.3 (FF, routed)
+     - 0
+     - 0
+     - 3,179.0 (global route)
+     - release-1.1
    * - S1
      - bpa_part
      - synthesis

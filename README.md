@@ -135,12 +135,14 @@ standard library.
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database in two rounds (shift-mode hold at the input ports, setup by SLVT twins, hold in func, slew sizing with the partitions' input pins, the router's last violations; a round runs again on a pin without an access point; the final stage reads round 2, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database in two rounds (shift-mode hold at the input ports, clock-pin slew, setup by SLVT twins, hold in func, slew sizing with the partitions' input pins, the router's last violations; round 1 to 5 ps, round 2 to 2 ps and only where something is left; pins without an access point after legalization have their nets routed again, and a round runs again on one that only the router finds; the final stage reads round 2, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
 | `make top-final-image` | the layout picture above, from the final DEF |
 | `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
-| `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest`, `make sim-mbist-selftest`, `make sim-poweroff-selftest`, `make handoff-selftest` | each own check on a bad input, where it must fail |
-| `make signoff` | every level to GDS, the sign-off command at each with its figures recorded, the own checks and netlist simulations, and the hand-off views |
+| `make chain-entry` | the sign-off's crossing entry for `scan_out` names exactly the top's chain ends of flow/top/chain_ends.txt (in CI) |
+| `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest`, `make sim-mbist-selftest`, `make sim-poweroff-selftest`, `make handoff-selftest`, `make chain-entry-selftest` | each own check on a bad input, where it must fail |
+| `make checksums` | SHA-256 of both levels' synthesized netlists, placed and final DEFs, final netlists and GDS, and of the partition's views, into build/checksums.txt |
+| `make signoff` | every level to GDS, the checksums, the sign-off command at each with its figures recorded, the own checks and netlist simulations, the hand-off views, and every self-test |
 | `make release` | `make signoff`, with `signoff run --release` at each level after its first run |
 
 ## Layout of the repository
