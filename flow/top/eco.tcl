@@ -60,6 +60,7 @@ global_route -start_incremental
 # the route's parasitics
 source $::env(TOP_FLOW)/shift_buffers.tcl
 buffer_shift_ports $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports.txt $margin ${eco_name}_shift
+buffer_sync_stages $block $::env(TOP_DIR)/reports/${eco_name}_shift_ports_sync.txt $margin ${eco_name}_sync
 
 # Slew at the registers' clock pins, to 70 ps at the slow corner on the
 # route's parasitics (clock_slew.tcl), ahead of the repairs that time them
@@ -171,7 +172,10 @@ puts "eco: $access_nets nets of pins without an access point in an earlier attem
 # their wires. Pins that the pin-access step leaves without a preferred
 # access point now have their nets routed again in the first attempt; the
 # retry in flow/top.mk stays for a pin that only the router finds.
-pin_access
+# The layers are those of the route: without them the step set the
+# router's top layer to M9, and release 1.1's ECO rounds then routed 68 nets
+# partly on M8, which the sign-off's routing and parasitics checks failed.
+pin_access -bottom_routing_layer M2 -top_routing_layer M7
 set no_access 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -214,5 +218,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # strap ends; T7's grid has none there, and its main route reached no
 # violation in its twelfth pass.
 detailed_route -output_drc $::env(TOP_DIR)/reports/${eco_name}_drc.rpt -verbose 1 -droute_end_iter 14 \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
   -drc_report_iter_step 1
 write_db $::env(TOP_DIR)/$eco_name.odb

@@ -40,4 +40,22 @@ foreach port [get_ports * -filter "direction == input"] {
   incr count
 }
 close $out
-puts [format "shift_hold: %d ports timed, worst hold %.1f ps" $count [sta::worst_slack -min]]
+
+# The first stages of the TAP's synchronizers, which capture from registers
+# on the other trees: the tree stage gives each four buffers on its input
+# (cts.tcl), and in release 1.1's run one still missed hold in shift at FF
+# by 2.6 ps (u_tap.u_req_sync.meta) on the routed top. Their slacks go to a
+# report of their own beside the ports', for the ECO (shift_buffers.tcl).
+set sync_out [open [file rootname $::env(SHIFT_REPORT)]_sync.txt w]
+puts $sync_out "# instance, worst hold slack in ps at its D pin in the shift mode, from shift_hold.tcl"
+set stages 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_tap.*sync*.meta* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+  set paths [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} continue
+  puts $sync_out [format "%s %.1f" [$inst getName] [get_property [lindex $paths 0] slack]]
+  incr stages
+}
+close $sync_out
+puts [format "shift_hold: %d ports and %d synchronizer stages timed, worst hold %.1f ps" $count $stages \
+  [sta::worst_slack -min]]
