@@ -7,8 +7,9 @@ other than the working checkout) with an empty build folder, started at
 22:27. Beside it, a second clean clone at /var/cache/bpa-rebuild-b/checkout
 builds both levels to GDS and their checksums (``make part-gds part-views``,
 ``make top-gds``, ``make checksums``), for the comparison of two folders.
-This record holds the trials that chose the top's settings; the run's
-results follow when it ends.
+This record holds the trials that chose the top's settings, the
+comparison of the two folders, and the release run as far as it has gone
+(sections Builds in two folders and Release run).
 
 A first attempt at 8875eb9 (both clones, from 21:31) stopped at the
 partition's GDS: KLayout takes the format from the output file's name, and
@@ -110,3 +111,117 @@ in all; its ECO round 1 then added 387 cells and routed 4,992 nets again.
   routes gave identical DEFs and guides. Two runs of the placement stage
   from one database, before the fix of the strip order, placed differently;
   after it they gave byte-identical databases.
+
+Builds in two folders
+---------------------
+
+Both clones started from 2ea499b with empty build folders, at the same
+time, the release in /var/cache/bongo-bpa/r11 and the second build in
+/var/cache/bpa-rebuild-b/checkout (157 minutes for both levels to GDS and
+the checksums, beside the release). ``make checksums`` wrote the same file
+in both, and every one of its fourteen files is byte-identical:
+
+=============================================== ====================================================================
+file                                            SHA-256
+=============================================== ====================================================================
+``build/bpa_part/synth.v``                      dd1e07f2229633f46f27a4def9b7804aec506dbb4dd90dd53673531ae6946222
+placed DEF of ``build/bpa_part/place.odb``      66f02297a1f8bc2f5537af80bc51b55cd177e4f53348adfd40c45df41f5e4fc8
+``build/bpa_part/final.v``                      90e49793773764bd0ff5afc8a3bfd7e3099cad014d31a1a56e088b5d96582763
+``build/bpa_part/final.def``                    f7774cf6a5ffd0cb149108a72452a6847321d5a060390fcc8a04e3c69957a7f2
+``build/bpa_part/final.gds``                    0450325148055f95ba27f81fe40f084df34a0e706827e4af4ec4b27f90fec464
+``build/bpa_top/synth.v``                       8123a4874900b5be27fb6263be5180ca0a5c4dd7ff1f80390495bcb3486934f0
+placed DEF of ``build/bpa_top/place.odb``       7a41ccde1b32b84e326c4c00141af553abede923e0c7dcf85f3abfc1f656498f
+``build/bpa_top/final.v``                       b028207fe73c4ab1b1f666d047512e3cbb28c7ab69723a325baac31dd8bea300
+``build/bpa_top/final.def``                     40f8a8746690ded70c6305aea737da2b74c7b29ed8b327db9ba294910e343b88
+``build/bpa_top/final.gds``                     c00f1a7b6d31c19bf6b0cd195438e79eb20fa69cc81dcce58700f4351667f4a6
+``build/bpa_part/views/bpa_part.lef``           cfc8b0a0e8b856c0bdbfef120397c2c650164c866fd2f9a2bd85d8955b4f708a
+``build/bpa_part/views/bpa_part_slow.lib``      7263171233fa214ad359c88058b49df37d7a378f20daad6cfd92d937bc786999
+``build/bpa_part/views/bpa_part_fast.lib``      51e3eaced0419d5ce8875c99ee4a69c25b91db1a2812dd4156e19d31ec0d1c4b
+``build/bpa_part/views/bpa_part_typical.lib``   2556f3a932936099c50fd10756bf46730885a5429cb54808119c39754c826b7d
+=============================================== ====================================================================
+
+The stages' databases were compared on the way too: the top's tree-stage
+databases were byte-identical, and its global-route and routed databases
+gave identical DEFs (the .odb files differ in some bytes that the DEF does
+not carry). The partition's final netlist, final DEF and views are those of
+run E and of release 1.0; its GDS is run E's with the dates set to zero.
+These checksums are those of 2ea499b's top, whose ECO then failed the
+sign-off (below); the flow after the fix of 86d4d89 gives another top from
+the ECO on.
+
+Release run
+-----------
+
+Stage times from the logs, at the flow's thread counts:
+
+============================================ =============
+stage                                        time
+============================================ =============
+partition, synthesis to views                47 min
+top, synthesis to pins                       2 min
+top, placement                               3.5 min
+top, clock tree                              8 min
+top, global route with its shift session     12 min
+top, detailed route (12 passes)              24.5 min
+top, ECO round 1 (9 passes), one attempt     28 min
+top, ECO round 2 (8 passes), one attempt     24 min
+top, final files and GDS                     3 min
+**top, synthesis to GDS**                    **105 min**
+============================================ =============
+
+The partition signed off: SIGNOFF PASS with ``--record`` (28 checks) and
+with ``--release`` (29 checks), setup +9.8 ps at SS, hold +8.7 ps at FF,
+27,824 cells, 139,848 um of wire, IR drop 0.234%, as run E.
+
+The top's stages:
+
+====================================== ================ ================
+figure                                 release 1.0      release 1.1 run
+====================================== ================ ================
+cells after the tree                   22,601           22,534
+setup / hold, global route (ps)        +5.8 / +10.0     -1.6 / +9.3
+hold buffers at global route           (not logged)     1,705
+shift-port buffers at global route     71 on 53 ports   246 on 108 ports
+routed, before the ECO: hold / setup   -10.3 / -8.1     -0.6 / -14.5
+routed: shift ports under 5 ps         101 (1,667 ps)   68 (983 ps)
+round 1: shift-port buffers            192 on 101       120 on 68
+round 1: hold buffers (endpoints)      194 (175)        5 (7)
+round 1: SLVT swaps for setup          29               25
+round 1: cells added                   387              130
+round 1: nets edited / routed again    679 / 4,992      197 / 1,737
+round 2: before, hold / setup          +3.6 / +5.8      +5.2 / +9.9
+round 2: cells added                   51               13
+round 2: nets edited / routed again    100 / 1,043      22 / 264
+cells, final                           23,386           24,739
+setup / hold, final stage (ps)         +0.8 / +0.3      +11.5 / +3.6
+====================================== ================ ================
+
+The routed database's worst setup path was ``u_readout.channel[0]`` to
+``u_readout.rd_en[0]`` (-14.5 ps), which round 1's SLVT swaps took to
++10.8 ps; its worst hold paths were ``tms`` into the TAP's state register
+(-0.6 to +2.9 ps). Round 2 ran for 10 ports under 2 ps in shift and 3 pins
+over the slew target, not for a router violation. Both rounds routed at
+their first attempt, and ``pin_access`` found no pin without an access
+point in either.
+
+The top's sign-off with ``--record`` failed three checks besides the two
+'tool:' rows:
+
+- routing, top layer: 65 nets with wires on M8, all at the south pins and
+  the shift-port buffers behind them (``axi_araddr[11]`` and others).
+- parasitics: 130 loaded nets with partial parasitics, the shift-port
+  buffers' nets of both rounds (``eco_shift_*``, ``eco2_shift_*``).
+- slack, hold in shift at FF: -2.6 ps, ``u_tap.start_req`` to
+  ``u_tap.u_req_sync.meta``, a first stage of the TAP's synchronizers,
+  which the flow's sessions time only as a crossing.
+
+The cause of the first two is the ECO's new ``pin_access`` step: run
+without layers, it set the detailed router's top layer to M9, and the
+round's route then reached the M7 pins from M8 (68 nets with M8 wires in
+round 1's database, none in the routed one). Commit 86d4d89 gives
+``pin_access`` and the ECO's route M2 to M7, and adds the synchronizers'
+first stages to the ECO's shift-mode hold step (``shift_hold.tcl`` writes
+their slacks, ``buffer_sync_stages`` buffers their D pins). The ECO on
+2ea499b's route.odb was tested only up to its legalization before the
+release (on release 1.0's route), which is why the router's layers were
+not seen.

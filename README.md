@@ -24,6 +24,22 @@ The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
+## Release 1.1, in progress
+
+Issue 17's release run, `make release` at commit 2ea499b in a clean clone
+in another folder (run record "Release 1.1"), has built both levels:
+
+- **The partition is signed off again:** SIGNOFF PASS with `--record` (28
+  checks) and `--release` (29), with run E's files.
+- **Two clean builds in two folders gave byte-identical files** at both
+  levels: synthesized netlists, placed DEFs, final netlists and DEFs, GDS
+  and the partition's views (14 checksums in the run record).
+- **The top fails its sign-off** in that run: its ECO's new pin-access step
+  let the router reach the south pins from M8 (routing and parasitics
+  fail), and one synchronizer's first stage misses hold in shift by 2.6 ps.
+  Commit 86d4d89 mends both. Release 1.0 below stays the released block
+  until a release run of the mended flow passes.
+
 ## Release 1.0
 
 **Release 1.0 is the run of `make release` at commit 6ab88a4**, in a clean
