@@ -33,7 +33,7 @@ proc buffer_shift_ports {block report_file target prefix} {
     for {set n 0} {$n < $count} {incr n} {
       # Given names: without them insert_buffer crashed in its name maker
       insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
-        -buffer_name ${prefix}_${ports}_$n -net_name ${prefix}_${ports}_$n
+        -buffer_name ${prefix}_${ports}_$n -net_name ${prefix}_${ports}_${n}_net
     }
     incr ports
     incr buffers $count

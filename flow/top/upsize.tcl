@@ -114,7 +114,7 @@ proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_
           set buffer ${prefix}_[dict size $buffered]
           insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
             -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name $buffer -net_name $buffer
+            -buffer_name $buffer -net_name ${buffer}_net
           lappend added $buffer
           puts $out "  $name ($cell_name): no larger cell, $buffer after its output [get_name $driver]"
         }
