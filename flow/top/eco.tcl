@@ -172,10 +172,14 @@ puts "eco: $access_nets nets of pins without an access point in an earlier attem
 # their wires. Pins that the pin-access step leaves without a preferred
 # access point now have their nets routed again in the first attempt; the
 # retry in flow/top.mk stays for a pin that only the router finds.
-# The layers are those of the route: without them the step set the
-# router's top layer to M9, and release 1.1's ECO rounds then routed 68 nets
-# partly on M8, which the sign-off's routing and parasitics checks failed.
-pin_access -bottom_routing_layer M2 -top_routing_layer M7
+# The step takes the route's layers, M2 to M7. Run under the global
+# router's M2 to M8 (layers.tcl), it set the detailed router's top layer to
+# M8, and release 1.1's ECO rounds then routed 68 nets partly on M8, which
+# the sign-off's routing and parasitics checks failed. The global router's
+# layers are set again after it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+pin_access
+source $::env(TOP_FLOW)/layers.tcl
 set no_access 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -218,6 +222,5 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # strap ends; T7's grid has none there, and its main route reached no
 # violation in its twelfth pass.
 detailed_route -output_drc $::env(TOP_DIR)/reports/${eco_name}_drc.rpt -verbose 1 -droute_end_iter 14 \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -drc_report_iter_step 1
 write_db $::env(TOP_DIR)/$eco_name.odb
