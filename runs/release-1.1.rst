@@ -204,8 +204,17 @@ over the slew target, not for a router violation. Both rounds routed at
 their first attempt, and ``pin_access`` found no pin without an access
 point in either.
 
-The top's sign-off with ``--record`` failed three checks besides the two
-'tool:' rows:
+The top's sign-off with ``--record`` (-j 6) gave SIGNOFF FAIL: 17 checks
+pass; gatesim, equiv, rtl, structure, crossings, routing, power, ir,
+parasitics and slack fail; drc and lvs are open on their 'tool:' rows. The
+seven checks that read the final netlist through Yosys (gatesim, equiv,
+rtl, structure, crossings, power and ir) all stopped on one error: round 2
+had given a buffer and a net the same name, ``eco2_shift_0_010512``.
+``buffer_shift_ports`` passed one base name as both ``-buffer_name`` and
+``-net_name``, and ``insert_buffer`` numbers the two apart, so that the
+names meet when the two counts do (they had not met in earlier runs; the
+slew step of ``upsize.tcl`` had the same pattern). Commit 74a7948 gives the
+nets names of their own. Besides those, three checks failed:
 
 - routing, top layer: 65 nets with wires on M8, all at the south pins and
   the shift-port buffers behind them (``axi_araddr[11]`` and others).
@@ -216,12 +225,21 @@ The top's sign-off with ``--record`` failed three checks besides the two
   which the flow's sessions time only as a crossing.
 
 The cause of the first two is the ECO's new ``pin_access`` step: run
-without layers, it set the detailed router's top layer to M9, and the
-round's route then reached the M7 pins from M8 (68 nets with M8 wires in
-round 1's database, none in the routed one). Commit 86d4d89 gives
-``pin_access`` and the ECO's route M2 to M7, and adds the synchronizers'
-first stages to the ECO's shift-mode hold step (``shift_hold.tcl`` writes
-their slacks, ``buffer_sync_stages`` buffers their D pins). The ECO on
-2ea499b's route.odb was tested only up to its legalization before the
-release (on release 1.0's route), which is why the router's layers were
-not seen.
+under the global router's layers (M2 to M8, ``flow/top/layers.tcl``), it
+set the detailed router's top layer to M8, and the round's route then
+reached the M7 pins from M8 (68 nets with M8 wires in round 1's database,
+none in the routed one). Commit 86d4d89 adds the synchronizers' first
+stages to the ECO's shift-mode hold step (``shift_hold.tcl`` writes their
+slacks, ``buffer_sync_stages`` buffers their D pins), and 88d884f runs
+``pin_access`` under the route's layers (``set_routing_layers`` M2 to M7;
+the command refuses layer options of its own, DRT-0511) and sets the
+global router's layers again after it. The ECO was tested before the
+release only up to its legalization, on release 1.0's route, which is why
+neither fault was seen.
+
+After the sign-off, ``make release`` went on with the own checks, the
+hand-off views, the self-tests and the ``--release`` run on these files.
+The second clone's build, whose files are those of the release, was
+brought to the mended flow for a check of the mend: its ECO rounds run
+again from its routed database (``make top-gds`` with the global-route and
+routed databases kept by ``-o``), which is not a release run.

@@ -36,9 +36,11 @@ in another folder (run record "Release 1.1"), has built both levels:
   and the partition's views (14 checksums in the run record).
 - **The top fails its sign-off** in that run: its ECO's new pin-access step
   let the router reach the south pins from M8 (routing and parasitics
-  fail), and one synchronizer's first stage misses hold in shift by 2.6 ps.
-  Commit 86d4d89 mends both. Release 1.0 below stays the released block
-  until a release run of the mended flow passes.
+  fail), its second round gave a buffer and a net one name (the seven
+  checks that read the netlist through Yosys stop on it), and one
+  synchronizer's first stage misses hold in shift by 2.6 ps. Commits
+  86d4d89, 74a7948 and 88d884f mend them. Release 1.0 below stays the
+  released block until a release run of the mended flow passes.
 
 ## Release 1.0
 
