@@ -47,6 +47,12 @@ define clamp_defects
 read_db $(FINAL_TOP_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The flow marks the clamps' nets dont_touch (flow/top/clamp_nets.tcl), and
+# odb refuses to connect a pin to such a net (ODB-0373), so the copy frees
+# every net before its edits
+foreach net [$$block getNets] {
+  $$net setDoNotTouch 0
+}
 
 proc direct_clamp {name} {
   foreach iterm [[[ord::get_db_block] findInst $$name] getITerms] {
