@@ -238,8 +238,69 @@ release only up to its legalization, on release 1.0's route, which is why
 neither fault was seen.
 
 After the sign-off, ``make release`` went on with the own checks, the
-hand-off views, the self-tests and the ``--release`` run on these files.
+hand-off views, the self-tests and the ``--release`` run on these files,
+and ended at 02:19, 3 hours 52 minutes after its start, with exit status 2:
+
+- ``signoff run --release`` on the top: SIGNOFF FAIL, 18 checks pass; the
+  same checks fail, and drc and lvs (the 'tool:' rows) fail too, since a
+  release run takes nothing as open. drc and lvs were tried again in both
+  runs with signoff 1.6d, with the same findings as in release 1.0 (M4.W.3
+  markers on nested SRAM pins, 996 n-wells inside the partitions counted
+  untied).
+- Own checks that pass: ``make final-checks`` (SLVT 18.81% partition,
+  5.02% top, 16.31% of 136,035 cells for the chip; every partition output
+  through one VDD_AON clamp), ``make wells`` (1,335 n-wells tied),
+  ``make nested-drc``, ``make chain-entry``, ``make sim-reset4`` and
+  ``make sim-poweroff`` on the RTL.
+- Own checks that fail, all on the final netlist's doubled name:
+  ``make sim-scan``, ``make sim-mbist`` and ``make sim-poweroff-netlist``
+  (Yosys and Icarus refuse the netlist), and ``make flat-timing`` (130
+  drivers without parasitics, the shift-buffer nets on M8).
+- The hand-off views were all built (``make handoff``, UPF check passed).
+- Self-tests that pass, each failing its bad input: chain-entry,
+  nested-drc, wells, handoff. ``final-checks-selftest`` failed to make its
+  bad database: odb refused to connect its defect inverter to a clamp net
+  that the flow marks dont_touch (ODB-0373). The self-test had last run at
+  T6, before the flow marked those nets; commit 7c5642f frees the copy's
+  nets first, and on T8's files it then passes. ``sim-scan-selftest``,
+  ``sim-mbist-selftest`` and ``sim-poweroff-selftest`` stopped on the
+  doubled name, as their checks did (the last was also killed once).
+
+The release run therefore fails at the top, for three faults of the new
+ECO and self-test code, each mended after it. It is not a release of the
+block; release 1.0 stays the released one.
 The second clone's build, whose files are those of the release, was
 brought to the mended flow for a check of the mend: its ECO rounds run
 again from its routed database (``make top-gds`` with the global-route and
 routed databases kept by ``-o``), which is not a release run.
+
+Open items
+----------
+
+- **The top is not signed off by a release run of the current flow.** The
+  release run at 2ea499b failed at the top for three faults that its
+  release exposed (the ECO's pin-access layers, a doubled name in round 2,
+  the final-checks self-test's dont_touch); each is mended in 86d4d89,
+  74a7948, 88d884f and 7c5642f, which no release run has yet built. The
+  next step is ``make release`` of main from a clean clone.
+- **Finding 3's aims are met in part.** On the release run's route, before
+  the ECO: hold -0.6 ps, setup -14.5 ps (one path, which round 1's swaps
+  took to +10.8 ps), 68 shift ports under 5 ps. ECO round 1 routed 1,737
+  nets again (the aim was under 1,000; release 1.0: 4,992), and round 2
+  still ran, for 10 shift ports under 2 ps and 3 slew pins, not for a
+  router violation. The shift ports' loss from the estimate to the route
+  depends on the placement: 284 ps short on trial x5 and 983 ps on the
+  release's route, with the same settings. Its cause, tck's arrival over
+  the muxed trees against the mean that the ports count from, was not
+  traced further. Sign-off figures of the mended flow do not exist yet.
+- **Finding 5 is not shown.** The pin-access step found no pin in any
+  round, and no round needed a second attempt, so the DRT-1231 case of the
+  release check at e2c46a7 was not reproduced here; the step's prevention
+  is untested on such a pin.
+- **The partition's repeatability rests on a legalization**: its tree
+  stage's ``optimize_mirroring`` gave one hold buffer opposite
+  orientations in the two folders, and its global-route stage's
+  legalization made them equal again.
+- **The checksums above are of 2ea499b's top**, which the mended ECO
+  changes.
+- **RTL findings** (RTL frozen), unchanged from release 1.0.
