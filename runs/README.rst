@@ -374,6 +374,28 @@ was not measured in that run.
      - 0
      - 3,179.0 (global route)
      - release-1.1
+   * - 1.1
+     - bpa_part
+     - release run at 2ea499b: synthesis to views, sign-off and ``--release`` (both PASS); files as run E in both folders
+     - 27,824
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,519.6
+     - release-1.1
+   * - 1.1
+     - bpa_top
+     - release run at 2ea499b: synthesis to GDS, two ECO rounds, sign-off (FAIL: M8 wires and a doubled name from the ECO, shift hold -2.6 ps) and ``--release`` (FAIL)
+     - 24,739
+     - +11.5 (final stage)
+     - -
+     - +3.6 (FF, final stage)
+     - 0
+     - 0
+     - 3,236.4
+     - release-1.1
    * - S1
      - bpa_part
      - synthesis
