@@ -283,6 +283,20 @@ Open items
   the final-checks self-test's dont_touch); each is mended in 86d4d89,
   74a7948, 88d884f and 7c5642f, which no release run has yet built. The
   next step is ``make release`` of main from a clean clone.
+- **Check of the mend, not a release run.** The second clone, brought to
+  88d884f, ran its ECO rounds again from its routed database (one attempt
+  each; round 1 131 cells, 199 nets edited, 1,762 routed again, no net on
+  M8; round 2 14 cells, 22 nets, 294; one buffer on
+  ``u_tap.u_req_sync.meta``). The final stage read setup +10.1 ps at SS and
+  hold +1.7 ps at FF. ``signoff run --only
+  routing,parasitics,slack,crossings,structure,electrical,clocks`` (-j 6)
+  on its files: routing, parasitics, slack (72 of 72), crossings (14 of 14,
+  with the named chain ends), structure and clocks pass; electrical fails
+  on slew, 6 pins at SS over 0.32 ns, worst ``_20591_/A`` and
+  ``_20537_/A`` at 0.3585 ns. The ECO's slew step had left those two
+  pins over its 290 ps target in round 1 and read them at 299.7 ps in round
+  2; in the release run their nets had M8 wires, which have no resistance,
+  and electrical passed there. Not yet traced.
 - **Finding 3's aims are met in part.** On the release run's route, before
   the ECO: hold -0.6 ps, setup -14.5 ps (one path, which round 1's swaps
   took to +10.8 ps), 68 shift ports under 5 ps. ECO round 1 routed 1,737
