@@ -70,7 +70,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pins.odb flow/top/place.tcl flow/top/clamp_
   flow/common/scan.tcl $(TOP_SDC)
 	$(call top_stage,flow/top/place.tcl,5_place,PLACE_DENSITY=0.6)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl \
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/shift_buffers.tcl \
   flow/top/clock.tcl flow/top/layers.tcl flow/top/repair.tcl flow/common/clock.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,flow/top/cts.tcl,6_cts)

@@ -109,19 +109,11 @@ write_db $::env(TOP_DIR)/cts_tree.odb
 # crossings without a hold check. Each first stage therefore gets four
 # buffers on its input (about 40 ps fast, 70 ps slow), which the crossing's
 # bound of one clk_core period easily absorbs.
+source $::env(TOP_FLOW)/shift_buffers.tcl
 set sync_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match u_tap.*sync*.meta* [$inst getName]]} continue
-  # The tie cells of the flops' set and reset pins are named after the flops
-  if {[$inst findITerm D] eq "NULL"} continue
-  set pin [get_pins [$inst getName]/D]
-  set prefix [regsub -all {\W+} [$inst getName] _]_hold
-  for {set k 0} {$k < 4} {incr k} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -net $net -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name ${prefix}_$k -net_name ${prefix}_${k}_net
-    incr sync_buffers
-  }
+foreach inst [tap_sync_stages $block] {
+  buffer_d_pin $inst 4 [regsub -all {\W+} [$inst getName] _]_hold
+  incr sync_buffers 4
 }
 puts "cts: $sync_buffers hold buffers at the TAP's synchronizers"
 

@@ -1,3 +1,45 @@
+# Shift-mode hold buffers of the top: report reading, the TAP's
+# synchronizer stages, and the buffers at input ports and D pins
+
+# Entries {NAME SLACK} of a slack report from shift_hold.tcl whose slack is
+# under the target, in the report's order
+proc slacks_under {report_file target} {
+  set under {}
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name slack
+    if {$slack < $target} {
+      lappend under [list $name $slack]
+    }
+  }
+  close $report
+  return $under
+}
+
+# First stages of the TAP's synchronizers. The tie cells of the flops' set
+# and reset pins are named after the flops, and have no D pin.
+proc tap_sync_stages {block} {
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[string match u_tap.*sync*.meta* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}
+
+# count BUFx2_ASAP7_75t_R buffers on the D pin of inst alone, named
+# PREFIX_k with nets PREFIX_k_net
+proc buffer_d_pin {inst count prefix} {
+  set pin [get_pins [$inst getName]/D]
+  for {set k 0} {$k < $count} {incr k} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${prefix}_$k -net_name ${prefix}_${k}_net
+  }
+}
+
 # Shift-mode hold at the input ports, from the slacks that shift_hold.tcl
 # wrote. Each port under the target gets a chain of buffers after its input
 # buffer, which delays every load of that port alike, so the repair that
@@ -9,11 +51,8 @@ proc buffer_shift_ports {block report_file target prefix} {
   set cell_delay 12.0
   set ports 0
   set buffers 0
-  set report [open $report_file]
-  while {[gets $report line] >= 0} {
-    if {[string match "#*" $line]} continue
-    lassign $line port slack
-    if {$slack >= $target} continue
+  foreach entry [slacks_under $report_file $target] {
+    lassign $entry port slack
     set count [expr {int(ceil(($target - $slack) / $cell_delay))}]
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -38,7 +77,6 @@ proc buffer_shift_ports {block report_file target prefix} {
     incr ports
     incr buffers $count
   }
-  close $report
   puts "shift: $buffers buffers on $ports input ports for shift-mode hold"
   return $buffers
 }
@@ -51,26 +89,17 @@ proc buffer_sync_stages {block report_file target prefix} {
   set cell_delay 10.0
   set buffers 0
   set stages 0
-  set report [open $report_file]
-  while {[gets $report line] >= 0} {
-    if {[string match "#*" $line]} continue
-    lassign $line name slack
-    if {$slack >= $target} continue
+  foreach entry [slacks_under $report_file $target] {
+    lassign $entry name slack
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "buffer_sync_stages: no instance $name of $report_file"
     }
-    set pin [get_pins [$inst getName]/D]
     set count [expr {int(ceil(($target - $slack) / $cell_delay))}]
-    for {set n 0} {$n < $count} {incr n} {
-      set net [get_full_name [get_nets -of_objects $pin]]
-      insert_buffer -net $net -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name ${prefix}_${stages}_$n -net_name ${prefix}_${stages}_${n}_net
-    }
+    buffer_d_pin $inst $count ${prefix}_$stages
     incr stages
     incr buffers $count
   }
-  close $report
   puts "shift: $buffers buffers on $stages synchronizer stages for shift-mode hold"
   return $buffers
 }

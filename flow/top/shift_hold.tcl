@@ -48,9 +48,9 @@ close $out
 # report of their own beside the ports', for the ECO (shift_buffers.tcl).
 set sync_out [open [file rootname $::env(SHIFT_REPORT)]_sync.txt w]
 puts $sync_out "# instance, worst hold slack in ps at its D pin in the shift mode, from shift_hold.tcl"
+source $::env(TOP_FLOW)/shift_buffers.tcl
 set stages 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match u_tap.*sync*.meta* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+foreach inst [tap_sync_stages [ord::get_db_block]] {
   set paths [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -group_path_count 1]
   if {[llength $paths] == 0} continue
   puts $sync_out [format "%s %.1f" [$inst getName] [get_property [lindex $paths 0] slack]]
