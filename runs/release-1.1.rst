@@ -196,6 +196,11 @@ cells, final                           23,386           24,739
 setup / hold, final stage (ps)         +0.8 / +0.3      +11.5 / +3.6
 ====================================== ================ ================
 
+runs/images/bpa_top_route_r11.png is the release run's top after its
+second ECO round, drawn from its final DEF by ``make top-final-image`` in
+the release clone once its GDS was written (the picture in the README stays
+release 1.0's, the released block's).
+
 The routed database's worst setup path was ``u_readout.channel[0]`` to
 ``u_readout.rd_en[0]`` (-14.5 ps), which round 1's SLVT swaps took to
 +10.8 ps; its worst hold paths were ``tms`` into the TAP's state register

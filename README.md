@@ -41,6 +41,11 @@ in another folder (run record "Release 1.1"), has built both levels:
   synchronizer's first stage misses hold in shift by 2.6 ps. Commits
   86d4d89, 74a7948 and 88d884f mend them. Release 1.0 below stays the
   released block until a release run of the mended flow passes.
+- **Still open on the mended flow:** its ECO, run again on the second
+  clone's route at 88d884f (not a release run), passes sign-off's routing,
+  parasitics, slack, crossings, structure and clocks, and fails electrical:
+  6 pins over the 0.32 ns slew limit at SS, worst 0.3585 ns, which the
+  ECO's slew step leaves (signoff/pending, run record Release 1.1).
 
 ## Release 1.0
 
