@@ -13,8 +13,11 @@
 # the design: set_max_transition on the design would also put a limit on
 # the partitions' and SRAMs' pins, which the sign-off does not check.
 #
-# A driver with no larger cell (a scan flop, whose larger sizes are not
-# used) gets a buffer_cell after it instead. target is in the SDC's time
+# A pin over the target more than reach from its driver is bound by its
+# wire, which no driver size mends: its net's far loads get a buffer_cell of
+# their own halfway out (split_far_loads). So does the net of a driver with
+# no larger cell (a scan flop, whose larger sizes are not used, or a
+# BUFx24). target is in the SDC's time
 # unit (ps). Writes reports/eco_slew.txt and returns the sized instances
 # (database objects); the added buffers are new instances, which the
 # caller finds by name.
@@ -47,25 +50,86 @@ proc slew_over {target {boundary ""}} {
   return [lsort -real -decreasing -index 1 $over]
 }
 
-proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_slew}} {
-  set buffered [dict create]
+# A pin's place in database units, {x y}, or "" for a port
+proc slew_pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return ""
+  }
+  return [list $x $y]
+}
+
+# A net's far loads get a buffer of their own. The buffer stands at the
+# midpoint of the driver's pin and of the farthest pin over the target, and
+# takes every load of the net that is nearer to that point than to the
+# driver (Manhattan distance between pins). Returns the buffer's name.
+#
+# Release 1.1's second clone: net3841's BUFx12 drove 27 loads between 17
+# and 52 um from it, and two OR5 inputs 99 um away, at 307 ps. Sizing it up
+# to BUFx24 left them at 303 ps, since the wire's resistance set their slew,
+# and a BUFx4f then put at the driver's place took the whole net: sign-off
+# read 358 ps there, with the new net unextracted in the round's own check.
+proc split_far_loads {net driver far_pin buffer_cell buffer out} {
+  lassign [slew_pin_xy $driver] dx dy
+  lassign [slew_pin_xy $far_pin] fx fy
+  set mx [expr {($dx + $fx) / 2}]
+  set my [expr {($dy + $fy) / 2}]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set xy [slew_pin_xy $pin]
+    if {$xy eq ""} continue
+    lassign $xy x y
+    if {abs($x - $mx) + abs($y - $my) < abs($x - $dx) + abs($y - $dy)} {
+      lappend loads $pin
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  puts $out [format "  %s: %s at %.1f %.1f um takes %d of its loads, farthest %s %.1f um from %s" \
+    [get_full_name $net] $buffer [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [llength $loads] \
+    [get_full_name $far_pin] [expr {(abs($fx - $dx) + abs($fy - $dy)) / double($dbu)}] [get_full_name $driver]]
+}
+
+# reach (um): a pin over the target this far from its driver is wire-bound,
+# and its net is split (split_far_loads) before its driver is sized. A
+# driver with no larger cell splits its net too.
+proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_slew} {reach 60}} {
+  set split [dict create]
   set added {}
   set out [open [file join $::env(TOP_DIR) reports $prefix.txt] w]
-  puts $out "# upsize_slew_drivers, target $target ps, partition inputs $boundary ps: pins over the target, worst slew in ps, per round"
+  puts $out "# upsize_slew_drivers, target $target ps, partition inputs $boundary ps, reach $reach um: pins over the target, worst slew in ps, per round"
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sized [dict create]
   for {set round 0} {$round < 4} {incr round} {
     set over [slew_over $target $boundary]
     puts $out "round $round: [llength $over] pins over"
+    # Driver cell -> {net driver-pin farthest-over-pin distance}
     set drivers [dict create]
     foreach entry $over {
       lassign $entry name slew
       puts $out [format "  %s %.1f" $name $slew]
-      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set pin [get_pins $name]
+      set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
       set found 0
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
         set found 1
+        set cell_name [get_full_name [get_cells -of_objects $driver]]
+        set distance 0
+        set from [slew_pin_xy $driver]
+        set to [slew_pin_xy $pin]
+        if {$from ne "" && $to ne ""} {
+          set distance [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
+        }
+        if {![dict exists $drivers $cell_name] || $distance > [lindex [dict get $drivers $cell_name] 3]} {
+          dict set drivers $cell_name [list $net $driver $pin $distance]
+        }
       }
       if {!$found} {
         puts $out "  $name: driven by a port, left as it is"
@@ -73,7 +137,9 @@ proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_
     }
     if {[dict size $drivers] == 0} break
     set changed 0
-    foreach name [dict keys $drivers] {
+    dict for {name far} $drivers {
+      lassign $far net driver far_pin distance
+      set net_name [get_full_name $net]
       set cell [get_cells $name]
       set lib_cell [get_lib_cells -of_objects $cell]
       set cell_name [get_name $lib_cell]
@@ -81,6 +147,14 @@ proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_
       # A tie cell's net is split at placement, and sizing one crashed the
       # resizer (T6's route, whose one TIEHI drove 118 pins)
       if {[string match TIE* $cell_name]} continue
+      if {$distance > $reach && ![dict exists $split $net_name]} {
+        set buffer ${prefix}_[expr {[llength $added] + 1}]
+        dict set split $net_name 1
+        split_far_loads $net $driver $far_pin $buffer_cell $buffer $out
+        lappend added $buffer
+        incr changed
+        continue
+      }
       set area [get_property $lib_cell area]
       set best ""
       # Equivalent cells within the cell's own library (one per threshold
@@ -103,21 +177,13 @@ proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_
       }
       if {$best eq ""} {
         # No larger cell (or none allowed, as for the scan flops): a buffer
-        # after the driver takes its net's load
-        if {[dict exists $buffered $name]} continue
-        dict set buffered $name 1
-        set box [[sta::sta_to_db_inst $cell] getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
-          set net [get_nets -quiet -of_objects $driver]
-          if {$net eq ""} continue
-          set buffer ${prefix}_[dict size $buffered]
-          insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name $buffer -net_name ${buffer}_net
-          lappend added $buffer
-          puts $out "  $name ($cell_name): no larger cell, $buffer after its output [get_name $driver]"
-        }
+        # takes the loads of the net's far half
+        if {[dict exists $split $net_name]} continue
+        set buffer ${prefix}_[expr {[llength $added] + 1}]
+        dict set split $net_name 1
+        puts $out "  $name ($cell_name): no larger cell"
+        split_far_loads $net $driver $far_pin $buffer_cell $buffer $out
+        lappend added $buffer
         incr changed
         continue
       }
@@ -129,7 +195,7 @@ proc upsize_slew_drivers {target dont_use buffer_cell {boundary ""} {prefix eco_
     if {$changed == 0} break
   }
   set over [slew_over $target $boundary]
-  puts $out "after: [llength $over] pins over"
+  puts $out "after: [llength $over] pins over (the added buffers' nets have no parasitics until the next extraction)"
   foreach entry $over {
     puts $out [format "  %s %.1f" {*}$entry]
   }
