@@ -45,7 +45,11 @@ in another folder (run record "Release 1.1"), has built both levels:
   clone's route at 88d884f (not a release run), passes sign-off's routing,
   parasitics, slack, crossings, structure and clocks, and fails electrical:
   6 pins over the 0.32 ns slew limit at SS, worst 0.3585 ns, which the
-  ECO's slew step leaves (signoff/pending, run record Release 1.1).
+  ECO's slew step left (run record Release 1.1). Commit c787c8d changes
+  that step: a net's far loads get a buffer of their own halfway out,
+  where the step had put a weaker buffer at the place of a BUFx24 that
+  drove the whole net. The pending row is taken out with it; a release run
+  of the changed flow is what shows whether the top's electrical passes.
 
 ## Release 1.0
 
