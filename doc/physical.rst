@@ -1268,6 +1268,22 @@ stage runs in two rounds (``ECO_SOURCE``, ``ECO_NAME``): the second on the first
 with its own extraction and port slacks, for what the first round's reroute
 leaves. The final stage reads the second round's database.
 
+The slew step (``flow/top/upsize.tcl``) gives the driver of each pin over
+its target the next larger cell of its function and threshold voltage, in
+up to four rounds. A pin more than 60 um from its driver is bound by its
+wire's resistance, which no driver size mends: its net gets a BUFx4f
+halfway between the driver's pin and the farthest pin over the target,
+which takes every load of the net nearer to it than to the driver. A
+driver with no larger cell (a scan flop, whose larger sizes are not used,
+or a BUFx24) has its net split the same way. Until c787c8d the step put a
+buffer at such a driver's own place, driving the whole net: on the second
+clone of release 1.1 (run record Release 1.1), ``net3841``, a BUFx5 sized
+up to BUFx24 over the rounds, drove 27 loads, two of them 99 um away at
+303 ps, and the BUFx4f that then took the whole net left them at 358 ps at
+sign-off. The step's own check after its edits reads the route's
+extraction, which the new nets lack, so it cannot see what the buffers
+give; the next round's extraction and the sign-off do.
+
 Since release 1.1 the second round repairs to 2 ps instead of 5 ps
 (``ECO_MARGIN``), so that it edits nothing where the first round's route
 left every slack over 2 ps, and a round with no new or sized cell and no
