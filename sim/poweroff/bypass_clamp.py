@@ -64,15 +64,24 @@ def main():
     body = re.sub(r"\.%s\(\s*%s\s*\)" % (enable, re.escape(pins[enable])), ".%s(%s)" % (enable, value), body)
     copy = text[:span[0]] + body + text[span[1]:]
 
-    # Flops behind the clamp, through buffers
+    # Flops behind the clamp, through buffers. Only input pins are loads:
+    # a buffer's own output pin is on the net that it drives, and walking
+    # it as a load took that net again without end (release 1.1's run,
+    # where an ECO buffer stands behind the clamp, was killed at 47 GB).
     loads = {}
     for load_name, (load_kind, load_pins, _) in design.items():
+        model_pins = cells.get(load_kind, {}).get("pins", {})
         for pin, net in load_pins.items():
-            loads.setdefault(net, []).append((load_name, load_kind, pin))
+            if model_pins.get(pin, {}).get("direction") == "input":
+                loads.setdefault(net, []).append((load_name, load_kind, pin))
     flops = []
     nets = [pins[output]]
+    seen = set()
     while nets:
         net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
         for load_name, load_kind, pin in loads.get(net, []):
             model = cells.get(load_kind, {})
             if model.get("state"):
