@@ -213,8 +213,9 @@ is 2.4% at the peak load. It is shared as 0.3% inside a partition (from its
 M6 pins to its cells) and 2.1% at the top (from the bumps to the partition
 pins and to the top's cells). Each level's figures come from its sign-off
 run on the workload test of its own testbench. The figures below come from
-release 1.0's run (run record Release 1.0), whose top draws 161.3 mW in its
-sign-off's power run (each partition 35.48 mW); T8 read the same.
+release 1.1's run (run record Release 1.1), whose top draws 161.3 mW in its
+sign-off's power run (each partition 35.48 mW); release 1.0 and T8 read the
+same.
 
 ========== ========== ========== ================================
 level      net        budget     static drop
@@ -266,7 +267,7 @@ request, which is accepted once ``pwr_ba_good`` has been seen low.
 Every partition output bit (151 per partition, 604 in all) passes an AND2
 clamp on VDD_AON at the partition's pin, which holds it at 0 while the
 partition's clamp-enable flop is set. ``make final-checks`` found all 604 in
-release 1.0's final netlist, as in T8's. In test mode the clamps pass, so the partitions' scan
+release 1.1's final netlist, as in release 1.0's and T8's. In test mode the clamps pass, so the partitions' scan
 outputs reach ``scan_out``.
 
 Resets and modes
@@ -334,7 +335,8 @@ partition outside. Since release 1.1 the top's two chains end on named
 registers in every build: chain 8 on ``u_regfile.cfg_coef[300]`` and chain
 9 on ``u_regfile.cfg_coef[301]``, two filter coefficient bits that are
 static while the channels run (flow/top/chain_ends.txt). The lengths below were counted with the chain tracer of
-``make sim-scan`` on release 1.0's final netlists (T8 had the same).
+``make sim-scan`` on release 1.1's final netlists (release 1.0 and T8 had
+the same).
 
 ===================== ============================ ========== ===============
 chain                 flops of                     length     polarity
@@ -349,8 +351,8 @@ Shift needs ``test_mode`` and ``scan_en`` at 1, VDD_BA on with
 ``pwr_ba_good`` high, the resets released and ``tms`` held high, so the TAP
 stays in Test-Logic-Reset. ``tck`` runs at up to 50 MHz. ``clk_core`` and
 ``clk_cfg`` may keep running, because the test clock muxes keep them out.
-``make sim-scan`` shifts 0101 and 0011 through every chain, and its run in
-release 1.0's run passed (18 minutes).
+``make sim-scan`` shifts 0101 and 0011 through every chain, and it passed
+in release 1.1's run.
 
 Memory BIST runs March C- on all 18 SRAMs at once on clk_core, so clk_core
 must run and ``rst_core_n`` be released also for a start over the TAP. A
@@ -365,16 +367,17 @@ written again before the next run.
 Not signed off
 --------------
 
-Release 1.0 (``make release`` at 6ab88a4 from a clean clone, run record
-Release 1.0). The partition is signed off: SIGNOFF PASS, and ``signoff run
---release`` on its files passes too. The top is not: its run gives SIGNOFF
-FAIL on crossings, where the entry for the scan chains' ends did not name
-the flop that this placement put last in chain 8 (``u_axi.state[3]`` to
-``scan_out[8]``, a path read only in shift mode; the entry is mended in
-c7292aa), and its drc and lvs rows stay open where the sign-off counts the
-partitions' insides wrongly. Those two stand in signoff/pending with reasons
-that begin with 'tool:', each with an own check standing in. A release run
-takes nothing as open, so ``signoff run --release`` fails on them too.
+Release 1.1 (``make release`` at f78080d from a clean clone in another
+folder, run record Release 1.1). The partition is signed off: SIGNOFF PASS,
+and ``signoff run --release`` on its files passes too. The top's run gives
+SIGNOFF OPEN: every check passes but drc and lvs, whose rows stay open
+where the sign-off counts the partitions' insides wrongly. Those two stand
+in signoff/pending with reasons that begin with 'tool:', each with an own
+check standing in. A release run takes nothing as open, so ``signoff run
+--release`` fails on them. Release 1.0's top also failed crossings, on an
+entry for the scan chains' ends that took any start point; since release
+1.1 the chains end on two named registers, and the entry names exactly
+those.
 
 .. list-table::
    :header-rows: 1
@@ -383,15 +386,8 @@ takes nothing as open, so ``signoff run --release`` fails on them too.
    * - item
      - state
      - reason
-   * - top crossings, scan chain 8's end
-     - fails in release 1.0's run; mended in the configuration after it
-     - ``u_axi.state[3]`` is chain 8's last flop in release 1.0's placement
-       and reaches ``scan_out[8]``, which is read only in shift mode. The
-       entry for the chains' ends named the register file, where the ends of
-       earlier runs were. With the entry of c7292aa, crossings passes on the
-       release's files.
    * - top DRC, rule M4.W.3
-     - 9,668 markers, counted wrongly by the sign-off
+     - 9,412 markers in release 1.1's run, counted wrongly by the sign-off
      - Every marker lies on a supply pin of an SRAM inside a partition. The
        partition's GDS holds the SRAMs as empty cells, so the M4 of the via
        arrays on their pins stands alone in the top's GDS. ``make

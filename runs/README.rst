@@ -374,9 +374,42 @@ was not measured in that run.
      - 0
      - 3,179.0 (global route)
      - release-1.1
+   * - 1.1 first
+     - bpa_part
+     - first release run at 2ea499b: synthesis to views, sign-off and ``--release`` (both PASS); files as run E in both folders
+     - 27,824
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,519.6
+     - release-1.1
+   * - 1.1 first
+     - bpa_top
+     - first release run at 2ea499b: synthesis to GDS, two ECO rounds, sign-off (FAIL: M8 wires and a doubled name from the ECO, shift hold -2.6 ps) and ``--release`` (FAIL)
+     - 24,739
+     - +11.5 (final stage)
+     - -
+     - +3.6 (FF, final stage)
+     - 0
+     - 0
+     - 3,236.4
+     - release-1.1
+   * - 1.1 mend
+     - bpa_top
+     - second clone's route with the ECO of f78080d (split of far slew loads): two ECO rounds, ``signoff --only`` routing, parasitics, slack, crossings, structure, electrical, clocks (all pass); not a release run
+     - 24,748
+     - +13.5
+     - 0
+     - +4.1 (FF, func)
+     - 0
+     - 0
+     - 3,236.8
+     - release-1.1
    * - 1.1
      - bpa_part
-     - release run at 2ea499b: synthesis to views, sign-off and ``--release`` (both PASS); files as run E in both folders
+     - release run at f78080d: synthesis to views, sign-off and ``--release`` (both PASS); files as run E
      - 27,824
      - +9.8
      - 0
@@ -387,14 +420,14 @@ was not measured in that run.
      - release-1.1
    * - 1.1
      - bpa_top
-     - release run at 2ea499b: synthesis to GDS, two ECO rounds, sign-off (FAIL: M8 wires and a doubled name from the ECO, shift hold -2.6 ps) and ``--release`` (FAIL)
-     - 24,739
-     - +11.5 (final stage)
-     - -
-     - +3.6 (FF, final stage)
+     - release run at f78080d: synthesis to GDS, two ECO rounds, sign-off (OPEN: drc and lvs on the 'tool:' rows, 27 pass) and ``--release`` (FAIL on drc and lvs alone, 28 pass)
+     - 24,748
+     - +13.5
+     - 0
+     - +4.1 (FF, func)
      - 0
      - 0
-     - 3,236.4
+     - 3,236.8
      - release-1.1
    * - S1
      - bpa_part

@@ -1,15 +1,15 @@
 Release 1.1
 ===========
 
-The release run of Bongo-BPA for issue 17: ``make release`` at commit
-2ea499b, in a clean clone of main at /var/cache/bongo-bpa/r11 (a folder
+The release run of Bongo-BPA for issue 17 is ``make release`` at commit
+f78080d, in a clean clone of main at /var/cache/bongo-bpa/r11b (a folder
 other than the working checkout) with an empty build folder, started at
-22:27. Beside it, a second clean clone at /var/cache/bpa-rebuild-b/checkout
-builds both levels to GDS and their checksums (``make part-gds part-views``,
-``make top-gds``, ``make checksums``), for the comparison of two folders.
-This record holds the trials that chose the top's settings, the
-comparison of the two folders, and the release run as far as it has gone
-(sections Builds in two folders and Release run).
+03:38 (section Release run). Before it came the trials that chose the top's
+settings, two clean builds in two folders at 2ea499b, a first release run
+at 2ea499b whose top failed its sign-off on faults of the new ECO code, and
+two checks of the mends on the second folder's build, which are not
+release runs (sections Trials before the release, Builds in two folders,
+First release run and Checks of the mends).
 
 A first attempt at 8875eb9 (both clones, from 21:31) stopped at the
 partition's GDS: KLayout takes the format from the output file's name, and
@@ -149,9 +149,11 @@ These checksums are those of 2ea499b's top, whose ECO then failed the
 sign-off (below); the flow after the fix of 86d4d89 gives another top from
 the ECO on.
 
-Release run
------------
+First release run
+-----------------
 
+``make release`` at commit 2ea499b, in a clean clone at
+/var/cache/bongo-bpa/r11 with an empty build folder, started at 22:27.
 Stage times from the logs, at the flow's thread counts:
 
 ============================================ =============
@@ -273,53 +275,251 @@ and ended at 02:19, 3 hours 52 minutes after its start, with exit status 2:
 
 The release run therefore fails at the top, for three faults of the new
 ECO and self-test code, each mended after it. It is not a release of the
-block; release 1.0 stays the released one.
-The second clone's build, whose files are those of the release, was
-brought to the mended flow for a check of the mend: its ECO rounds run
-again from its routed database (``make top-gds`` with the global-route and
-routed databases kept by ``-o``), which is not a release run.
+block; release 1.0 stayed the released one after it.
+
+Checks of the mends
+-------------------
+
+The second clone's build, whose files up to the route are those of the
+first release run, was brought to the mended flow twice, and its ECO rounds
+ran again from its routed database (``make`` with the routed database kept
+by ``-o``), followed by ``signoff run --only
+routing,parasitics,slack,crossings,structure,electrical,clocks``. Neither
+is a release run.
+
+- **At 88d884f** (the mends of 86d4d89, 74a7948 and 88d884f): one attempt
+  each; round 1 131 cells, 199 nets edited, 1,762 routed again, no net on
+  M8; round 2 14 cells, 22 nets, 294; one buffer on
+  ``u_tap.u_req_sync.meta``. The final stage read setup +10.1 ps at SS and
+  hold +1.7 ps at FF. Sign-off (-j 6): routing, parasitics, slack (72 of
+  72; setup +10.2 ps SS, hold +3.4 ps FF), crossings (14 of 14, with the
+  named chain ends), structure and clocks pass; electrical fails on slew, 6
+  pins at SS over 0.32 ns, worst ``_20591_/A`` and ``_20537_/A`` at
+  0.3585 ns.
+- **The cause of that slew miss.** ``net3841``, driven by ``place3841``
+  (a BUFx5) at x 150 um, had 25 loads between 17 and 52 um from it and two
+  OR5 inputs, ``_20591_/A`` and ``_20537_/A``, 99 um away at x 51 um. The
+  slew step sized the driver up in each round (BUFx6f, x8, x10 in round 1;
+  x12f, x16f, x24 in round 2), which left the two far pins at 303 ps, since
+  the wire's resistance set their slew, and then, finding no larger cell,
+  put a BUFx4f at the BUFx24's own place, which took the whole net. Its
+  check after the edits read 0 pins over, because the new net had no
+  parasitics; the final stage's report and the sign-off read 358 ps. Commit
+  c787c8d splits such a net instead: a pin more than 60 um from its
+  driver, or behind a driver with no larger cell, gets a BUFx4f halfway
+  between the driver's pin and the farthest pin over the target, which
+  takes the loads nearer to it than to the driver.
+- **At f78080d** (c787c8d and the pending row taken out): round 1's slew
+  step split four nets (``net3841``: 26 of its 27 loads to a buffer at
+  x 100.3 um; ``net3968``, ``net4959``, ``net4190``) and sized one
+  inverter; round 1 added 131 cells, edited 207 nets and routed 1,732 again
+  (one attempt, 0 violations, 28 minutes). Round 2 read one pin over the
+  slew target (``place3696/A``, 291.1 ps) and split its net; it added 15
+  cells, edited 30 nets and routed 277 again. The final stage read setup
+  +13.5 ps at SS and hold +2.2 ps at FF with no pin in its slew report.
+  Sign-off (-j 4): all seven groups pass, electrical 19 of 19 (the worst
+  pin against its limit is ``u_part2/pb_wdata[23]``, 0.179 ns of the
+  partitions' 0.2 ns budget at SS), slack 72 of 72 with setup +13.5 ps at
+  SS and hold +4.1 ps at FF.
+
+Release run
+-----------
+
+``make release`` at commit f78080d, in a clean clone of main at
+/var/cache/bongo-bpa/r11b with an empty build folder, no step by hand,
+started at 03:38. The ECO check at f78080d on the second clone (section
+Checks of the mends) ran beside its partition stages, which is why these
+took 68 minutes against 47 in the first release run. Stage times from the
+logs, at the flow's thread counts:
+
+============================================ =============
+stage                                        time
+============================================ =============
+partition, synthesis to views                68 min
+top, synthesis to pins                       2.5 min
+top, placement                               3.5 min
+top, clock tree                              7.5 min
+top, global route with its shift session     12.5 min
+top, detailed route                          24.5 min
+top, ECO round 1 (one attempt)               23 min
+top, ECO round 2 (one attempt)               33.5 min
+top, final files and GDS                     3 min
+**top, synthesis to GDS**                    **110 min**
+**whole run**                                **271 min**
+============================================ =============
+
+The partition signed off: SIGNOFF PASS with ``--record`` (28 checks) and
+with ``--release`` (29 checks), setup +9.8 ps at SS, hold +8.7 ps at FF,
+27,824 cells, 139,848 um of wire, IR drop 0.234%, 35.5 mW; its final
+netlist, DEF, GDS and views are byte-identical to the first release run's
+and the second clone's.
+
+The top's sign-off with ``--record`` (-j 6, 36 minutes) gave **SIGNOFF OPEN: 27
+checks pass, and only drc and lvs are open, on their two 'tool:' rows**
+(frozen, antenna, rebuilt, faults and record not applicable). The tool's
+findings for the two:
+
+- drc, rule/M4.W.3: 9412 of 'M4 vertical width may not be an even integer
+  multiple of its minimum width' at (168.61, 24.14) in bpa_top and 9,411
+  more; ``make nested-drc`` puts all 9,412 on supply pins of the 4 SRAMs in
+  each of the 4 partitions, 0 elsewhere (pass).
+- lvs, wells: 996 n-wells reach no tap (fill every row), first at
+  42.12,73.98 um; ``make wells`` finds all 1,335 n-wells of the top's GDS
+  tied to a tap at some depth (pass).
+
+Both were tried again with signoff 1.6d in this run, with the same
+findings as in release 1.0. Release 1.0 against this run (sign-off
+figures; ps, setup / hold; TNS 0 everywhere):
+
+====================================== ================ ================
+figure                                 release 1.0      release 1.1
+                                       (6ab88a4)        (f78080d)
+====================================== ================ ================
+top verdict, ``--record``              FAIL (26 pass;   OPEN (27 pass;
+                                       crossings,       drc, lvs on
+                                       drc, lvs)        'tool:' rows)
+func and baoff, SS                     +0.5 / +18.9     +13.5 / +30.0
+func and baoff, TT                     +140.1 / +17.3   +158.7 / +16.1
+func and baoff, FF                     +213.3 / +4.2    +228.2 / +4.1
+shift, SS                              +625.2 / +5.9    +641.6 / +17.6
+shift, TT                              +695.5 / +9.1    +710.6 / +16.1
+shift, FF                              +729.9 / +5.2    +745.7 / +4.1
+flat timing, setup SS / hold FF        +0.5 / +4.2      +9.7 / +4.1
+IR drop VDD_AON / VSS / VDD_BA (%)     1.83 / 1.60 /    1.83 / 1.60 /
+                                       1.42             1.42
+power at TT, func (mW)                 161.3            161.3
+worst register clock pin slew (ps)     47.3             46.4
+cells, synthesized / routed            19,017 / 23,386  19,017 / 24,748
+cell area (um2)                        3,136.5          3,236.8
+wire (um)                              286,404          289,500
+routed, before the ECO: setup / hold   -8.1 / -10.3     -14.5 / -0.6
+round 1: cells added                   387              131
+round 1: nets edited / routed again    679 / 4,992      207 / 1,732
+round 1: attempts                      1                1
+round 2: cells added                   51               15
+round 2: nets edited / routed again    100 / 1,043      30 / 277
+partition, synthesis to views (min)    57               68
+top, synthesis to GDS (min)            93.5             110
+top sign-off, record / release (min)   34 / 33          36 / 32
+whole ``make release`` (min)           221              271
+====================================== ================ ================
+
+Release 1.1's times include other runs beside it: the ECO check on the
+second clone during the partition's stages, and a second build of the top
+(below) from its sign-off on. The flat-timing row is ``make flat-timing`` (both levels' netlists and
+SPEF): its worst setup path is in ``u_part3`` (+9.7 ps, the partition's
+own +9.8 ps), the top's own +13.5 ps. The top has 1,362 more cells than in
+release 1.0. Most come from the global-route stage's new margins (section
+Trials): it added 246 shift-port buffers on 108 ports (release 1.0: 71 on
+53) and 1,705 hold buffers with 30 ps of extra clk_core to clk_cfg hold
+(release 1.0's count was not logged), and it read setup -1.6 ps and hold
++9.3 ps after them.
+
+The ECO's rounds:
+
+- Round 1 read setup -14.5 ps at SS (``u_readout.channel[0]`` to
+  ``u_readout.rd_en[0]``) and hold -0.6 ps at FF. It added 120 buffers on
+  68 input ports and 1 on a synchronizer stage for shift-mode hold, 5 hold
+  buffers for 7 endpoints, and 4 buffers for slew (split nets
+  ``net3841``, ``net3968``, ``net4959``, ``net4190``); it sized 1 cell and
+  swapped 25 to SLVT (setup +10.8 ps). ``pin_access`` found no pin without
+  an access point; 1,427 cells stood beside new ones, and 1,732 nets lost
+  their wires. Its route reached 0 violations at its first attempt.
+- Round 2 read setup +10.3 ps and hold -0.0 ps, and ran for 13 input ports
+  under 2 ps in shift, one hold endpoint and one pin over the slew target
+  (``place3696/A``, 291.1 ps), not for a router violation. It added 15
+  cells, edited 30 nets and routed 277 again, at its first attempt.
+
+After the sign-off:
+
+- ``signoff run --release`` on the top (-j 6, 32 minutes): SIGNOFF FAIL,
+  28 checks pass, and only drc and lvs fail, on their 'tool:' rows, since a
+  release run takes nothing as open. Its record check compared the figures
+  with the first run's (16 of 16).
+- Own checks, all pass: ``make final-checks`` (SLVT 18.81% partition,
+  5.02% top, 16.31% of 136,044 cells for the chip; 604 of 604 partition
+  outputs through one VDD_AON clamp each), ``make flat-timing`` (setup
+  +9.7 ps at SS inside ``u_part3``, the top's own paths +13.5 ps; hold
+  +4.1 ps at FF in every mode; no pin over the slew limit), ``make wells``
+  (1,335 n-wells tied), ``make nested-drc`` (9,412 M4.W.3 markers, all on
+  the nested SRAMs' supply pins), ``make chain-entry``.
+- Simulations, all pass: ``make sim-reset4`` and ``make sim-poweroff`` on
+  the RTL; ``make sim-scan`` on the final netlists (10 chains, 2,253 shift
+  cycles; chains 8 and 9 end on ``u_regfile.cfg_coef[300]`` and ``[301]``),
+  ``make sim-mbist`` (over AXI, over the TAP and with VDD_BA off) and
+  ``make sim-poweroff-netlist`` (2,829 cycles).
+- ``make handoff`` built every view, and its UPF check passed.
+- Self-tests: seven of the eight pass, each failing its bad input
+  (final-checks, sim-scan, nested-drc, wells, sim-mbist, handoff,
+  chain-entry). ``sim-poweroff-selftest`` was killed while it made its bad
+  netlist (see Open items).
+- ``make release`` ended at 08:09 with exit status 2, for the ``--release``
+  run and the killed self-test.
+
+Checksums of this run (``make checksums``, build/checksums.txt):
+
+=============================================== ====================================================================
+file                                            SHA-256
+=============================================== ====================================================================
+``build/bpa_part/synth.v``                      dd1e07f2229633f46f27a4def9b7804aec506dbb4dd90dd53673531ae6946222
+placed DEF of ``build/bpa_part/place.odb``      66f02297a1f8bc2f5537af80bc51b55cd177e4f53348adfd40c45df41f5e4fc8
+``build/bpa_part/final.v``                      90e49793773764bd0ff5afc8a3bfd7e3099cad014d31a1a56e088b5d96582763
+``build/bpa_part/final.def``                    f7774cf6a5ffd0cb149108a72452a6847321d5a060390fcc8a04e3c69957a7f2
+``build/bpa_part/final.gds``                    0450325148055f95ba27f81fe40f084df34a0e706827e4af4ec4b27f90fec464
+``build/bpa_top/synth.v``                       8123a4874900b5be27fb6263be5180ca0a5c4dd7ff1f80390495bcb3486934f0
+placed DEF of ``build/bpa_top/place.odb``       7a41ccde1b32b84e326c4c00141af553abede923e0c7dcf85f3abfc1f656498f
+``build/bpa_top/final.v``                       4a1942902c0b69d04d59de6b5ab8ccc05a11d334c653dbb8ddfae13c78912b87
+``build/bpa_top/final.def``                     84acd13f91303ccf08f1d4fd85131a4ac6d9922f3941b04d361f30df5b3a897e
+``build/bpa_top/final.gds``                     cb06a65fb92fa1274064d51bb1905822e91d3a399f24f1d7c9de9e329a661438
+``build/bpa_part/views/bpa_part.lef``           cfc8b0a0e8b856c0bdbfef120397c2c650164c866fd2f9a2bd85d8955b4f708a
+``build/bpa_part/views/bpa_part_slow.lib``      7263171233fa214ad359c88058b49df37d7a378f20daad6cfd92d937bc786999
+``build/bpa_part/views/bpa_part_fast.lib``      51e3eaced0419d5ce8875c99ee4a69c25b91db1a2812dd4156e19d31ec0d1c4b
+``build/bpa_part/views/bpa_part_typical.lib``   2556f3a932936099c50fd10756bf46730885a5429cb54808119c39754c826b7d
+=============================================== ====================================================================
+
+The partition's nine files and the top's synthesized netlist and placed
+DEF are the same as those of the two builds at 2ea499b (section Builds in
+two folders); the top's final netlist, DEF and GDS are new, since its ECO
+changed. A second build of this top at f78080d, in
+/var/cache/bpa-rebuild-b/r11b2 from the same partition files (started at
+07:02, beside this run's sign-off), gave the same synthesized netlist,
+global-route DEF and guides, and, written from the databases, the same
+routed DEF; its ECO rounds had not ended when this record was written, so
+its final files are not compared here.
 
 Open items
 ----------
 
-- **The top is not signed off by a release run of the current flow.** The
-  release run at 2ea499b failed at the top for three faults that its
-  release exposed (the ECO's pin-access layers, a doubled name in round 2,
-  the final-checks self-test's dont_touch); each is mended in 86d4d89,
-  74a7948, 88d884f and 7c5642f, which no release run has yet built. The
-  next step is ``make release`` of main from a clean clone.
-- **Check of the mend, not a release run.** The second clone, brought to
-  88d884f, ran its ECO rounds again from its routed database (one attempt
-  each; round 1 131 cells, 199 nets edited, 1,762 routed again, no net on
-  M8; round 2 14 cells, 22 nets, 294; one buffer on
-  ``u_tap.u_req_sync.meta``). The final stage read setup +10.1 ps at SS and
-  hold +1.7 ps at FF. ``signoff run --only
-  routing,parasitics,slack,crossings,structure,electrical,clocks`` (-j 6)
-  on its files: routing, parasitics, slack (72 of 72), crossings (14 of 14,
-  with the named chain ends), structure and clocks pass; electrical fails
-  on slew, 6 pins at SS over 0.32 ns, worst ``_20591_/A`` and
-  ``_20537_/A`` at 0.3585 ns. The ECO's slew step had left those two
-  pins over its 290 ps target in round 1 and read them at 299.7 ps in round
-  2; in the release run their nets had M8 wires, which have no resistance,
-  and electrical passed there. Not yet traced.
-- **Finding 3's aims are met in part.** On the release run's route, before
-  the ECO: hold -0.6 ps, setup -14.5 ps (one path, which round 1's swaps
-  took to +10.8 ps), 68 shift ports under 5 ps. ECO round 1 routed 1,737
-  nets again (the aim was under 1,000; release 1.0: 4,992), and round 2
-  still ran, for 10 shift ports under 2 ps and 3 slew pins, not for a
-  router violation. The shift ports' loss from the estimate to the route
-  depends on the placement: 284 ps short on trial x5 and 983 ps on the
-  release's route, with the same settings. Its cause, tck's arrival over
-  the muxed trees against the mean that the ports count from, was not
-  traced further. Sign-off figures of the mended flow do not exist yet.
-- **Finding 5 is not shown.** The pin-access step found no pin in any
-  round, and no round needed a second attempt, so the DRT-1231 case of the
-  release check at e2c46a7 was not reproduced here; the step's prevention
-  is untested on such a pin.
+- **Self-test killed.** ``sim-poweroff-selftest`` did not run in the
+  release run: its defect script walked a buffer's own output pin as a load
+  of the net that the buffer drives, and with the ECO's buffer behind the
+  bypassed clamp it took that net again without end, grew to 47 GB and was
+  killed (the first release run's was killed too). Commit db05b87 walks
+  input pins only, each net once. Run after the release on its files at db05b87 (``make
+  sim-poweroff-selftest`` in the release clone, not a step of the release
+  run, 1 minute), the self-test passes: its bad netlist leaves
+  ``g_channel[1].u_clamps.data_q[0]`` unknown while VDD_BA is off.
+- **Finding 3's aims are met in part.** Setup +13.5 ps at SS and hold
+  +4.1 ps at FF in every mode at sign-off meet the aims (at least +5 and
+  +3 ps). ECO round 1 routed 1,732 nets again (the aim was under 1,000;
+  release 1.0: 4,992): 207 edited nets and the nets of the 1,427 cells
+  beside new ones, which the ECO routes again for pin access. Round 2 still
+  ran, for 13 shift ports under 2 ps, one hold endpoint and one slew pin,
+  not for a router violation. The shift ports' loss from the estimate to
+  the route depends on the placement (284 ps short on trial x5, 983 ps on
+  this route, with the same settings); its cause, tck's arrival over the
+  muxed trees against the mean that the ports count from, was not traced
+  further.
+- **Finding 5 is not shown.** The pin-access step found no pin in any round
+  of either release run, and no round needed a second attempt, so the
+  DRT-1231 case of the release check at e2c46a7 was not reproduced; the
+  step's prevention is untested on such a pin.
+- **The slew step's own check is blind to its buffers.** It reads the
+  route's extraction, which the added buffers' nets lack, so its "after"
+  line cannot show what a split gives; the next round's extraction and the
+  sign-off do (round 2 read the four split nets under the target).
 - **The partition's repeatability rests on a legalization**: its tree
   stage's ``optimize_mirroring`` gave one hold buffer opposite
-  orientations in the two folders, and its global-route stage's
+  orientations in the two folders at 2ea499b, and its global-route stage's
   legalization made them equal again.
-- **The checksums above are of 2ea499b's top**, which the mended ECO
-  changes.
 - **RTL findings** (RTL frozen), unchanged from release 1.0.

@@ -13,16 +13,16 @@ bpa_part,synth_cells,25375
 bpa_part,timed_endpoints,9968
 bpa_part,wire_length_um,139848
 bpa_top,bench_readout_cycles_per_bin,0.8147
-bpa_top,cell_area_um2,3136.46
+bpa_top,cell_area_um2,3236.85
 bpa_top,core_area_um2,67239.6
 bpa_top,die_area_um2,67259.4
 bpa_top,excepted_endpoints,248
 bpa_top,exceptions,20
-bpa_top,hold_slack_ns,0.004212
-bpa_top,max_delays_ns,32.1837
+bpa_top,hold_slack_ns,0.004087
+bpa_top,max_delays_ns,32.1811
 bpa_top,period_ns,0.8889
-bpa_top,power_mw,161.338
-bpa_top,setup_slack_ns,0.000493
+bpa_top,power_mw,161.331
+bpa_top,setup_slack_ns,0.013506
 bpa_top,synth_cells,19017
 bpa_top,timed_endpoints,25233
-bpa_top,wire_length_um,286404
+bpa_top,wire_length_um,289500

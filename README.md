@@ -12,8 +12,8 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block from release 1.0's run, after its second ECO
-round: the spine with the top's logic and the two ping-pong SRAMs along the
+The picture is the whole block from release 1.1's run (f78080d), after its
+second ECO round: the spine with the top's logic and the two ping-pong SRAMs along the
 north edge, and the four partitions below it, drawn as their abstracts, with
 the three routing channels between them and the south pins' M7 wires
 crossing them. The top after its clock tree is in
@@ -24,63 +24,50 @@ The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Issue 17's release run, `make release` at commit 2ea499b in a clean clone
-in another folder (run record "Release 1.1"), has built both levels:
-
-- **The partition is signed off again:** SIGNOFF PASS with `--record` (28
-  checks) and `--release` (29), with run E's files.
-- **Two clean builds in two folders gave byte-identical files** at both
-  levels: synthesized netlists, placed DEFs, final netlists and DEFs, GDS
-  and the partition's views (14 checksums in the run record).
-- **The top fails its sign-off** in that run: its ECO's new pin-access step
-  let the router reach the south pins from M8 (routing and parasitics
-  fail), its second round gave a buffer and a net one name (the seven
-  checks that read the netlist through Yosys stop on it), and one
-  synchronizer's first stage misses hold in shift by 2.6 ps. Commits
-  86d4d89, 74a7948 and 88d884f mend them. Release 1.0 below stays the
-  released block until a release run of the mended flow passes.
-- **Still open on the mended flow:** its ECO, run again on the second
-  clone's route at 88d884f (not a release run), passes sign-off's routing,
-  parasitics, slack, crossings, structure and clocks, and fails electrical:
-  6 pins over the 0.32 ns slew limit at SS, worst 0.3585 ns, which the
-  ECO's slew step left (run record Release 1.1). Commit c787c8d changes
-  that step: a net's far loads get a buffer of their own halfway out,
-  where the step had put a weaker buffer at the place of a BUFx24 that
-  drove the whole net. The pending row is taken out with it; a release run
-  of the changed flow is what shows whether the top's electrical passes.
-
-## Release 1.0
-
-**Release 1.0 is the run of `make release` at commit 6ab88a4**, in a clean
-clone with an empty build folder (run record "Release 1.0"). It built both
-levels from synthesis to GDS, ran the sign-off command at each level with
-`--record` and then with `--release`, the own checks and netlist
-simulations, and the hand-off views.
+**Release 1.1 is the run of `make release` at commit f78080d**, in a clean
+clone in a folder other than the working checkout, with an empty build
+folder and no step by hand (run record "Release 1.1", 4 h 31 min). It built
+both levels from synthesis to GDS, ran the sign-off command at each level
+with `--record` and then with `--release`, the own checks and netlist
+simulations, the hand-off views and every own check's self-test.
 
 - **The channel partition is signed off:** SIGNOFF PASS with `--record` (28
   checks) and with `--release` (29 checks). Its files are byte for byte
-  those of run E.
-- **The top is not signed off.** Its run with `--record` gives SIGNOFF FAIL:
-  26 checks pass, crossings fails, and drc and lvs are open on the two
-  'tool:' rows below. `--release` gives SIGNOFF FAIL: 27 checks pass, and crossings, drc and lvs fail, since a release run takes nothing as open.
-  - The crossings miss is in the sign-off configuration, not in the design:
-    the top's scan chain 8 ends on `u_axi.state[3]`, and the entry for the
-    chains' ends (flop to `scan_out`, read only in shift mode) named the
-    register file only, where the ends of T6 to T8 and of the first build
-    had been. Commit c7292aa names every start point into `scan_out`. With
-    that entry, on the release's own files, crossings passes (14 of 14) and
-    `signoff run --release` gives SIGNOFF FAIL with 28 checks passing and
-    only drc and lvs failing, the two 'tool:' rows. That is a run of the
-    release's files with a later configuration, not a release run.
-  - Setup is met by 0.5 ps at SS (func and baoff; T8: +2.7 ps);
-    hold by 4.2 ps at FF in func and 5.2 ps in shift.
-- Flat timing of the top with the partitions' netlists is met in every mode
-  and corner (setup +0.5 ps at SS, hold +4.2 ps at FF in func and +5.2 ps in
-  shift), with no pin over the slew limit.
+  those of run E and release 1.0 (GDS dates set to zero).
+- **The top is SIGNOFF OPEN:** 27 checks pass, and only drc and lvs are
+  open, on the two 'tool:' rows below. `--release` gives SIGNOFF FAIL
+  with 28 checks passing and only drc and lvs failing, since a release run
+  takes nothing as open.
+- **Setup +13.5 ps at SS and hold +4.1 ps at FF** in every mode (func,
+  baoff and shift), against +0.5 ps and +4.2 ps in release 1.0. Flat timing
+  of the top with the partitions' netlists is met in every mode and corner
+  (setup +9.7 ps at SS, inside `u_part3`, whose own run reads +9.8 ps; hold
+  +4.1 ps at FF), with no pin over the slew limit.
 - All own checks and netlist simulations pass, and `make handoff` built
-  every view (run record, Hand-off views).
+  every view. Seven of the eight self-tests pass, each failing its bad
+  input; `sim-poweroff-selftest` did not run: its defect script looped on a
+  buffer behind the clamp and was killed at 47 GB. Commit db05b87 mends the
+  script; run after the release on its files at that commit (`make
+  sim-poweroff-selftest`, not a step of the release run), the self-test
+  passes: its bad netlist leaves `g_channel[1].u_clamps.data_q[0]` unknown.
+- **Builds repeat.** Two clean clones in two folders at 2ea499b gave
+  byte-identical synthesized netlists, placed DEFs, final netlists and
+  DEFs, GDS and partition views at both levels. The release at f78080d
+  gave the same partition files and the same top synthesized netlist and
+  placed DEF again, and a second build of its top in another folder gave
+  the same global-route and routed DEFs (run record, Release run).
+- **Not reached:** ECO round 1 routed 1,732 nets again (aim: under 1,000;
+  release 1.0: 4,992), and round 2 still ran, for 13 input ports under
+  2 ps of shift-mode hold, one hold endpoint and one pin over the slew
+  step's target, not for a router violation (run record, Open items).
+
+Release 1.0 (`make release` at 6ab88a4, run record "Release 1.0") was the
+block's first hand-off: its partition signed off with the same files, and
+its top failed only on the crossing entry of its chains' ends, which
+release 1.1 replaces by named chain ends, with drc and lvs open on the same
+'tool:' rows.
 
 The RTL is frozen at commit 4ec3c88: later RTL changes need a reason from a
 report, a review finding or a failing test. One has come since: 1dc0128 makes
@@ -91,9 +78,10 @@ netlists are unchanged apart from source-line attributes.
 
 Two items of the top's sign-off count the partitions' insides wrongly, and
 stand open in signoff/pending with reasons that begin with 'tool:'; an own
-check stands in for each. Both were tried again in the release run with
+check stands in for each. Both were tried again in release 1.1's run with
 signoff 1.6d, with the same result:
-- drc, rule M4.W.3: 9,668 markers in the release run (and on T8), every one
+- drc, rule M4.W.3: 9,412 markers in release 1.1's run (9,668 in release
+  1.0's and on T8), every one
   on a supply pin of an SRAM inside a partition. The partition's GDS holds
   those SRAMs as empty cells (the kit ships no layout for them), so the M4
   of the M4-M5 via arrays on their 0.096 um pins stands alone in the top's
@@ -101,9 +89,9 @@ signoff 1.6d, with the same result:
   black boxes from their LEF pins (its own note), and reports no such marker
   on the top's ping-pong SRAMs, nor any M4.W.3 marker in the partition's own
   run. `make nested-drc` places every M4.W.3 marker of the top's run and
-  fails on any that is not on such a pin; it passes on the release run.
+  fails on any that is not on such a pin; it passes on release 1.1's run.
 - lvs, wells: the top's run counts each partition's n-wells as reaching no
-  tap (996 in the release run and on T8, about 248 of the 270 in each
+  tap (996 in release 1.1's and 1.0's runs and on T8, about 248 of the 270 in each
   partition), although the partition's own run finds them all tied.
   `make wells` checks the top's GDS with taps at any depth and finds all
   1,335 tied.
@@ -111,34 +99,33 @@ signoff 1.6d, with the same result:
 ## Targets and results
 
 Figures come from the run named beside them, at the commit given. "Release"
-is release 1.0's run of `make release` at 6ab88a4 (run record "Release
-1.0"). Runs are described in runs/.
+is release 1.1's run of `make release` at f78080d (run record "Release
+1.1"). Runs are described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, 6ab88a4 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass; crossings fails on the chain-end entry (u_axi.state[3] to scan_out); drc (M4.W.3, 9,668 markers) and lvs (wells, 996) open on the two 'tool:' rows; `--release` SIGNOFF FAIL, 27 checks pass (crossings, drc, lvs fail) | release, 6ab88a4 |
-| top sign-off, entry mended | SIGNOFF PASS | crossings 14 of 14; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs (the 'tool:' rows) fail | release's files, configuration at c7292aa |
-| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, 6ab88a4 (as run E) |
-| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, 6ab88a4 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, f78080d |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) are open, on the two 'tool:' rows; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs fail | release, f78080d |
+| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, f78080d (as run E) |
+| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, f78080d |
 | partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 (the release's partition is the same) |
-| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | release, 6ab88a4 |
-| partition utilization | 53% | 53.1% placed (P4), 56.4% routed | P4, 6caf660; release, 6ab88a4 |
-| SLVT share | 28% at most | 18.8% of the routed partition (5,235 of 27,824 cells) | release, 6ab88a4, `make final-checks` |
+| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | release, f78080d |
+| partition utilization | 53% | 53.1% placed (P4), 56.4% routed | P4, 6caf660; release, f78080d |
+| SLVT share | 28% at most | 18.81% of the routed partition (5,235 of 27,824 cells) | release, f78080d, `make final-checks` |
 | partition IR drop | 0.3% | 0.234% (VDD), 0.228% (VSS) | run E, a6b46c8 (release: 0.234%) |
-| partition DRC, LVS, routing | clean | clean | release, 6ab88a4 |
-| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 23,386 routed | release, 6ab88a4 |
-| top setup at SS | 888.9 ps | +0.5 ps (func and baoff; TT +140.1, FF +213.3), +0.5 ps in flat timing | release, 6ab88a4 |
-| top hold | 8 ps uncertainty | +4.2 ps FF func and baoff, +17.3 ps TT, +18.9 ps SS; shift +5.2 ps FF, +9.1 TT, +5.9 SS; flat timing +4.2 ps at FF in func, +5.2 ps in shift | release, 6ab88a4 |
-| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's twelfth pass and after each ECO round's route (eighth and seventh pass) | release, 6ab88a4 |
-| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs; 60 ps at registers' clock pins (TT) | no pin over (sign-off's electrical and clocks pass; worst clock pin 47.3 ps) | release, 6ab88a4 |
-| SLVT share, whole chip | 28% at most | 16.5% of 134,682 cells (top 5.3%, partition 18.8%), `make final-checks` | release, 6ab88a4 |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | release, 6ab88a4 |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740, `make sim-scan` (18 minutes) | release, 6ab88a4 |
-| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` (4 minutes) | release, 6ab88a4 |
-| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` (8 minutes) | release, 6ab88a4 |
-| flat timing | met in every mode and corner | met: setup +0.5 ps SS; hold +4.2 ps FF func and baoff, +5.2 ps FF shift; no pin over the slew limit, `make flat-timing` (11 minutes) | release, 6ab88a4 |
-| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | release, 6ab88a4 |
+| partition DRC, LVS, routing | clean | clean | release, f78080d |
+| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 24,748 routed | release, f78080d |
+| top setup at SS | 888.9 ps | +13.5 ps (func and baoff; TT +158.7, FF +228.2); flat timing +9.7 ps, inside `u_part3` | release, f78080d |
+| top hold | 8 ps uncertainty | +4.1 ps FF func and baoff, +16.1 ps TT, +30.0 ps SS; shift +4.1 ps FF, +16.1 TT, +17.6 SS; flat timing +4.1 ps at FF in every mode | release, f78080d |
+| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's last pass and after each ECO round's route | release, f78080d |
+| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs; 60 ps at registers' clock pins (TT) | no pin over (sign-off's electrical and clocks pass; worst against its limit `u_part2/pb_wdata[23]`, 0.179 ns of 0.2 at SS; worst clock pin 46.4 ps) | release, f78080d |
+| SLVT share, whole chip | 28% at most | 16.31% of 136,044 cells (top 5.02%, partition 18.81%), `make final-checks` | release, f78080d |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | release, f78080d |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740; chains 8 and 9 end on `u_regfile.cfg_coef[300]` and `[301]`, `make sim-scan` | release, f78080d |
+| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | release, f78080d |
+| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | release, f78080d |
+| flat timing | met in every mode and corner | met: setup +9.7 ps SS (inside `u_part3`; the top's own paths +13.5 ps); hold +4.1 ps FF in every mode; no pin over the slew limit, `make flat-timing` | release, f78080d |
+| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | release, f78080d |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
@@ -162,7 +149,7 @@ standard library.
 | `make part-gds`, `make part-views` | the partition to GDS and its timing views for the top |
 | `make top-cts`, `make top-global-route` | the top's clock tree and global route |
 | `make top-ir` | the floorplan IR estimate from the bump map |
-| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database in two rounds (shift-mode hold at the input ports, clock-pin slew, setup by SLVT twins, hold in func, slew sizing with the partitions' input pins, the router's last violations; round 1 to 5 ps, round 2 to 2 ps and only where something is left; pins without an access point after legalization have their nets routed again, and a round runs again on one that only the router finds; the final stage reads round 2, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
+| `make top-route`, `make top-eco`, `make top-final`, `make top-gds`, `make top-timing` | the top's detailed route, its ECO on the routed database in two rounds (shift-mode hold at the input ports, clock-pin slew, setup by SLVT twins, hold in func, slew sizing with the partitions' input pins, and a buffer for a net's far loads where sizing can't reach them, the router's last violations; round 1 to 5 ps, round 2 to 2 ps and only where something is left; pins without an access point after legalization have their nets routed again, and a round runs again on one that only the router finds; the final stage reads round 2, or the route with `TOP_ECO=0`), fill and final files, GDS, and its slack per mode and corner |
 | `make top-final-image` | the layout picture above, from the final DEF |
 | `make final-checks`, `make flat-timing`, `make sim-scan`, `make wells` | own checks on the final files: SLVT share and clamps, flat timing and slew of the top with the partitions' netlists, scan shift through all ten chains, n-well taps at any depth of the top's GDS |
 | `make nested-drc` | after the top's sign-off run: where its M4.W.3 markers lie |
