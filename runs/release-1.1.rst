@@ -484,8 +484,9 @@ changed. A second build of this top at f78080d, in
 /var/cache/bpa-rebuild-b/r11b2 from the same partition files (started at
 07:02, beside this run's sign-off), gave the same synthesized netlist,
 global-route DEF and guides, and, written from the databases, the same
-routed DEF; its ECO rounds had not ended when this record was written, so
-its final files are not compared here.
+routed DEF and the same DEF after ECO round 1 (whose extraction for round 2
+differed only in its date line); its round 2 had not ended when this record
+was written, so its final files are not compared here.
 
 Open items
 ----------
