@@ -485,8 +485,9 @@ changed. A second build of this top at f78080d, in
 07:02, beside this run's sign-off), gave the same synthesized netlist,
 global-route DEF and guides, and, written from the databases, the same
 routed DEF and the same DEF after ECO round 1 (whose extraction for round 2
-differed only in its date line); its round 2 had not ended when this record
-was written, so its final files are not compared here.
+differed only in its date line). Its run ended at 09:04 (rc 0), and its
+synthesized netlist, placed DEF, final netlist, final DEF and GDS have the
+five checksums of the top above, byte for byte.
 
 Open items
 ----------

@@ -56,9 +56,9 @@ simulations, the hand-off views and every own check's self-test.
   byte-identical synthesized netlists, placed DEFs, final netlists and
   DEFs, GDS and partition views at both levels. The release at f78080d
   gave the same partition files and the same top synthesized netlist and
-  placed DEF again, and a second build of its top in another folder gave
-  the same global-route and routed DEFs and the same DEF after ECO round 1
-  (run record, Release run).
+  placed DEF again, and a second build of its top at f78080d in another
+  folder gave byte-identical top files: synthesized netlist, placed DEF,
+  final netlist, final DEF and GDS (run record, Release run).
 - **Not reached:** ECO round 1 routed 1,732 nets again (aim: under 1,000;
   release 1.0: 4,992), and round 2 still ran, for 13 input ports under
   2 ps of shift-mode hold, one hold endpoint and one pin over the slew
