@@ -299,8 +299,8 @@ is a release run.
 - **The cause of that slew miss.** ``net3841``, driven by ``place3841``
   (a BUFx5) at x 150 um, had 25 loads between 17 and 52 um from it and two
   OR5 inputs, ``_20591_/A`` and ``_20537_/A``, 99 um away at x 51 um. The
-  slew step sized the driver up in each round (BUFx6f, x8, x10 in round 1;
-  x12f, x16f, x24 in round 2), which left the two far pins at 303 ps, since
+  slew step sized the driver up in each of its passes (BUFx6f, x8, x10,
+  x12 in ECO round 1; x12f, x16f, x24 in round 2), which left the two far pins at 303 ps, since
   the wire's resistance set their slew, and then, finding no larger cell,
   put a BUFx4f at the BUFx24's own place, which took the whole net. Its
   check after the edits read 0 pins over, because the new net had no
