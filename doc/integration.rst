@@ -367,8 +367,9 @@ written again before the next run.
 Not signed off
 --------------
 
-Release 1.1 (``make release`` at f78080d from a clean clone in another
-folder, run record Release 1.1). The partition is signed off: SIGNOFF PASS,
+Release 1.1 (``make release`` at 57be181 from a clean clone in another
+folder, run record Release 1.1; its files are byte for byte those of the
+release run at f78080d). The partition is signed off: SIGNOFF PASS,
 and ``signoff run --release`` on its files passes too. The top's run gives
 SIGNOFF OPEN: every check passes but drc and lvs, whose rows stay open
 where the sign-off counts the partitions' insides wrongly. Those two stand

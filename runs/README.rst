@@ -407,9 +407,31 @@ was not measured in that run.
      - 0
      - 3,236.8
      - release-1.1
+   * - 1.1 second
+     - bpa_part
+     - second release run at f78080d: synthesis to views, sign-off and ``--release`` (both PASS); files as run E
+     - 27,824
+     - +9.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,519.6
+     - release-1.1
+   * - 1.1 second
+     - bpa_top
+     - second release run at f78080d: synthesis to GDS, two ECO rounds, sign-off (OPEN: drc and lvs on the 'tool:' rows, 27 pass) and ``--release`` (FAIL on drc and lvs alone, 28 pass); ``sim-poweroff-selftest`` killed
+     - 24,748
+     - +13.5
+     - 0
+     - +4.1 (FF, func)
+     - 0
+     - 0
+     - 3,236.8
+     - release-1.1
    * - 1.1
      - bpa_part
-     - release run at f78080d: synthesis to views, sign-off and ``--release`` (both PASS); files as run E
+     - release run at 57be181: synthesis to views, sign-off and ``--release`` (both PASS); files as run E and the run at f78080d
      - 27,824
      - +9.8
      - 0
@@ -420,7 +442,7 @@ was not measured in that run.
      - release-1.1
    * - 1.1
      - bpa_top
-     - release run at f78080d: synthesis to GDS, two ECO rounds, sign-off (OPEN: drc and lvs on the 'tool:' rows, 27 pass) and ``--release`` (FAIL on drc and lvs alone, 28 pass)
+     - release run at 57be181: files as the run at f78080d; sign-off OPEN (drc and lvs on the 'tool:' rows, 27 pass), ``--release`` FAIL on drc and lvs alone (28 pass); all eight self-tests pass
      - 24,748
      - +13.5
      - 0

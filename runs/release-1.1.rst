@@ -2,14 +2,18 @@ Release 1.1
 ===========
 
 The release run of Bongo-BPA for issue 17 is ``make release`` at commit
-f78080d, in a clean clone of main at /var/cache/bongo-bpa/r11b (a folder
+57be181, in a clean clone of main at /var/cache/bongo-bpa/r11c (a folder
 other than the working checkout) with an empty build folder, started at
-03:38 (section Release run). Before it came the trials that chose the top's
-settings, two clean builds in two folders at 2ea499b, a first release run
-at 2ea499b whose top failed its sign-off on faults of the new ECO code, and
-two checks of the mends on the second folder's build, which are not
-release runs (sections Trials before the release, Builds in two folders,
-First release run and Checks of the mends).
+09:53 on 28 December (section Release run). Before it came the trials that
+chose the top's settings, two clean builds in two folders at 2ea499b, a
+first release run at 2ea499b whose top failed its sign-off on faults of the
+new ECO code, two checks of the mends on the second folder's build, which
+are not release runs, and a second release run at f78080d, in which one
+self-test was killed (sections Trials before the release, Builds in two
+folders, First release run, Checks of the mends and Second release run).
+The release run's files are byte for byte those of the second release run,
+so the figures of that section's table against release 1.0 are this run's
+too.
 
 A first attempt at 8875eb9 (both clones, from 21:31) stopped at the
 partition's GDS: KLayout takes the format from the output file's name, and
@@ -322,8 +326,8 @@ is a release run.
   partitions' 0.2 ns budget at SS), slack 72 of 72 with setup +13.5 ps at
   SS and hold +4.1 ps at FF.
 
-Release run
------------
+Second release run
+------------------
 
 ``make release`` at commit f78080d, in a clean clone of main at
 /var/cache/bongo-bpa/r11b with an empty build folder, no step by hand,
@@ -452,7 +456,12 @@ After the sign-off:
 - Self-tests: seven of the eight pass, each failing its bad input
   (final-checks, sim-scan, nested-drc, wells, sim-mbist, handoff,
   chain-entry). ``sim-poweroff-selftest`` was killed while it made its bad
-  netlist (see Open items).
+  netlist: its defect script walked a buffer's own output pin as a load of
+  the net that the buffer drives, and with the ECO's buffer behind the
+  bypassed clamp it took that net again without end and grew to 47 GB (the
+  first release run's was killed too). Commit db05b87 walks input pins
+  only, each net once; the release run at 57be181 ran it to a pass
+  (section Release run).
 - ``make release`` ended at 08:09 with exit status 2, for the ``--release``
   run and the killed self-test.
 
@@ -489,18 +498,112 @@ differed only in its date line). Its run ended at 09:04 (rc 0), and its
 synthesized netlist, placed DEF, final netlist, final DEF and GDS have the
 five checksums of the top above, byte for byte.
 
+Release run
+-----------
+
+``make release`` at commit 57be181, in a clean clone of main at
+/var/cache/bongo-bpa/r11c with an empty build folder, no step by hand,
+started at 09:53 and ended at 13:40 (227 minutes) with exit status 2, for
+the top's ``--release`` run alone. No other run shared the machine. From
+f78080d to 57be181 the commits change the power-off self-test's defect
+script (db05b87), the project's text (run record, README, integration
+and physical design notes, run table, signoff/pending), and the layout
+picture and runs/signoff.csv written from the run at f78080d; no stage of
+the flow. Stage times from the logs' times, at the flow's thread counts:
+
+============================================ =============
+stage                                        time
+============================================ =============
+partition, synthesis to views                46 min
+top, synthesis to pins                       1.5 min
+top, placement                               2.5 min
+top, clock tree                              7.5 min
+top, global route with its shift session     14.5 min
+top, detailed route                          30.5 min
+top, ECO round 1 (one attempt)               26 min
+top, ECO round 2 (one attempt)               25 min
+top, final files and GDS                     2 min
+**top, synthesis to GDS**                    **110 min**
+**whole run**                                **227 min**
+============================================ =============
+
+The partition's sign-off ran beside the top's stages up to the detailed
+route, which took 30.5 minutes here against 24.5 in the second release
+run. The tool's own lines:
+
+- partition, ``--record``: ``SIGNOFF PASS bpa_part: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record``
+- partition, ``--release``: ``SIGNOFF PASS bpa_part: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``; figures
+  ``setup_slack_ns=0.009796 hold_slack_ns=0.008713``, 25,375 cells at
+  synthesis, 1.3985e+05 um of wire, 35.481 mW.
+- top, ``--record``: ``SIGNOFF OPEN bpa_top (not signed off): 27 passed;
+  open: drc, lvs; not applicable: frozen, antenna, rebuilt, faults,
+  record``
+- top, ``--release``: ``SIGNOFF FAIL bpa_top (not signed off): 28 passed;
+  failed: drc, lvs; not applicable: frozen, antenna, rebuilt, faults``,
+  with record 16 of 16 against the figures of ``--record``:
+  ``setup_slack_ns=0.013506 hold_slack_ns=0.004087``, 19,017 cells at
+  synthesis, cell area 3,236.8 um2, 289,500 um of wire, 161.33 mW,
+  25,233 timed endpoints, 20 exceptions on 248 endpoints.
+- drc, rule/M4.W.3: 9412 markers, first at (168.61, 24.14) in bpa_top;
+  lvs, wells: 996 n-wells reach no tap, first at 42.12,73.98 um. Both are
+  on their 'tool:' rows, tried again with signoff 1.6d in this run, with
+  the same findings as in the second release run and in release 1.0's
+  count of n-wells.
+
+**The same files.** The fourteen checksums of build/checksums.txt (both
+levels' synthesized netlists, placed DEFs, final netlists, final DEFs and
+GDS, and the partition's LEF and three Liberty views) equal those of the
+second release run, listed in its section, and the layout picture drawn
+from this run's final DEF by ``flow/top/image.py`` equals the committed
+runs/images/bpa_top_route.png byte for byte. runs/signoff.csv, written by
+this run's ``--record``, equals the committed one. The figures read again
+in this run's logs are those of the second release run: both ECO rounds
+routed at their first attempt, with 0 pins without an access point after
+legalization (round 1: 131 new cells, 207 nets edited, 1,732 nets routed
+again; round 2: 15, 30 and 277); ``make flat-timing`` read setup +9.7 ps
+at SS (inside ``u_part3``; the top's own paths +13.5 ps) and hold +4.1 ps
+at FF in every mode, with no pin over the slew limit; ``make
+final-checks`` read SLVT 18.81% (partition), 5.02% (top) and 16.31% of
+136,044 cells (chip).
+
+**Own checks, simulations and hand-off, all pass:** ``make final-checks``,
+``make flat-timing``, ``make wells`` (1,335 n-wells, 0 without a tap),
+``make nested-drc`` (every M4.W.3 marker on the nested SRAMs' supply
+pins), ``make chain-entry``; ``make sim-reset4`` and ``make sim-poweroff``
+on the RTL (12,611 cycles); ``make sim-scan`` (10 chains, 2,253 shift
+cycles), ``make sim-mbist`` (axi 2,885 cycles, tap 4,123, and 2,937 with
+VDD_BA off) and ``make sim-poweroff-netlist`` (2,829 cycles) on the final
+netlists; ``make handoff`` built every view, and its UPF check passed.
+
+**Self-tests: all eight pass inside the run**, each on a bad copy of the
+run's own files and each failing it on the item named:
+
+- ``final-checks-selftest``: the SLVT check fails on netlists with SLVT
+  swapped in to 28.00% at each level and for the chip, and the clamp check
+  on a database with four defects (a second load on a clamp input, a clamp
+  on VDD_BA, a clamp outside the spine, an enable tied from VDD_BA);
+- ``sim-scan-selftest``: chain 0 of the partition fails with two cells
+  swapped and with a cut, and the chain-end check names chain 8 ending on
+  ``u_regfile.cfg_coef[300]``, not on ``[301]``, with the ends swapped;
+- ``nested-drc-selftest``: one added M4.W.3 marker off the SRAMs' pins
+  fails (``M4.W.3 elsewhere``);
+- ``wells-selftest``: the top's GDS without the spine's taps fails, 274
+  n-wells reaching no tap;
+- ``sim-mbist-selftest``: a RAM model with bit 37 of word 90 stuck at 0
+  fails ``u_part2.u_collar.u_sum1`` (BIST_STATUS 0x400400);
+- ``sim-poweroff-selftest``: the netlist with one clamp bypassed leaves
+  ``g_channel[1].u_clamps.data_q[0]`` unknown while VDD_BA is off
+  (POWEROFF FAIL, 1 error);
+- ``handoff-selftest``: every defect of the UPF, the pin order and the
+  bumps fails on its own item;
+- ``chain-entry-selftest``: an entry that takes ``*`` as its start point
+  fails.
+
 Open items
 ----------
 
-- **Self-test killed.** ``sim-poweroff-selftest`` did not run in the
-  release run: its defect script walked a buffer's own output pin as a load
-  of the net that the buffer drives, and with the ECO's buffer behind the
-  bypassed clamp it took that net again without end, grew to 47 GB and was
-  killed (the first release run's was killed too). Commit db05b87 walks
-  input pins only, each net once. Run after the release on its files at db05b87 (``make
-  sim-poweroff-selftest`` in the release clone, not a step of the release
-  run, 1 minute), the self-test passes: its bad netlist leaves
-  ``g_channel[1].u_clamps.data_q[0]`` unknown while VDD_BA is off.
 - **Finding 3's aims are met in part.** Setup +13.5 ps at SS and hold
   +4.1 ps at FF in every mode at sign-off meet the aims (at least +5 and
   +3 ps). ECO round 1 routed 1,732 nets again (the aim was under 1,000;
@@ -513,7 +616,7 @@ Open items
   muxed trees against the mean that the ports count from, was not traced
   further.
 - **Finding 5 is not shown.** The pin-access step found no pin in any round
-  of either release run, and no round needed a second attempt, so the
+  of the three release runs, and no round needed a second attempt, so the
   DRT-1231 case of the release check at e2c46a7 was not reproduced; the
   step's prevention is untested on such a pin.
 - **The slew step's own check is blind to its buffers.** It reads the

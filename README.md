@@ -12,7 +12,7 @@ ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
 ![Top after detailed routing](runs/images/bpa_top_route.png)
 
-The picture is the whole block from release 1.1's run (f78080d), after its
+The picture is the whole block from release 1.1's run (57be181), after its
 second ECO round: the spine with the top's logic and the two ping-pong SRAMs along the
 north edge, and the four partitions below it, drawn as their abstracts, with
 the three routing channels between them and the south pins' M7 wires
@@ -26,9 +26,9 @@ off.
 
 ## Release 1.1
 
-**Release 1.1 is the run of `make release` at commit f78080d**, in a clean
+**Release 1.1 is the run of `make release` at commit 57be181**, in a clean
 clone in a folder other than the working checkout, with an empty build
-folder and no step by hand (run record "Release 1.1", 4 h 31 min). It built
+folder and no step by hand (run record "Release 1.1", 3 h 47 min). It built
 both levels from synthesis to GDS, ran the sign-off command at each level
 with `--record` and then with `--release`, the own checks and netlist
 simulations, the hand-off views and every own check's self-test.
@@ -46,19 +46,19 @@ simulations, the hand-off views and every own check's self-test.
   (setup +9.7 ps at SS, inside `u_part3`, whose own run reads +9.8 ps; hold
   +4.1 ps at FF), with no pin over the slew limit.
 - All own checks and netlist simulations pass, and `make handoff` built
-  every view. Seven of the eight self-tests pass, each failing its bad
-  input; `sim-poweroff-selftest` did not run: its defect script looped on a
-  buffer behind the clamp and was killed at 47 GB. Commit db05b87 mends the
-  script; run after the release on its files at that commit (`make
-  sim-poweroff-selftest`, not a step of the release run), the self-test
-  passes: its bad netlist leaves `g_channel[1].u_clamps.data_q[0]` unknown.
+  every view. **All eight self-tests pass inside the run**, each failing
+  its bad input. An earlier release run at f78080d built the same files
+  byte for byte, but its `sim-poweroff-selftest` was killed at 47 GB (its
+  defect script looped on a buffer behind the clamp); commit db05b87 mended
+  the script, and the run at 57be181 is the one of record.
 - **Builds repeat.** Two clean clones in two folders at 2ea499b gave
   byte-identical synthesized netlists, placed DEFs, final netlists and
-  DEFs, GDS and partition views at both levels. The release at f78080d
-  gave the same partition files and the same top synthesized netlist and
-  placed DEF again, and a second build of its top at f78080d in another
-  folder gave byte-identical top files: synthesized netlist, placed DEF,
-  final netlist, final DEF and GDS (run record, Release run).
+  DEFs, GDS and partition views at both levels. The release runs at
+  f78080d and 57be181, in two other folders, gave each other's fourteen
+  checksums at both levels, and a second build of the top at f78080d in
+  another folder gave byte-identical top files: synthesized netlist, placed
+  DEF, final netlist, final DEF and GDS (run record, Second release run
+  and Release run).
 - **Not reached:** ECO round 1 routed 1,732 nets again (aim: under 1,000;
   release 1.0: 4,992), and round 2 still ran, for 13 input ports under
   2 ps of shift-mode hold, one hold endpoint and one pin over the slew
@@ -101,33 +101,34 @@ signoff 1.6d, with the same result:
 ## Targets and results
 
 Figures come from the run named beside them, at the commit given. "Release"
-is release 1.1's run of `make release` at f78080d (run record "Release
-1.1"). Runs are described in runs/.
+is release 1.1's run of `make release` at 57be181 (run record "Release
+1.1"), whose files are byte for byte those of the release run at f78080d.
+Runs are described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, f78080d |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) are open, on the two 'tool:' rows; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs fail | release, f78080d |
-| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, f78080d (as run E) |
-| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, f78080d |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, 57be181 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) are open, on the two 'tool:' rows; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs fail | release, 57be181 |
+| partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, 57be181 (as run E) |
+| partition hold at FF | 8 ps uncertainty, 5% OCV | +8.7 ps slack | release, 57be181 |
 | partition input slew | 200 ps at every input pin (boundary budget), 320 ps inside | budget in the views; no pin inside over 320 ps (worst 0.261 ns at SS) | run E, a6b46c8 (the release's partition is the same) |
-| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | release, f78080d |
-| partition utilization | 53% | 53.1% placed (P4), 56.4% routed | P4, 6caf660; release, f78080d |
-| SLVT share | 28% at most | 18.81% of the routed partition (5,235 of 27,824 cells) | release, f78080d, `make final-checks` |
+| partition cells | 25,000 planned, 50,000 at most | 25,375 at synthesis, 27,824 routed | release, 57be181 |
+| partition utilization | 53% | 53.1% placed (P4), 56.4% routed | P4, 6caf660; release, 57be181 |
+| SLVT share | 28% at most | 18.81% of the routed partition (5,235 of 27,824 cells) | release, 57be181, `make final-checks` |
 | partition IR drop | 0.3% | 0.234% (VDD), 0.228% (VSS) | run E, a6b46c8 (release: 0.234%) |
-| partition DRC, LVS, routing | clean | clean | release, f78080d |
-| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 24,748 routed | release, f78080d |
-| top setup at SS | 888.9 ps | +13.5 ps (func and baoff; TT +158.7, FF +228.2); flat timing +9.7 ps, inside `u_part3` | release, f78080d |
-| top hold | 8 ps uncertainty | +4.1 ps FF func and baoff, +16.1 ps TT, +30.0 ps SS; shift +4.1 ps FF, +16.1 TT, +17.6 SS; flat timing +4.1 ps at FF in every mode | release, f78080d |
-| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's last pass and after each ECO round's route | release, f78080d |
-| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs; 60 ps at registers' clock pins (TT) | no pin over (sign-off's electrical and clocks pass; worst against its limit `u_part2/pb_wdata[23]`, 0.179 ns of 0.2 at SS; worst clock pin 46.4 ps) | release, f78080d |
-| SLVT share, whole chip | 28% at most | 16.31% of 136,044 cells (top 5.02%, partition 18.81%), `make final-checks` | release, f78080d |
-| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | release, f78080d |
-| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740; chains 8 and 9 end on `u_regfile.cfg_coef[300]` and `[301]`, `make sim-scan` | release, f78080d |
-| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | release, f78080d |
-| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | release, f78080d |
-| flat timing | met in every mode and corner | met: setup +9.7 ps SS (inside `u_part3`; the top's own paths +13.5 ps); hold +4.1 ps FF in every mode; no pin over the slew limit, `make flat-timing` | release, f78080d |
-| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | release, f78080d |
+| partition DRC, LVS, routing | clean | clean | release, 57be181 |
+| top cells | 14,000 planned, 28,000 at most | 19,017 at synthesis, 24,748 routed | release, 57be181 |
+| top setup at SS | 888.9 ps | +13.5 ps (func and baoff; TT +158.7, FF +228.2); flat timing +9.7 ps, inside `u_part3` | release, 57be181 |
+| top hold | 8 ps uncertainty | +4.1 ps FF func and baoff, +16.1 ps TT, +30.0 ps SS; shift +4.1 ps FF, +16.1 TT, +17.6 SS; flat timing +4.1 ps at FF in every mode | release, 57be181 |
+| top routing | no overflow, no DRC | 0 overflows at global route; 0 violations after the route's last pass and after each ECO round's route | release, 57be181 |
+| top slew | 0.32 ns, and 0.2 ns at the partitions' inputs; 60 ps at registers' clock pins (TT) | no pin over (sign-off's electrical and clocks pass; worst against its limit `u_part2/pb_wdata[23]`, 0.179 ns of 0.2 at SS; worst clock pin 46.4 ps) | release, 57be181 |
+| SLVT share, whole chip | 28% at most | 16.31% of 136,044 cells (top 5.02%, partition 18.81%), `make final-checks` | release, 57be181 |
+| clamps | every partition output through a VDD_AON clamp | 604 of 604, `make final-checks` | release, 57be181 |
+| scan shift, ten chains | 0101 and 0011 through every chain | pass, chains of 1,128 (x8), 1,741 and 1,740; chains 8 and 9 end on `u_regfile.cfg_coef[300]` and `[301]`, `make sim-scan` | release, 57be181 |
+| power-off on the netlists | no unknown at an always-on flop or output while VDD_BA is off, frame equal to the model after power-up | pass: a loss during a readout, 2,829 cycles, `make sim-poweroff-netlist` | release, 57be181 |
+| memory BIST on the netlists | every SRAM tested and passing with VDD_BA on | pass: 18 of 18 over AXI and over the TAP, and with VDD_BA off the 16 partition SRAMs untested and the pair passing, `make sim-mbist` | release, 57be181 |
+| flat timing | met in every mode and corner | met: setup +9.7 ps SS (inside `u_part3`; the top's own paths +13.5 ps); hold +4.1 ps FF in every mode; no pin over the slew limit, `make flat-timing` | release, 57be181 |
+| top IR drop | 2.1% | VDD_AON 1.83% (12.8 mV), VSS 1.60%, VDD_BA 1.42% at 161.3 mW | release, 57be181 |
 | sample throughput | 2.0 cycles per sample at most | 2.0 | partition bench, workload run, 19eb479 |
 | readout throughput | 1.02 cycles per bin at most | 0.8147 | top bench, workload run, 19eb479 |
 | bench coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | CI, 8595cf4 |
