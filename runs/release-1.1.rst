@@ -527,9 +527,11 @@ top, final files and GDS                     2 min
 **whole run**                                **227 min**
 ============================================ =============
 
-The partition's sign-off ran beside the top's stages up to the detailed
-route, which took 30.5 minutes here against 24.5 in the second release
-run. The tool's own lines:
+The partition's two sign-off runs ran beside the top's stages up to its
+global route (their folders end at 10:50 and 11:04). The detailed route,
+which had nothing beside it, took 30.5 minutes against 24.5 in the second
+release run, for the same routed result; the cause was not traced. The
+tool's own lines:
 
 - partition, ``--record``: ``SIGNOFF PASS bpa_part: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record``
@@ -542,8 +544,7 @@ run. The tool's own lines:
   record``
 - top, ``--release``: ``SIGNOFF FAIL bpa_top (not signed off): 28 passed;
   failed: drc, lvs; not applicable: frozen, antenna, rebuilt, faults``,
-  with record 16 of 16 against the figures of ``--record``:
-  ``setup_slack_ns=0.013506 hold_slack_ns=0.004087``, 19,017 cells at
+  with record 16 of 16; figures ``setup_slack_ns=0.013506 hold_slack_ns=0.004087``, 19,017 cells at
   synthesis, cell area 3,236.8 um2, 289,500 um of wire, 161.33 mW,
   25,233 timed endpoints, 20 exceptions on 248 endpoints.
 - drc, rule/M4.W.3: 9412 markers, first at (168.61, 24.14) in bpa_top;
@@ -582,10 +583,11 @@ run's own files and each failing it on the item named:
 
 - ``final-checks-selftest``: the SLVT check fails on netlists with SLVT
   swapped in to 28.00% at each level and for the chip, and the clamp check
-  on a database with four defects (a second load on a clamp input, a clamp
-  on VDD_BA, a clamp outside the spine, an enable tied from VDD_BA);
-- ``sim-scan-selftest``: chain 0 of the partition fails with two cells
-  swapped and with a cut, and the chain-end check names chain 8 ending on
+  on a database with four defects (a partition output that drives an
+  inverter beside its clamp, a clamp on VDD_BA, a clamp outside the spine,
+  a clamp enable tied from VDD_BA);
+- ``sim-scan-selftest``: chain 0 of the partition fails with the SI nets
+  of two flops two stages apart swapped, and with one SI left open, and the chain-end check names chain 8 ending on
   ``u_regfile.cfg_coef[300]``, not on ``[301]``, with the ends swapped;
 - ``nested-drc-selftest``: one added M4.W.3 marker off the SRAMs' pins
   fails (``M4.W.3 elsewhere``);
