@@ -179,3 +179,18 @@ eco-bench-frozen-selftest:
 	! ( $(call eco_cases_fail,$(ECO_PATCHED_RACES)) ) > $(ECO_BUILD)/bench_frozen_selftest.log 2>&1 \
 	  || { echo "selftest: the frozen-RTL check passes the patched RTL's run"; exit 1; }
 	@echo "selftest: the frozen-RTL check fails on the patched RTL's run ($$(tail -1 $(ECO_BUILD)/bench_frozen_selftest.log))"
+
+# Release 1.2 from one clean clone with an empty build folder, in make
+# targets of its own so that each fits a working session. The first rebuilds
+# release 1.1's databases as `make release` does (the partition to its views
+# and GDS, its sign-off with --record and --release beside the top's stages,
+# the top to its GDS and bump sources) and writes their checksums, which must
+# equal release 1.1's. The ECO's targets then start from those files.
+.PHONY: release-1.2-base
+
+release-1.2-base:
+	$(MAKE) part-gds part-views
+	status=0; \
+	$(MAKE) -k -j 4 part-signoff-release top-gds top-bumps || status=1; \
+	$(MAKE) checksums || status=1; \
+	exit $$status
