@@ -285,7 +285,9 @@ with its cases named after the colon.
      - The new path from the readout's start decision into the bus master's
        refusal was not named for timing.
      - minor
-     - Named in the plan, section Timing.
+     - Named in the plan, section Timing. The ECO's first run missed setup
+       on it by 74.2 ps, and the plan's sum-read fix now has no such path
+       (plan, section 2).
      - the ECO's sign-off, slack check in every mode and corner
    * - ECO-R10
      - The count of zero bins in the loss case was one to three; it is up to
@@ -305,8 +307,8 @@ with its cases named after the colon.
        there closed, before the stream marked it full, and overwrite it: the
        stream sent words of two channels in one frame.
      - serious
-     - The readout starts no frame into a half in the cycle of that half's
-       ``frame_done`` (plan, section 5).
+     - The readout keeps the half busy until that half's ``frame_done``
+       (plan, section 5).
      - top:races:half_reuse
 
 Reset cases

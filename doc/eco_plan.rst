@@ -6,7 +6,7 @@ accept or that the interface specification leaves open, and the testbench
 written for them found a fifth. This plan gives each failing case as the
 frozen RTL makes it, the fix, the registers and cones that the fix touches,
 and the new outcome. All five causes lie in the top (``bpa_command``,
-``bpa_readout`` and the wiring of ``bpa_pb_master`` in ``bpa_top``); the
+``bpa_readout``, ``bpa_pb_master`` and its wiring in ``bpa_top``); the
 partition is not changed. No register is added or removed. The review of the
 first draft is in the design review, rows ECO-R1 to ECO-R11.
 Cycles are clk_core cycles; cycle ``t`` is the cycle in which the named
@@ -57,14 +57,23 @@ the sum banks in ``t + 5``; the readout wins, and the bus is answered OKAY
 with the sum of the readout's bin 0 (the partition's own assertion that no
 bus read meets a readout read also fails).
 
-**Fix.** ``u_readout`` gives a new output ``claim``, one bit per channel,
-high for the channel whose frame starts in this cycle. The bus master's
-refusal for a sum read reads ``frame_active | claim``. Touched cones: the bus
-master's registers as in 1 (the same refusal term).
+**Fix.** The bus master looks at ``frame_active`` once more in the first
+cycle of PREP, the cycle after it took the access: a sum access whose
+channel's ``frame_active`` is high there is answered SLVERR and ends, before
+its ``pb_req``. ``frame_active`` rises in ``t + 1`` for a frame that starts
+in ``t``, so the check catches the access taken in ``t``; one taken in
+``t - 1`` is in its second PREP cycle by then and goes on. Touched cones:
+``u_pb_master``'s ``state``, ``ack``, ``err``, ``active`` and ``pb_req``
+(its PREP step). The first draft gave the readout an output ``claim`` for
+the channel whose frame starts in this cycle, read by the refusal at IDLE;
+its path from the readout's start decision into the bus master missed setup
+by 74.2 ps in the ECO's first run (run record Functional ECO 1), and this
+fix replaced it.
 
 **New outcome.** A sum read accepted in the cycle a readout of its channel
-starts is refused with SLVERR, as one during the channel's readout is. A sum
-read accepted one cycle earlier completes with the stored value before the
+starts is refused with SLVERR, as one during the channel's readout is; its
+answer comes one cycle later than a refusal at acceptance. A sum read
+accepted one cycle earlier completes with the stored value before the
 readout reads the bank.
 
 3. Arm right after a TAP BIST start
@@ -129,22 +138,28 @@ half, if ``write_half`` points at it (a frame of another channel is in the
 other half), and its words overwrite the closed frame before the stream has
 sent it. The stream then sends words of two channels in one frame.
 
-**Fix.** ``start`` also requires that ``frame_done`` is not high for
-``write_half``. Touched cones: every register that ``start`` loads in the
-readout (``state``, ``write_half``, ``channel``, ``bin``, ``prep_count``,
-``half_busy``, ``half_channel``, ``half_nbins_m1``, ``half_bursts``) and,
-through ``claim``, the bus master's as in 2.
+**Fix.** A half stays busy until its frame's ``frame_done``, the cycle in
+which the stream marks it full, in place of the cycle before. Touched cones:
+``u_readout.half_busy`` (its clear). ``start`` and the registers that it
+loads keep their logic. The first draft added a term on ``frame_done`` to
+``start``, which gave every register that ``start`` loads (60 of them) a new
+cone.
 
 **New outcome.** A frame starts into a half only once the stream holds or
 has sent the frame before it. The readout order and throughput are
-unchanged; the start waits at most one cycle.
+unchanged; the start waits at most one cycle. The readout's busy flag
+stays high one cycle longer at each frame's end; ``frame_active`` of the
+channel does not change, since its release pulse holds it in that cycle.
 
 Timing
 ------
 
 The new paths are short: ``core_req`` and ``bist_start`` into the command's
-decisions, and ``claim`` from the readout's start decision into the bus
-master's refusal. The ECO's sign-off times them with the rest in every mode.
+decisions, ``bist_start`` and ``frame_active`` into the bus master's
+refusals, ``frame_done`` into ``half_busy``, and the sequencer's state into
+``half_status``. None runs through the readout's start decision, whose
+registers keep their logic. The ECO's sign-off times them with the rest in
+every mode.
 
 Outcomes that do not change
 ---------------------------

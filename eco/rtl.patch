@@ -32,43 +32,62 @@
          bist_start <= 1'b1;
          bist_include <= (seq_state == SEQ_ON);
        end
+--- a/rtl/top/bpa_pb_master.sv
++++ b/rtl/top/bpa_pb_master.sv
+@@ -2,6 +2,9 @@
+ // is not ON, during BIST, or for a sum read of a channel under readout. An
+ // accepted access turns its partition clock on two cycles before the request
+ // and waits for the acknowledge, or answers SLVERR if the rail is lost first.
++// A sum access taken in the cycle that its channel's readout starts sees the
++// readout one cycle later, in its first PREP cycle, and is refused there,
++// before its request can meet the readout's reads.
+ module bpa_pb_master (
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -86,7 +89,12 @@
+         end
+         PREP: begin
+           prep_count <= 1'b0;
+-          if (!prep_count) begin
++          if (prep_count && pb_sum && frame_active[channel]) begin
++            state <= DONE;
++            ack <= 1'b1;
++            err <= 1'b1;
++            active <= '0;
++          end else if (!prep_count) begin
+             state <= WAIT;
+             pb_req <= 4'b0001 << channel;
+           end
 --- a/rtl/top/bpa_readout.sv
 +++ b/rtl/top/bpa_readout.sv
-@@ -4,7 +4,11 @@
+@@ -4,7 +4,12 @@
  // word. Every entry in the pipeline carries its half, so the next channel's
  // frame starts into the other half while the last bins of the previous one
  // are still on their way. The trailer fields stay in registers and the
 -// stream sends them after the data words.
-+// stream sends them after the data words. claim names the channel whose
-+// frame starts in this cycle, before frame_active shows it. A frame that
-+// sees the sequencer leave ON and DRAIN before its trailer is recorded
-+// ends with the power-loss status, since its last bins may have passed the
-+// clamps after they closed.
++// stream sends them after the data words. A half stays busy until its
++// frame's trailer fields are out (frame_done), the cycle in which the stream
++// marks it full, so no frame starts into it in between. A frame that sees
++// the sequencer leave ON and DRAIN before its trailer is recorded ends with
++// the power-loss status, since its last bins may have passed the clamps
++// after they closed.
  module bpa_readout (
    input  logic            clk,
    input  logic            rst_n,
-@@ -32,6 +36,7 @@
-   output logic [8:0]      frame_bursts,
-   output logic [3:0]      release_req,
-   output logic [3:0]      frame_active,
-+  output logic [3:0]      claim,
-   output logic            busy,
-   output logic [1:0]      channel
- );
-@@ -108,7 +113,11 @@
-   logic       issue_close;
-   logic       last_bin;
- 
--  assign start = (state == IDLE) && seq_on && !bist_busy && found && !half_busy[write_half] && !half_full[write_half];
-+  // A half whose frame closed in the cycle before is marked full by the
-+  // stream only in this cycle, so frame_done still holds it
-+  assign start = (state == IDLE) && seq_on && !bist_busy && found && !half_busy[write_half] && !half_full[write_half]
-+    && !(frame_done && (frame_half == write_half));
-+  assign claim = {4{start}} & (4'b0001 << next_channel);
- 
-   always_comb begin
-     stop = 1'b1;
-@@ -177,6 +186,11 @@
+@@ -161,8 +166,10 @@
+           bin <= bin + 10'd1;
+         end
+       endcase
+-      if (close_valid) begin
+-        half_busy[close_half] <= 1'b0;
++      // Released with the trailer fields, when the stream marks the half
++      // full, not with the last word's write a cycle before
++      if (frame_done) begin
++        half_busy[frame_half] <= 1'b0;
+       end
+     end
+   end
+@@ -177,6 +184,11 @@
      if (issue_close) begin
        half_status[!write_half] <= stop ? stop_status : 2'd0;
      end
@@ -82,32 +101,14 @@
    // Read port and the entry launched with it
 --- a/rtl/top/bpa_top.sv
 +++ b/rtl/top/bpa_top.sv
-@@ -614,6 +614,7 @@
-   logic [3:0]  settle_busy;
-   logic        cmd_pending;
-   logic [3:0]  frame_active;
-+  logic [3:0]  readout_claim;
-   logic [3:0]  release_req;
-   logic        stream_busy;
-   logic        frame_sent_event;
-@@ -682,8 +683,10 @@
+@@ -682,7 +682,9 @@
      .rdata        (pb_rdata_host),
      .seq_on       (seq_on),
      .seq_powered  (seq_on || seq_drain),
 -    .bist_busy    (bist_busy),
--    .frame_active (frame_active),
-+    // An access in the cycle of a BIST start, or a sum read of the channel
-+    // whose readout starts in that cycle, is refused as it is one cycle later
++    // An access in the cycle of a BIST start is refused as it is one cycle
++    // later
 +    .bist_busy    (bist_busy || bist_start),
-+    .frame_active (frame_active | readout_claim),
+     .frame_active (frame_active),
      .pb_req       (pb_req),
      .pb_write     (pb_write),
-     .pb_sum       (pb_sum),
-@@ -748,6 +751,7 @@
-     .frame_bursts   (frame_bursts),
-     .release_req    (release_req),
-     .frame_active   (frame_active),
-+    .claim          (readout_claim),
-     .busy           (readout_busy),
-     .channel        (readout_channel)
-   );
