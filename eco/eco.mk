@@ -136,13 +136,41 @@ ECO_FINAL = FINAL_TOP_NETLIST=$(ECO_TOP)/final.v FINAL_TOP_DB=$(ECO_TOP)/final.o
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
   FLAT_TOP_REPORTS=$(ECO_TOP)/reports FLAT_BUILD=$(ECO_CHECKS)/flat
 
-eco-checks:
+# eco-checks-files reads only the final files; nested-drc also reads the
+# markers of the ECO's full sign-off run (eco-signoff)
+.PHONY: eco-checks-files eco-nested-drc eco-selftests eco-checksums
+
+eco-checks: eco-checks-files eco-nested-drc
+
+eco-checks-files:
 	mkdir -p $(ECO_CHECKS)/own
 	$(MAKE) -k -j 4 $(ECO_FINAL) final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells chain-entry
+
+eco-nested-drc: | eco-checks-files
 	$(MAKE) $(ECO_FINAL) nested-drc
 
-eco-handoff:
-	$(MAKE) handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_RUN=$(SIGNOFF_RUN)
+# The ECO changes no bump, so its top folder takes the start's bump map for
+# the hand-off
+ECO_HANDOFF = HANDOFF_TOP=$(ECO_TOP) HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+$(ECO_TOP)/bumps.csv: $(TOP_BUILD)/bumps.csv
+	cp $< $@
+
+eco-handoff: $(ECO_TOP)/bumps.csv
+	$(MAKE) handoff $(ECO_HANDOFF) HANDOFF_RUN=$(SIGNOFF_RUN)
+
+# Every own check's self-test on bad copies of the ECO's files, and the
+# frozen-RTL bench check's on the patched RTL's run
+eco-selftests: $(ECO_TOP)/bumps.csv
+	mkdir -p $(ECO_CHECKS)/own
+	$(MAKE) -k -j 4 $(ECO_FINAL) $(ECO_HANDOFF) $(SELFTESTS) eco-bench-frozen-selftest
+
+# Checksums of the ECO's netlists, plan, final DEF and GDS
+eco-checksums: $(ECO_TOP)/final.gds
+	{ echo "# SHA-256 of the ECO's files, written by make eco-checksums"; \
+	  sha256sum $(ECO_TOP)/synth.v $(ECO_TOP)/plan.tcl $(ECO_TOP)/final.v $(ECO_TOP)/final.def $(ECO_TOP)/final.gds; \
+	} > $(ECO_BUILD)/checksums.txt
+	cat $(ECO_BUILD)/checksums.txt
 
 # The ECO's bench on the frozen RTL: each case of +test=races must fail
 # there. The sum read case stops at the partition's own assertion that no bus
@@ -194,3 +222,24 @@ release-1.2-base:
 	$(MAKE) -k -j 4 part-signoff-release top-gds top-bumps || status=1; \
 	$(MAKE) checksums || status=1; \
 	exit $$status
+
+# The second target of release 1.2, in the same clone after release-1.2-base:
+# the ECO to its GDS, its bench on the frozen RTL, its sign-off with --record
+# beside the own checks on its files, then --release, nested-drc, the
+# hand-off views and every self-test. -k and the kept status let every step
+# run when one fails.
+.PHONY: release-1.2-eco release-1.2
+
+release-1.2-eco:
+	$(MAKE) eco-gds
+	status=0; \
+	$(MAKE) eco-checksums || status=1; \
+	$(MAKE) -k -j 3 eco-signoff eco-checks-files eco-bench-frozen || status=1; \
+	$(MAKE) eco-release || status=1; \
+	$(MAKE) eco-nested-drc || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-selftests ECO_PATCHED_RACES=build/signoff/bpa_top_eco1_full/bench/run.test=races.log || status=1; \
+	exit $$status
+
+release-1.2:
+	status=0; $(MAKE) release-1.2-base || status=1; $(MAKE) release-1.2-eco || status=1; exit $$status

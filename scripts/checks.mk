@@ -186,7 +186,7 @@ chain-entry:
 
 chain-entry-selftest: | $(CHECKS_BUILD)
 	sed 's/^from = \["u_part\*\.scan_out".*\]$$/from = ["*"]/' \
-	  signoff/bpa_top.toml > $(CHECKS_BUILD)/chain_entry_bad.toml
+	  $(CHAIN_ENTRY_CONFIG) > $(CHECKS_BUILD)/chain_entry_bad.toml
 	grep -qx 'from = \["\*"\]' $(CHECKS_BUILD)/chain_entry_bad.toml \
 	  || { echo "selftest: no bad entry was written"; exit 1; }
 	! $(CHAIN_ENTRY_CHECK) $(CHECKS_BUILD)/chain_entry_bad.toml flow/top/chain_ends.txt \

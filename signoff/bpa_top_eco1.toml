@@ -13,13 +13,31 @@ gds = "build/eco1/top/final.gds"
 
 # Release 1.1's final top is the start. Outside the changed registers'
 # cones every cell keeps its master and place, the partitions among them,
-# and the M8 and M9 grid stays as it was. The gates that the take-over
-# removes are still to be listed under except (run record Functional ECO 1,
-# Open items); fill is not counted.
+# and the M8 and M9 grid stays as it was. except lists the gates that the
+# take-over removes (its report take_over_removed.txt), written by
+# eco/frozen_except.py; fill is not counted.
 [frozen]
 start = "build/bpa_top/final.odb"
 keep = ["ports", "pins", "outline", "placement"]
 layers = ["M8", "M9"]
+# except: begin (written by eco/frozen_except.py from the take-over's removed gates)
+except = [
+  "_24240_", "_24241_", "_24242_", "_24244_", "_24245_", "_24529_",
+  "_24530_", "_24944_", "_24945_", "_24946_", "_24947_", "_24948_",
+  "_24949_", "_24950_", "_24951_", "_24952_", "_24953_", "_24954_",
+  "_24955_", "_24956_", "_30023_", "_30024_", "_30025_", "_30026_",
+  "_30027_", "_30061_", "_30062_", "_30315_", "_30317_", "_30318_",
+  "_30319_", "_30320_", "_30321_", "_30348_", "_30349_", "_30350_",
+  "_30351_", "_30358_", "_30359_", "_30360_", "_30361_", "_30367_",
+  "_30368_", "_30369_", "_30370_", "_30371_", "_30374_", "_30375_",
+  "_30376_", "_30382_", "_30390_", "_30391_", "_30392_", "_30393_",
+  "_30395_", "_30396_", "_30397_", "_30398_", "_30405_", "_30406_",
+  "_30407_", "_30411_", "_30412_", "_30413_", "_30414_", "_30415_",
+  "_30693_", "_30694_", "_30695_", "_30696_", "_30697_", "_30698_",
+  "_30699_", "_30700_", "_30783_", "_30784_", "_30785_", "_30786_",
+  "_30787_",
+]
+# except: end
 reason = "functional ECO 1 (fix plan of the same name): the changed registers' cones are taken over from the patched RTL's synthesis, their dead gates removed and the new cells placed with every other cell locked"
 
 [[mode]]
