@@ -83,8 +83,20 @@ ECO_ENV = $(TOP_ENV) TOP_DIR=$(ECO_TOP) ECO_DIR=$(ECO_TOP) ECO_START=$(TOP_BUILD
 
 $(ECO_TOP)/take_over.odb: $(ECO_TOP)/plan.tcl eco/take_over.tcl flow/top/eco_cells.tcl
 	$(need_views)
-	$(ECO_ENV) $(TOP_ROUTE_OPENROAD) eco/take_over.tcl > $(ECO_TOP)/logs/take_over.log 2>&1 \
-	  || { tail -40 $(ECO_TOP)/logs/take_over.log; exit 1; }
+	rm -f $(ECO_TOP)/reports/take_over_access_pins.txt $(ECO_TOP)/reports/take_over_attempts.txt
+	for attempt in 1 2 3; do \
+	  rm -f $(ECO_TOP)/reports/take_over_drc.rpt*; \
+	  if $(ECO_ENV) $(TOP_ROUTE_OPENROAD) eco/take_over.tcl > $(ECO_TOP)/logs/take_over.log 2>&1; then \
+	    echo "take-over attempt $$attempt: finished" | tee -a $(ECO_TOP)/reports/take_over_attempts.txt; break; \
+	  fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_TOP)/logs/take_over.log | head -1); \
+	  cp $(ECO_TOP)/logs/take_over.log $(ECO_TOP)/logs/take_over_attempt$$attempt.log; \
+	  test -n "$$pin" || { echo "take-over attempt $$attempt: failed" >> $(ECO_TOP)/reports/take_over_attempts.txt; \
+	    tail -40 $(ECO_TOP)/logs/take_over.log; exit 1; }; \
+	  echo "take-over attempt $$attempt: stopped on DRT-1231 at $$pin" | tee -a $(ECO_TOP)/reports/take_over_attempts.txt; \
+	  echo "$$pin" >> $(ECO_TOP)/reports/take_over_access_pins.txt; \
+	  test $$attempt -lt 3 || { tail -40 $(ECO_TOP)/logs/take_over.log; exit 1; }; \
+	done
 
 # One round of the top's closure ECO (flow/top/eco.tcl) on the take-over's
 # routed database, to 2 ps, for what the route leaves of the new cones:
@@ -98,9 +110,10 @@ $(ECO_TOP)/repair.odb: $(ECO_TOP)/take_over.odb $(ECO_SCRIPTS)
 	$(ECO_ENV) ECO_SOURCE=take_over ECO_NAME=repair ECO_MARGIN=2 $(TOP_ROUTE_OPENROAD) flow/top/eco.tcl \
 	  > $(ECO_TOP)/logs/repair.log 2>&1 || { tail -40 $(ECO_TOP)/logs/repair.log; exit 1; }
 
-# The final stage reads the repair round's database, or with ECO_REPAIR=0
-# the take-over's
-ECO_REPAIR ?= 1
+# The final stage reads the take-over's database, whose two repairs of the
+# new cones (on placement and on global-route parasitics) meet timing, or
+# with ECO_REPAIR=1 the repair round's
+ECO_REPAIR ?= 0
 ECO_FINAL_SOURCE = $(ECO_TOP)/$(if $(filter 1,$(ECO_REPAIR)),repair,take_over).odb
 
 # Fill, final files and parasitics, and the GDS, by the top's own scripts
