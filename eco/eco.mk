@@ -256,3 +256,13 @@ release-1.2-eco:
 
 release-1.2:
 	status=0; $(MAKE) release-1.2-base || status=1; $(MAKE) release-1.2-eco || status=1; exit $$status
+
+# Layout picture of the ECO's final top, as committed in runs/images, drawn
+# as the release's picture is
+.PHONY: eco-image
+
+eco-image: $(ECO_TOP)/final.odb flow/top/image.py
+	$(PYTHON_EXE) flow/top/image.py $(ECO_TOP)/final.def runs/images/eco1_route.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PART_VIEWS)/bpa_part.lef

@@ -4,10 +4,11 @@ Functional ECO 1
 Functional ECO 1 changes five outcomes of the top that release 1.1's frozen
 RTL gives (document "Functional ECO 1: fix plan") on release 1.1's routed
 top, without a new implementation. This record covers the ECO's build and
-its first sign-off run, made in the working checkout's build folder on
-28 December with the ECO's scripts as committed in c49b14a (the run started
-before their last comment edits). It is not release 1.2's run: that run, from a clean clone with
-an empty build folder, is still to be made, and nothing here stands for it.
+its trial runs in the working checkout's build folder: the first plan's
+run on 28 December with the ECO's scripts as committed in c49b14a (the run
+started before their last comment edits), and the second plan's runs on 28
+and 29 December (section Second plan). None of them is release 1.2's run,
+which is run record "Release 1.2", from a clean clone.
 
 The start database was release 1.1's own. Its partition and top folders
 were copied from the release run's build (clean clone at 57be181), and
@@ -184,8 +185,11 @@ VDD_BA on, and the two ping-pong SRAMs with it off),
 n-wells, none without a tap), ``sim-scan`` (SCAN PASS, 10 chains, 2,253
 shift cycles) and ``chain-entry``. Hand-off views were not built from it.
 
-Open items
-----------
+Open items of the first run
+--------------------------
+
+These were the first run's open items; the second plan and the take-over's
+changes below answer each of them.
 
 - **Setup is missed by 74.2 ps at SS** in func and baoff. The comb path
   from the readout's start decision into the bus master is the cause, and
@@ -209,3 +213,82 @@ Open items
 - **Not run on the ECO's files**: drc, lvs, gatesim, power, ir and the
   rest of the sign-off, ``--release``, flat timing, nested-drc, the
   self-tests and the hand-off views. Release 1.2's run is not made.
+
+Second plan
+-----------
+
+The second plan (commit 12deea5; the fix plan's section 2 and the fifth
+fix) refuses a sum read in the bus master's first PREP cycle on
+``frame_active`` and holds ``half_busy`` until ``frame_done``, so the
+readout's start decision and the 60 registers that it loads keep their
+logic. The bench on the patch passed 17 of 17 runs with coverage and mutants,
+and the plan took 25 endpoints (``u_command`` 10, ``u_pb_master`` 9,
+``half_busy`` 2, the half status 4) with 134 new cells. Five runs of the
+take-over followed in the working checkout, each read before the next:
+
+1. Scripts of 12deea5. The placed repair read +4.0 ps, but sign-off
+   (--record, build/signoff/bpa_top_eco1_full at the time) read setup
+   -56.5 ps at SS in func and baoff, three pins over the 320 ps slew limit
+   (``eco1_25162/A1``, 0.394 ns) and 13,441 nets routed again. The frozen
+   check, equiv, rtl, gatesim, bench, routing and the rest passed, apart
+   from the pending rows that no longer failed. The slow path ran from
+   ``u_pb_master.channel[0]`` through a new OAI21 placed 88 um from its
+   only load: each new cell stood at the mean of every pin on its nets, and
+   far loads of a shared input pulled it. The nets: the detailed route's
+   first iteration started from 10,976 violations, and the database it
+   read had no wire on any net. ``global_route -end_incremental`` after the
+   router's ``pin_access`` inside the incremental window destroyed all
+   25,705 nets' wires (shown on release 1.1's final database: with
+   ``pin_access`` in the window no net kept its wires, without it all but
+   the one destroyed did), and the route drew every net anew; 14,013 came
+   out different.
+2. New cells placed at the mean of their inputs' drivers and their output's
+   loads, the window closed before ``pin_access``. The route started from
+   1,138 violations and ended clean in 8 min, but the final report read
+   -273.3 ps at SS: the incremental global route gave the same new net 205
+   um of wire for 78 um of pin spread, and placement parasitics had read it
+   at its Steiner length. On global-route parasitics the placed database
+   read -286.6 ps, which the routed one confirmed.
+3. A second repair of the new cones on global-route parasitics, in a second
+   incremental window (setup -286.6 to +44.2 ps there; hold is not repaired
+   on that estimate, whose clock nets read short). Its route ended clean,
+   and the final report read +0.6 ps at SS on old clk_cfg paths from
+   ``u_command.lock[2]`` into the register file: the register, whose D the
+   plan changes, took two new loads, and the repair may touch neither it
+   nor its old loads. The frozen check gave 426 nets routed again and 247
+   cells changed.
+4. Every register output with a new load now gives it a buffer (65 nets in
+   all, against 8 with four or more new loads). The route stopped in its
+   fourth iteration with DRT-1231 on ``u_command.irq_event[2]/D``, an old
+   net beside new cells, as the top's closure ECO has met before.
+5. The take-over now retries as the top's ECO does: the pin's net loses its
+   wires in the next attempt. The second attempt (run by hand with the
+   first attempt's pin file, as the make recipe's retry does) ended clean.
+
+The fifth run's lines::
+
+    take_over: 134 cells added, 25 endpoints moved
+    take_over: 79 dead gates removed
+    take_over: 65 reused nets buffered for their new loads
+    take_over: placed, setup -1.0 ps at SS on placement parasitics
+    take_over: repaired, setup 4.0 ps, hold -6.6 ps on placement parasitics
+    take_over: globally routed, setup 17.9 ps at SS on global-route parasitics
+    take_over: design repair stopped: RSZ-3006
+    take_over: repaired, setup 37.2 ps, hold -34.9 ps on global-route parasitics
+    take_over: 12 nets edited by the second repair, 0 lose their wires
+    take_over: 1 nets of pins without an access point in an earlier attempt
+    take_over: 343 nets edited, 0 pins without an access point, 141 nets lose their wires
+    take_over: 25485 nets keep their wires
+
+``repair_design`` stops on a net with held loads (RSZ-3006, here
+``_00231_``) in both repairs and leaves the rest of its pass undone; no pin
+was over the slew or capacitance limit after the repairs, and sign-off's
+electrical check passed. Its sign-off (``make eco-signoff``, working
+checkout at 1b05419, build/signoff/bpa_top_eco1_full): SIGNOFF OPEN with 28
+checks passing and only drc (M4.W.3, 9,412 markers) and lvs (996 wells)
+open on the two 'tool:' rows; frozen passes with 206 cells added, 79
+removed, none resized or moved and 456 nets routed again; setup +11.5 ps at
+SS in func and baoff, hold +4.5 ps at FF (shift +3.5 ps); equiv, rtl,
+gatesim and levels pass. Release 1.2's clean run repeats this stage and is
+the run of record.
+
