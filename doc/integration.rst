@@ -9,6 +9,36 @@ interface specification, and the function behind them is in the
 specification. These notes give what the chip needs to place, supply, clock,
 constrain and test the macro.
 
+Release 1.2: what changed
+-------------------------
+
+Release 1.2 (run record Release 1.2) is release 1.1 with functional ECO 1 on
+its routed top. For the chip:
+
+- **Behaviour.** Five outcomes at the AXI and TAP ports change, each stated
+  with its revision in the interface specification (section Where requests
+  meet) and the specification: a TAP BIST start is dropped while a command
+  or a mask or sum access waits, and an access or an arm in the cycle after
+  a taken TAP start is refused with SLVERR; a sum read taken in the cycle
+  its channel's readout starts is refused with SLVERR, one cycle later than
+  a refusal at acceptance; a frame that sees a loss of VDD_BA before its
+  trailer ends with status 2; a frame never starts into a half in the cycle
+  after the frame there closed. Software that retries a refused TAP start
+  or a refused sum read needs nothing new.
+- **Views.** The top's netlist, SPEF, GDS, abstract, Liberty and SDC come
+  from the ECO's files, so the chip takes all of the top's views again;
+  ``make eco-handoff`` writes them into build/eco1/handoff/ with the same
+  names and manifest as ``make handoff``. The partition's views are
+  release 1.1's, byte for byte.
+- **Unchanged:** die, outline, pins and their order, bumps, the M8 and M9
+  grid, the partitions, the UPF, clocks, port budgets, modes, scan chains
+  (lengths and ends), MBIST and the power sequence. The top's cells outside
+  the ECO's cones keep their masters and places (sign-off's frozen check).
+- **Timing and power:** setup +11.5 ps at SS, hold +4.5 ps at FF in func
+  and baoff and +3.5 ps in shift (release 1.1: +13.5, +4.1 and +4.1); IR
+  drop and power as in release 1.1 (1.83% worst, 161.3 mW).
+- **Not signed off** as in release 1.1: the top's drc and lvs rows below.
+
 Views
 -----
 
@@ -366,6 +396,12 @@ written again before the next run.
 
 Not signed off
 --------------
+
+Release 1.2's top (run record Release 1.2, signoff/bpa_top_eco1.toml) is
+SIGNOFF OPEN on the same two rows as release 1.1's below, with the same
+figures (9,412 M4.W.3 markers, 996 wells), and ``--release`` fails on
+them alone; every other check passes. The rest of this section is
+release 1.1's and holds for release 1.2.
 
 Release 1.1 (``make release`` at 57be181 from a clean clone in another
 folder, run record Release 1.1; its files are byte for byte those of the

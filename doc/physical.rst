@@ -1388,3 +1388,35 @@ levels' synthesized netlists, placed DEFs (written from the placement
 stage's database), final netlists, final DEFs and GDS, and of the
 partition's views, to ``build/checksums.txt``. A release's run record lists
 them (run record Release 1.1, Builds in two folders).
+
+Functional ECO on the routed top
+--------------------------------
+
+Release 1.2 changes the top's function on release 1.1's routed database
+(``eco/take_over.tcl``, run records Functional ECO 1 and Release 1.2),
+with every old cell left where it is, on its master:
+
+- The new cells stand at the mean of their inputs' drivers and their
+  output's loads, in five passes so that a chain of new cells follows its
+  ends, and are legalized with every other cell locked and two sites of
+  padding. Fill is taken out only around them. Counting every pin of every
+  net pulled one gate 88 um towards the far loads of a shared input.
+- An old register output with a new load, and an old net with four or more,
+  gives its new loads a buffer of their own, so that the old paths see one
+  load more. Two new gates straight on ``u_command.lock[2]`` took 13 ps
+  from old clk_cfg paths that no repair of new cells can reach.
+- The new cones are repaired twice with every old cell and net held: on
+  placement parasitics, then on global-route parasitics in a second
+  incremental window. The global route can detour through the spine (205
+  um for 78 um of pin spread), which only the second estimate sees; that
+  estimate reads the clock nets short, so hold is repaired only in the
+  first.
+- The incremental global route closes before the router's ``pin_access``
+  runs. With ``pin_access`` inside the window, ``-end_incremental`` took
+  every net as changed and destroyed all 25,705 nets' wires. Closed in
+  order, only the edited nets lose their wires, the detailed route's first
+  three passes route only those, and the ECO routed 456 nets again.
+- A pin that the router finds without an access point (DRT-1231) on a net
+  that kept its wires stops the route; the make recipe then runs the stage
+  again with that net routed too, up to three times, as the top's closure
+  ECO does.

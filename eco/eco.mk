@@ -153,13 +153,17 @@ ECO_FINAL = FINAL_TOP_NETLIST=$(ECO_TOP)/final.v FINAL_TOP_DB=$(ECO_TOP)/final.o
 # markers of the ECO's full sign-off run (eco-signoff)
 .PHONY: eco-checks-files eco-nested-drc eco-selftests eco-checksums
 
-eco-checks: eco-checks-files eco-nested-drc
+eco-checks:
+	$(MAKE) eco-checks-files
+	$(MAKE) eco-nested-drc
 
 eco-checks-files:
 	mkdir -p $(ECO_CHECKS)/own
 	$(MAKE) -k -j 4 $(ECO_FINAL) final-checks flat-timing sim-scan sim-mbist sim-poweroff-netlist wells chain-entry
 
-eco-nested-drc: | eco-checks-files
+# Release 1.2's run had eco-checks-files as an order-only prerequisite here,
+# which ran every file check a second time before nested-drc
+eco-nested-drc:
 	$(MAKE) $(ECO_FINAL) nested-drc
 
 # The ECO changes no bump, so its top folder takes the start's bump map for

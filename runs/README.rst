@@ -473,3 +473,25 @@ was not measured in that run.
      - 2
      - 3,244.1
      - eco-1
+   * - ECO 1 plan 2 run 1
+     - bpa_top
+     - functional ECO, second plan, routed (every net's wires lost before the route)
+     - -
+     - -56.5
+     - -590
+     - -
+     - -
+     - 0
+     - -
+     - eco-1
+   * - 1.2
+     - bpa_top
+     - release 1.2: functional ECO 1 on release 1.1's top, take-over with two repairs, route, GDS, sign-off (OPEN: 'tool:' rows only) and ``--release``
+     - 24,875
+     - +11.5
+     - 0
+     - +29.9 (+4.5 FF)
+     - -
+     - 0
+     - 3,249.6
+     - release-1.2

@@ -26,3 +26,18 @@ bpa_top,setup_slack_ns,0.013506
 bpa_top,synth_cells,19017
 bpa_top,timed_endpoints,25233
 bpa_top,wire_length_um,289500
+bpa_top_eco1,bench_readout_cycles_per_bin,0.8147
+bpa_top_eco1,cell_area_um2,3249.63
+bpa_top_eco1,cells_changed,285
+bpa_top_eco1,core_area_um2,67239.6
+bpa_top_eco1,die_area_um2,67259.4
+bpa_top_eco1,excepted_endpoints,248
+bpa_top_eco1,exceptions,20
+bpa_top_eco1,hold_slack_ns,0.003493
+bpa_top_eco1,max_delays_ns,32.1813
+bpa_top_eco1,period_ns,0.8889
+bpa_top_eco1,power_mw,161.336
+bpa_top_eco1,setup_slack_ns,0.011514
+bpa_top_eco1,synth_cells,19082
+bpa_top_eco1,timed_endpoints,25233
+bpa_top_eco1,wire_length_um,292658

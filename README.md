@@ -10,13 +10,15 @@ VDD_BA. The top (`bpa_top`, on VDD_AON) holds the AXI4-Lite registers, the
 power sequencer and clamps, the readout that turns sums into dB, the
 ping-pong buffer behind a 64-bit AXI4-Stream port, memory BIST and a TAP.
 
-![Top after detailed routing](runs/images/bpa_top_route.png)
+![Top after functional ECO 1](runs/images/eco1_route.png)
 
-The picture is the whole block from release 1.1's run (57be181), after its
-second ECO round: the spine with the top's logic and the two ping-pong SRAMs along the
-north edge, and the four partitions below it, drawn as their abstracts, with
-the three routing channels between them and the south pins' M7 wires
-crossing them. The top after its clock tree is in
+The picture is the whole block from release 1.2's run (functional ECO 1 on
+release 1.1's routed top, commit 1b05419): the spine with the top's logic
+and the two ping-pong SRAMs along the north edge, and the four partitions
+below it, drawn as their abstracts, with the three routing channels between
+them and the south pins' M7 wires crossing them. The ECO's 206 new cells lie
+in the spine and are not told apart at this scale; release 1.1's own
+picture is runs/images/bpa_top_route.png. The top after its clock tree is in
 runs/images/bpa_top_cts.png (T8), and the partition's own placement in
 runs/images/bpa_part_place.png.
 
@@ -24,41 +26,58 @@ The project needs the machine's `signoff` command, which judges every level
 and which the project does not ship. Only its SIGNOFF PASS counts as signed
 off.
 
-## Functional ECO 1 (release 1.2, not yet made)
+## Release 1.2: functional ECO 1
 
-Release 1.1 below is still the block's hand-off. Functional ECO 1 changes
-five outcomes of the top's frozen RTL as an ECO on release 1.1's routed top
-(document "Functional ECO 1: fix plan", reviewed in the
-design review's rows ECO-R1 to ECO-R11 and ECO-T1): a TAP BIST start is
-dropped while an AXI command or mask or sum access waits, the cycle after a
-BIST start refuses arms and bus accesses, a sum read in the cycle its
-channel's readout starts is refused, a frame that sees a loss of VDD_BA
-before its trailer ends with status 2, and no frame starts into a half in
-the cycle after the frame there closed. The specification and the interface
-document state each new outcome with its revision.
+**Release 1.2 is the block's hand-off.** It is release 1.1 with functional
+ECO 1 (document "Functional ECO 1: fix plan", reviewed in the design
+review's rows ECO-R1 to ECO-R11 and ECO-T1), made as an ECO on release
+1.1's routed top. Five outcomes of the top change: a TAP BIST start is
+dropped while an AXI command or a mask or sum access waits, the cycle after
+a BIST start refuses arms and bus accesses, a sum read taken in the cycle
+its channel's readout starts is refused with SLVERR, a frame that sees a
+loss of VDD_BA before its trailer ends with status 2, and no frame starts
+into a half in the cycle after the frame there closed. The specification and
+the interface document state each new outcome with its revision; the
+integration notes say what changed for the chip.
 
-- **Tests:** the ECO's bench (eco/tb.patch, run `+test=races`) sweeps each
-  race cycle by cycle. On the frozen RTL every one of its five cases fails
-  (`make eco-bench-frozen`, in CI with its self-test); on the patched RTL
-  the bench passes 17 of 17 with coverage and mutants (CI).
-- **Build:** eco/ holds the RTL and bench patches, applied to a copy by
-  `make eco-src`. `make eco-synth eco-plan eco-take-over eco-gds` synthesizes
-  the patched RTL with the frozen settings, plans the changed registers'
-  cones (equivalences proved with z3), edits release 1.1's final database,
-  places and routes the change and writes the final files. The frozen RTL,
-  bench, model and flow are untouched, so `make` still builds release 1.1.
-- **First run, in the working checkout with the stage of commit c49b14a
-  (run record "Functional ECO 1"):**
-  the final netlist is proved equal to the patched RTL (equiv and rtl
-  pass), and no start cell moved or changed master, but **setup is missed
-  by 74.2 ps at SS** on the new path from the readout's start decision into
-  the bus master, two M6 shorts are left, and the ECO's size aims are missed
-  (472 cells added and 407 removed, aim under 400 in all; 14,897 nets routed
-  again, aim under 1,500). The fix of the sum read is to be changed to one
-  without that path before release 1.2's run.
+Its run of record is one clean clone in a folder other than the working
+checkout, with an empty build folder and no step by hand, made as two make
+targets because it did not fit one session (run record "Release 1.2"):
+`make release-1.2-base` at 0067196 rebuilt release 1.1 and `make
+release-1.2-eco` at 1b05419 applied and signed off the ECO.
+
+- **Release 1.1 rebuilds byte for byte:** all fourteen checksums of the
+  first target equal release 1.1's, and its partition is SIGNOFF PASS with
+  `--record` (28 checks) and `--release` (29). The ECO changes no
+  partition.
+- **The top is SIGNOFF OPEN, not signed off:** 28 checks pass with
+  `--record`, frozen, equiv, rtl, gatesim and levels among them, and only
+  drc and lvs are open, on the two 'tool:' rows below.
+  `--release` gives SIGNOFF FAIL with 29 checks passing and only drc and
+  lvs failing, since a release run takes nothing as open.
+- **The ECO's aims are met:** 206 cells added, 79 removed, none resized or
+  moved (285 changed, aim under 400), 456 nets routed again (aim under
+  1,500); setup +11.5 ps at SS and hold +4.5 ps at FF in func and baoff,
+  +3.5 ps in shift (aims +5 and +3 ps); IR 1.83 / 1.60 / 1.42%, SLVT 5.07%
+  of the top, clamps, scan, MBIST and power-off as before.
+- **Each finding's test** (eco/tb.patch, run `+test=races`) fails on the
+  frozen RTL (`make eco-bench-frozen`) and passes on the patch (sign-off
+  bench, 17 of 17 runs).
+- All own checks and netlist simulations pass on the ECO's files (flat
+  timing met: setup +9.7 ps inside `u_part3`, hold +3.5 ps), `make
+  eco-handoff` built every view from them, and all nine self-tests pass
+  inside the run (run record, sections Own checks and Misses).
+
+The frozen RTL, bench, model and flow are unchanged: `make` still builds
+release 1.1. eco/ holds the RTL and bench patches and the ECO's stages;
+signoff/bpa_top_eco1.toml is the ECO's sign-off configuration, with the
+top's locked limits and a [frozen] table against release 1.1's final top.
+The trial runs that led to the ECO's scripts are in run record "Functional
+ECO 1".
 
 ## Release 1.1
 
+Release 1.1 was the hand-off before release 1.2, whose start it is.
 **Release 1.1 is the run of `make release` at commit 57be181**, in a clean
 clone in a folder other than the working checkout, with an empty build
 folder and no step by hand (run record "Release 1.1", 3 h 47 min). It built
@@ -133,13 +152,21 @@ signoff 1.6d, with the same result:
 
 ## Targets and results
 
-Figures come from the run named beside them, at the commit given. "Release"
-is release 1.1's run of `make release` at 57be181 (run record "Release
-1.1"), whose files are byte for byte those of the release run at f78080d.
-Runs are described in runs/.
+Figures come from the run named beside them, at the commit given. "1.2"
+is release 1.2's run (run record "Release 1.2": the clean clone's two
+targets, the ECO's at 1b05419), which changes only the top; its rows come
+first. "Release" is release 1.1's run of `make release` at 57be181 (run
+record "Release 1.1"), whose files are byte for byte those of the release
+run at f78080d and of release 1.2's first target. Runs are described in
+runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
+| top sign-off, release 1.2 | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (frozen, equiv, rtl, gatesim and levels among them); only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) are open, on the two 'tool:' rows; `--release` SIGNOFF FAIL, 29 checks pass, only drc and lvs fail | 1.2, 1b05419 |
+| top setup at SS, release 1.2 | 888.9 ps; ECO aim +5 ps | +11.5 ps func and baoff (TT +155.2, FF +227.9), shift +640.7; flat timing +9.7 ps inside `u_part3` | 1.2, 1b05419 |
+| top hold, release 1.2 | 8 ps uncertainty; ECO aim +3 ps | +4.5 ps FF func and baoff, +3.5 ps FF shift; flat timing +4.5 and +3.5 ps | 1.2, 1b05419 |
+| ECO size, release 1.2 | under 400 cells changed, under 1,500 nets routed again (project's aims) | 206 added, 79 removed, 0 resized or moved; 456 nets routed again | 1.2, 1b05419 |
+| top IR, cells, power, release 1.2 | 2.1% | 1.83 / 1.60 / 1.42% (VDD_AON, VSS, VDD_BA); 24,875 cells, 3,249.6 um2; 161.3 mW | 1.2, 1b05419 |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | release, 57be181 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) are open, on the two 'tool:' rows; `--release` SIGNOFF FAIL, 28 checks pass, only drc and lvs fail | release, 57be181 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | release, 57be181 (as run E) |
@@ -193,8 +220,9 @@ Debian package z3).
 | `make chain-entry` | the sign-off's crossing entry for `scan_out` names exactly the top's chain ends of flow/top/chain_ends.txt (in CI) |
 | `make final-checks-selftest`, `make sim-scan-selftest`, `make nested-drc-selftest`, `make wells-selftest`, `make sim-mbist-selftest`, `make sim-poweroff-selftest`, `make handoff-selftest`, `make chain-entry-selftest` | each own check on a bad input, where it must fail |
 | `make eco-src`, `make eco-bench-frozen` | the ECO's patched copy of the RTL, bench and model in build/eco1/src; the ECO's bench on the frozen RTL, where each case of `+test=races` must fail |
-| `make eco-synth`, `make eco-plan`, `make eco-take-over`, `make eco-gds` | the ECO: synthesis of the patched RTL, the take-over plan, the edit, placement and route on release 1.1's final top, and final files and GDS (`ECO_REPAIR=0` skips the repair round of the top's closure ECO) |
-| `make eco-signoff`, `make eco-checks`, `make eco-handoff` | the sign-off of signoff/bpa_top_eco1.toml, the own checks and netlist simulations, and the hand-off views, on the ECO's files |
+| `make eco-synth`, `make eco-plan`, `make eco-take-over`, `make eco-gds` | the ECO: synthesis of the patched RTL, the take-over plan, the edit on release 1.1's final top (new cells placed with every other cell locked, two repairs of the new cones alone, on placement and on global-route parasitics, and an incremental route, retried on a pin that the router finds without an access point), and final files and GDS (`ECO_REPAIR=1` adds a repair round of the top's closure ECO, not used in release 1.2) |
+| `make eco-signoff`, `make eco-release`, `make eco-checks`, `make eco-handoff`, `make eco-selftests`, `make eco-checksums`, `make eco-image` | on the ECO's files: the sign-off of signoff/bpa_top_eco1.toml with `--record` and with `--release`, the own checks and netlist simulations, the hand-off views, every self-test, the checksums and the layout picture |
+| `make release-1.2-base`, `make release-1.2-eco`, `make release-1.2` | release 1.2 in one clone: release 1.1 rebuilt with its checksums, then the ECO to its files, sign-off and checks |
 | `make checksums` | SHA-256 of both levels' synthesized netlists, placed and final DEFs, final netlists and GDS, and of the partition's views, into build/checksums.txt |
 | `make signoff` | every level to GDS, the checksums, the sign-off command at each with its figures recorded, the own checks and netlist simulations, the hand-off views, and every self-test |
 | `make release` | `make signoff`, with `signoff run --release` at each level after its first run |
