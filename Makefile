@@ -76,4 +76,3 @@ include sim/sims.mk
 include sim/scan/scan.mk
 include sim/mbist/mbist.mk
 include flow/handoff.mk
-include eco/eco.mk

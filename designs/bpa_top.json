@@ -98,7 +98,8 @@
    "+test=resets",
    "+test=transfers",
    "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+140",
-   "+test=reset_together +verilator+rand+reset+2 +verilator+seed+231"
+   "+test=reset_together +verilator+rand+reset+2 +verilator+seed+231",
+   "+test=races"
   ]
  },
  "spec": "doc/specification.rst",

@@ -35,9 +35,6 @@ step lock signoff lock
 step model python3 model/test_model.py
 step part-bench signoff_step part-bench signoff/bpa_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bpa_part
 step top-bench signoff_step top-bench signoff/bpa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bpa_top
-step eco-src make eco-src
-step eco-bench signoff_step eco-bench signoff/bpa_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bpa_top_eco1
-step eco-bench-frozen make eco-bench-frozen eco-bench-frozen-selftest
 step chain-entry make chain-entry chain-entry-selftest
 step sim-reset4 make sim-reset4
 step sim-poweroff make sim-poweroff

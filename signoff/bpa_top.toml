@@ -53,11 +53,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# Peak workload of the top bench. Each rail is fed only at the M9 straps
-# under its own bumps, three points a strap (the bump's y and 6 um either
-# side), as written by the top flow's bump script from the bump map.
+# Power over the workload run's peak phase alone: four channels capturing
+# one-sample bins at the full sample rate while the readout streams. Each
+# rail is fed only at the M9 straps under its own bumps, three points a
+# strap (the bump's y and 6 um either side), as written by the top flow's
+# bump script from the bump map.
 [power]
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [power.sources]
 VDD_AON = [

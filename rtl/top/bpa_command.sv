@@ -3,7 +3,9 @@
 // cycles later, so the partition clock runs two cycles ahead of it and the
 // pulse reaches the partition after the AXI write response. A channel is
 // locked from its arming until it is seen IDLE again with no command or frame
-// of its own still on the way.
+// of its own still on the way. A TAP BIST start is taken only while no
+// request from the register file is at clk_core, and an arm in the cycle
+// after any BIST start is refused as one during BIST.
 module bpa_command (
   input  logic            clk,
   input  logic            rst_n,
@@ -90,7 +92,8 @@ module bpa_command (
   end
 
   assign any_locked = (lock != 4'b0000);
-  assign arm_refused = lock[core_chan] || (seq_state != SEQ_ON) || bist_busy;
+  // bist_start is high in the one cycle between a start and BIST's busy flag
+  assign arm_refused = lock[core_chan] || (seq_state != SEQ_ON) || bist_busy || bist_start;
   assign bist_allowed = (channel_idle == 4'b1111) && !any_locked && !readout_busy && !stream_busy && !bist_busy && !bist_start;
 
   // Command execution and response
@@ -155,7 +158,9 @@ module bpa_command (
             bist_include <= (seq_state == SEQ_ON);
           end
         endcase
-      end else if (tap_bist_start && bist_allowed) begin
+      end else if (tap_bist_start && bist_allowed && !core_req) begin
+        // A TAP start is dropped while a command or a partition access from
+        // the register file waits for its answer
         bist_start <= 1'b1;
         bist_include <= (seq_state == SEQ_ON);
       end

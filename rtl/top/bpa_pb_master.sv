@@ -2,6 +2,9 @@
 // is not ON, during BIST, or for a sum read of a channel under readout. An
 // accepted access turns its partition clock on two cycles before the request
 // and waits for the acknowledge, or answers SLVERR if the rail is lost first.
+// A sum access taken in the cycle that its channel's readout starts sees the
+// readout one cycle later, in its first PREP cycle, and is refused there,
+// before its request can meet the readout's reads.
 module bpa_pb_master (
   input  logic             clk,
   input  logic             rst_n,
@@ -86,7 +89,12 @@ module bpa_pb_master (
         end
         PREP: begin
           prep_count <= 1'b0;
-          if (!prep_count) begin
+          if (prep_count && pb_sum && frame_active[channel]) begin
+            state <= DONE;
+            ack <= 1'b1;
+            err <= 1'b1;
+            active <= '0;
+          end else if (!prep_count) begin
             state <= WAIT;
             pb_req <= 4'b0001 << channel;
           end

@@ -4,7 +4,12 @@
 // word. Every entry in the pipeline carries its half, so the next channel's
 // frame starts into the other half while the last bins of the previous one
 // are still on their way. The trailer fields stay in registers and the
-// stream sends them after the data words.
+// stream sends them after the data words. A half stays busy until its
+// frame's trailer fields are out (frame_done), the cycle in which the stream
+// marks it full, so no frame starts into it in between. A frame that sees
+// the sequencer leave ON and DRAIN before its trailer is recorded ends with
+// the power-loss status, since its last bins may have passed the clamps
+// after they closed.
 module bpa_readout (
   input  logic            clk,
   input  logic            rst_n,
@@ -161,8 +166,10 @@ module bpa_readout (
           bin <= bin + 10'd1;
         end
       endcase
-      if (close_valid) begin
-        half_busy[close_half] <= 1'b0;
+      // Released with the trailer fields, when the stream marks the half
+      // full, not with the last word's write a cycle before
+      if (frame_done) begin
+        half_busy[frame_half] <= 1'b0;
       end
     end
   end
@@ -176,6 +183,11 @@ module bpa_readout (
     end
     if (issue_close) begin
       half_status[!write_half] <= stop ? stop_status : 2'd0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (half_busy[h] && !seq_on && !seq_drain) begin
+        half_status[h] <= STATUS_LOSS;
+      end
     end
   end
 

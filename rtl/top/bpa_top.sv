@@ -228,12 +228,16 @@ module bpa_top (
     logic [STATUS_W-1:0] captured;
     logic                pass;
 
+    // A valid registered while the partition's clock is stopped is not
+    // passed on. The partition's own valid register holds its last value
+    // while the gate is closed, and a live valid right behind that stale one
+    // would be taken as an overrun at the first edge after the gate opens.
     bpa_sample_regs u_sample (
       .clk          (sample_clk),
       .rst_n        (part_rst_n[n]),
       .smp_i_in     (smp_i_pin[n]),
       .smp_q_in     (smp_q_pin[n]),
-      .smp_vld_in   (smp_vld_pin[n]),
+      .smp_vld_in   (smp_vld_pin[n] && part_clk_en[n]),
       .trig_ext_in  (trig_ext),
       .trig_slot_in (trig_slot),
       .smp_i        (sample_i[n]),
@@ -605,6 +609,7 @@ module bpa_top (
 
   // Commands and partition bus, clk_core
   logic        cmd_ack;
+  logic        cmd_ready;
   logic        cmd_err;
   logic        pb_ack_host;
   logic        pb_err_host;
@@ -626,7 +631,12 @@ module bpa_top (
   logic        tap_bist_start;
   logic [1:0]  pingpong_fail;
 
-  assign core_ack = cmd_ack || pb_ack_host;
+  // The register file takes no answer or ready at a clk_cfg edge at which
+  // the clk_core reset acts, since that edge clears the command and bus
+  // logic behind them. The request then stays and is carried out after the
+  // reset.
+  assign core_ack = (cmd_ack || pb_ack_host) && core_rst_n;
+  assign core_ready = cmd_ready && core_rst_n;
   assign core_err = cmd_err || pb_err_host;
   assign core_rdata = pb_rdata_host;
 
@@ -639,7 +649,7 @@ module bpa_top (
     .core_wdata       (core_wdata[2:0]),
     .ack              (cmd_ack),
     .err              (cmd_err),
-    .core_ready       (core_ready),
+    .core_ready       (cmd_ready),
     .seq_state        (seq_state),
     .good_sync        (good_sync),
     .st_state         (st_state),
@@ -682,7 +692,9 @@ module bpa_top (
     .rdata        (pb_rdata_host),
     .seq_on       (seq_on),
     .seq_powered  (seq_on || seq_drain),
-    .bist_busy    (bist_busy),
+    // An access in the cycle of a BIST start is refused as it is one cycle
+    // later
+    .bist_busy    (bist_busy || bist_start),
     .frame_active (frame_active),
     .pb_req       (pb_req),
     .pb_write     (pb_write),
