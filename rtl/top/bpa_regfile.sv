@@ -345,8 +345,10 @@ module bpa_regfile
             state <= READ_MUX;
           end
         end
+        // The status word is sampled at this edge, so a status read waits
+        // again if the clk_core reset has acted since it was ready
         READ_MUX: begin
-          state <= READ_SELECT;
+          state <= (dec_core_read && !core_ready) ? EXEC : READ_SELECT;
         end
         READ_SELECT: begin
           state <= DONE;
