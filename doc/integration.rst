@@ -349,7 +349,7 @@ Shift-IR and Shift-DR.
 instruction  opcode   data register
 ============ ======== ==========================================================
 IDCODE       0001     32 bits, 0x1B9A0001
-MBIST_CTRL   1000     1 bit, Update-DR with 1 starts a BIST run
+MBIST_CTRL   1000     1 bit, captures 0. Update-DR with 1 starts a BIST run
 MBIST_STATUS 1001     24 bits, BIST_STATUS bits [23:0]
 BYPASS       1111     1 bit
 ============ ======== ==========================================================

@@ -168,7 +168,9 @@ ignored. A write with ``axi_wstrb`` other than 1111 is refused with SLVERR and
 changes nothing. Unmapped addresses answer DECERR whatever the strobes, reads
 with data 0. Reserved bits read 0 and ignore writes. A write to a read-only
 register is ignored and answered OKAY, and a read of a write-only register
-returns 0. A PWR_TIMEOUT of 0 times out at once.
+returns 0. A PWR_TIMEOUT of 0 times out at once, after one cycle of
+``pwr_ba_req``. IRQ_STATUS records every event, and ``axi_irq`` is high while
+a bit is set in both IRQ_STATUS and IRQ_ENABLE, one clk_cfg cycle behind them.
 
 Global registers:
 
@@ -180,9 +182,11 @@ offset  name          access fields
 0x0008  PWR_STATUS    RO     [2:0] state (0 OFF, 1 UP_WAIT, 2 UP_RESET, 3 ON,
                              4 DRAIN, 5 DOWN_WAIT), [4] synchronized
                              ``pwr_ba_good``, [8] timeout error, [9] loss
-                             (both sticky, cleared by a power-up request)
+                             (both sticky, cleared by an accepted power-up
+                             request)
 0x000C  PWR_TIMEOUT   RW     [15:0] timeout in units of 16 cycles, reset 0xFFFF
-0x0010  IRQ_STATUS    RW1C   [3:0] channel N done, [4] frame sent,
+0x0010  IRQ_STATUS    RW1C   [3:0] channel N done, [4] frame sent (its
+                             trailer transferred on the stream),
                              [5] power-up done, [6] power-down done,
                              [7] power error (timeout), [8] power loss,
                              [9] BIST done
@@ -195,7 +199,8 @@ offset  name          access fields
                              equal); [22] done; [23] busy
 0x0020  RD_STATUS     RO     [0] readout busy, [2:1] channel of the frame in
                              the readout or of the last one (3 after reset),
-                             [15:8] frames sent (wraps)
+                             [15:8] frames sent, counted when the trailer
+                             is transferred on the stream (wraps)
 ======= ============= ====== ===================================================
 
 Channel N registers at ``0x1000 * (N + 1)``:
@@ -221,8 +226,9 @@ Every RW register resets to 0 except PWR_TIMEOUT.
 
 Mask window of channel N at ``0x8000 + 0x1000 * N + 4 * bin``: RW, the lane
 ``{upper[15:0], lower[15:0]}`` of the bin. Sum window of channel N at
-``0xC000 + 0x1000 * N + 4 * bin``: RO, the bin's 32-bit sum. Both go over the
-partition bus, and the response waits for it.
+``0xC000 + 0x1000 * N + 4 * bin``: RO, the bin's 32-bit sum, and a write is
+answered SLVERR. Both go over the partition bus, and the response waits for
+it.
 
 Where requests meet
 -------------------
@@ -239,10 +245,9 @@ Registers and the AXI slave:
    * - case
      - outcome
    * - a write and a read both pending at the slave
-     - The slave serves one access at a time. A write whose address and data
-       have both been taken goes ahead of a pending read, so a read of the
-       same address returns the new value. A read taken before the write's
-       data is served first and returns the old value.
+     - The slave serves one access at a time. When the slave is free, a write
+       whose address and data have both been taken goes first, and otherwise
+       a read that has been taken, which returns the old value.
    * - configuration write (CFG_RUN, CFG_SIZE, THR_HI, THR_LO, COEF) to a
        locked channel
      - SLVERR, nothing changes. The lock lasts from the arming write until
@@ -264,9 +269,9 @@ Channel commands (CTRL):
    * - arm of a locked channel, which covers its own run and readout
      - SLVERR, ignored. Another channel can be armed during a readout.
    * - arm while VDD_BA is not ON or BIST runs
-     - SLVERR, ignored. BIST runs from the cycle after its start is taken,
-       over AXI or the TAP, and a TAP start is not dropped for an arm (since
-       functional ECO 1, release 1.2).
+     - SLVERR, ignored. BIST counts as running from the cycle after its
+       start is taken, over AXI or the TAP, so an arm in that cycle is
+       refused and the run goes on.
    * - arm and soft trigger in one write
      - The channel arms, and the soft trigger is dropped with the events
        pending at arming. When the arm is refused, the whole write is
@@ -299,8 +304,7 @@ Mask and sum windows (partition bus):
    * - mask read or write in ARMED or CAPTURE
      - SLVERR, mask unchanged
    * - sum read in ARMED or CAPTURE, or during the channel's readout
-     - SLVERR. The readout counts from the cycle in which its frame starts
-       (since functional ECO 1, release 1.2).
+     - SLVERR. The readout counts from the cycle in which its frame starts.
    * - sum write
      - SLVERR
    * - mask or sum access while VDD_BA is not ON or BIST runs
@@ -313,9 +317,7 @@ Mask and sum windows (partition bus):
        answer
      - The TAP start is dropped, and the access completes with the stored
        data. An access that reaches clk_core in the cycle after a TAP start
-       was taken gets SLVERR, as during BIST (since functional ECO 1, release
-       1.2; before, the access was answered OKAY with data that need not be
-       the stored value, or a lost write).
+       was taken gets SLVERR, as during BIST.
 
 Power (PWR_CTRL and pwr_ba_good):
 
@@ -337,14 +339,15 @@ Power (PWR_CTRL and pwr_ba_good):
    * - power-down during a partition access, a command pulse or BIST
      - DRAIN waits for them.
    * - power-down during a readout frame
-     - The frame ends with status 1. A DONE channel whose frame has not
-       started gets no frame.
+     - The frame ends with status 1. A frame whose last bin was read before
+       DRAIN ends normally. A DONE channel whose frame has not started gets
+       no frame.
    * - loss of pwr_ba_good in ON or DRAIN
      - The clamps close at once, the runs end, and the loss flag and
        interrupt are set. Every frame that is in the readout at any time
        from its start until its trailer is recorded, about 27 cycles after
        its last bin is read, ends with status 2, whatever status it had
-       before (since functional ECO 1, release 1.2).
+       before.
 
 Memory BIST and readout:
 
@@ -359,11 +362,10 @@ Memory BIST and readout:
      - SLVERR over AXI, ignored. Over the TAP the start is dropped.
    * - BIST starts over AXI and the TAP in the same clk_core cycle
      - The AXI write is carried out and the TAP start is dropped, as it is
-       while any command or mask or sum access from AXI waits at clk_core
-       (since functional ECO 1, release 1.2). A start in the cycle after
-       another is refused. MBIST_STATUS shows whether a TAP start was taken
-       (busy, then done); under steady bus traffic the TAP user reads it and
-       starts again.
+       while any command or mask or sum access from AXI waits at clk_core.
+       A start in the cycle after another is refused. MBIST_STATUS shows
+       whether a TAP start was taken (busy, then done); under steady bus
+       traffic the TAP user reads it and starts again.
    * - BIST while VDD_BA is not ON
      - The ping-pong SRAMs are tested and the partitions reported untested,
        also when VDD_BA comes on during the run.
@@ -375,7 +377,7 @@ Memory BIST and readout:
        other half
      - The next frame starts into the closed half only after the stream has
        taken the closed frame, so each frame holds only its own channel's
-       words (since functional ECO 1, release 1.2).
+       words.
 
 Resets:
 
@@ -386,9 +388,15 @@ Resets:
    * - case
      - outcome
    * - rst_core_n while an access waits for clk_core
-     - The access is carried out after the reset. A command carried out in
-       the last clk_core cycle before the reset, before clk_cfg saw its
-       answer, is carried out again after it.
+     - The access is carried out after the reset, in the state the reset
+       leaves (sequencer OFF), and answered then. So is a command or
+       partition bus access that clk_core carried out just before the reset
+       but whose answer clk_cfg had not yet taken. An access whose answer
+       was taken before the reset began is answered in the reset's first
+       clk_cfg cycle, and the reset undoes it like any earlier access. A
+       status read that took its value before the reset began returns that
+       value, and one that had not yet taken it waits and is answered after
+       the reset.
    * - rst_cfg_n during an access
      - The access gets no response. A command takes effect only when clk_core
        took it before the reset.

@@ -145,8 +145,9 @@ most 7.3 um, rounded down to whole row pairs (7.02 um). The core's M5 runs at
 half that pitch.
 
 Sign-off's IR check is fed at the M6 pins and adds each SRAM's load (4 mW for
-the history SRAM in the workload) at one point, the SRAM's centre, from where
-it spreads over all of the SRAM's M4 rails. The SRAM grid therefore puts a
+the 256 x 128 mask SRAM and 0.8 mW for the 64 x 28 history SRAM in the
+workload) at one point, the SRAM's centre, from where it spreads over all of
+the SRAM's M4 rails. The SRAM grid therefore puts a
 VDD strap over the centre and the VSS strap next to it, and repeats the pair
 every 0.576 um. At 0.216 um the straps get full bar vias (16 cuts to each M4
 rail and 32 to M6, against two to M4 for a 0.12 um strap). pdngen counts the

@@ -20,8 +20,9 @@ Sample slots
 The capture hub delivers at most one complex sample every two cycles of
 ``clk_core``. The partition runs on a free-running two-cycle slot. The first
 cycle of a slot handles the I half of a sample and the second cycle the Q
-half. The slot phase starts with the partition reset and never stops, so the
-sum-store write-backs are timed from it and never from a sample's valid.
+half. The slot phase starts with the partition reset and advances with every
+cycle of the partition's clock, so the sum-store write-backs are timed from it
+and never from a sample's valid.
 
 A sample is accepted when ``smp_vld`` is sampled high at least two cycles
 after the previous accepted sample. A valid less than two cycles after the
@@ -152,7 +153,9 @@ samples after the trigger that started the current burst, where
 that is not accepted increments the ignored-trigger count (16 bits,
 saturating). Triggers in IDLE or DONE are not counted, and neither are those
 that come after the last element of the run's last burst was captured and
-before the channel enters DONE.
+before the channel enters DONE. A trigger at the output of the last element
+itself is counted, except with ``N = 1``, where it is the trigger that starts
+the last burst.
 
 A trigger accepted at output ``j`` starts a burst that captures the delayed
 elements of outputs ``j`` to ``j + N - 1``, which are ``p[j - PRETRIG]`` to
@@ -226,9 +229,7 @@ access, which needs at least ``NTAPS`` samples after the arm.
 A sum read and the readout port share the banks' single port. When both reach
 a bank in the same cycle the readout takes it, and the sum read returns the
 readout's bin instead of its own. The top therefore refuses a sum read during
-the channel's readout, counted from the cycle in which its frame starts
-(since functional ECO 1, release 1.2; before, a sum read taken in that cycle
-was answered OKAY with the readout's bin 0).
+the channel's readout, counted from the cycle in which its frame starts.
 
 Readout port
 ------------
@@ -331,11 +332,17 @@ reset          minimum length  what it does alone
 rst_core_n     16 clk_core     Resets the clk_core logic. The sequencer returns to
                                OFF with the clamps set, ``pwr_ba_req`` low and the
                                partition resets asserted, so every run ends and
-                               every channel is unlocked. The AXI slave answers
-                               commands, partition bus accesses and reads of the
-                               status registers and COEF only after the reset
-                               ends. An access that waits for clk_core when the
-                               reset begins is carried out after it.
+                               every channel is unlocked. A command, partition
+                               bus access or read of the status registers or
+                               COEF that waits for clk_core when the reset
+                               begins is carried out and answered after the
+                               reset. So is a command or partition bus access
+                               that clk_core carried out just before the reset
+                               but whose answer clk_cfg had not yet taken. An
+                               access whose answer was taken before the reset
+                               began is answered in the reset's first clk_cfg
+                               cycle, and the reset undoes it like any earlier
+                               access.
 rst_cfg_n      8 clk_cfg       Resets the AXI4-Lite slave and the register file
                                to their reset values. A run in progress goes on
                                with the configuration in its partition's shadow
@@ -365,6 +372,14 @@ and while ``rst_core_n`` is asserted. In OFF and DOWN_WAIT the clocks are
 gated. The bus master, the readout and the command logic turn the gate on at
 least two cycles before their first request and keep it on until the last
 response.
+
+The top passes a sample's valid to a partition only while the partition's
+gate is on, so a sample whose valid comes while the clock is stopped is not
+seen. The partition's input register holds the last valid it took before the
+clock stopped. That valid is taken at the first edge after the gate opens, and
+the sample that would have reached the partition at that edge is not seen.
+Restarting the clock of an IDLE channel, for a soft trigger, an abort or a
+mask or sum access, therefore adds no overrun.
 
 Power sequencer
 ~~~~~~~~~~~~~~~
@@ -414,6 +429,10 @@ After a loss the sequencer asserts the partition resets, gates the clocks, drops
 of theirs with the power-loss status, answers partition bus accesses with
 SLVERR, sets the loss flag and the interrupt, and enters DOWN_WAIT. It returns
 to ON only through a new power-up request.
+
+A fall of ``pwr_ba_good`` between its rise and ON is a loss on entering ON,
+unless it ends before the clamps are cleared at the end of the partitions'
+reset, in which case it is not seen.
 
 In test mode ``pwr_ba_req`` is held at 1. Test mode is entered only with
 VDD_BA on and left only under ``rst_core_n``.
@@ -476,10 +495,8 @@ dropped. A frame ends with status 2 when VDD_BA is lost at any time from the
 frame's start until its trailer is recorded, about 27 cycles after its last
 bin is read, whatever status it had before; status 0 means that the rail
 stayed good until then and nothing else ended the frame. Every frame with a
-bin read behind closed clamps therefore ends with status 2 (since functional
-ECO 1, release 1.2; before, a loss in the eight cycles around the last bin's
-read left status 0 on a frame whose last bins read 0x8000). At the end of the frame the readout sends the release command, and
-the channel returns to IDLE.
+bin read behind closed clamps therefore ends with status 2. At the end of the
+frame the readout sends the release command, and the channel returns to IDLE.
 
 Ping-pong buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,12 +504,10 @@ Ping-pong buffer and stream
 The buffer is two 256 x 64 SRAMs. The readout writes a frame into one half
 while the stream sends the other, and the halves swap at frame ends. A frame
 starts only into an empty half, so a frame never stalls once it starts. A half
-counts as empty only once the stream has taken and sent the frame before it
-(since functional ECO 1, release 1.2; before, a frame could start into a half
-in the cycle after the frame there had closed, and overwrite it). The
-readout writes a half only until the frame's end marks it full, and the stream
-reads it only while it is full, so the two never use one SRAM in the same
-cycle. The next frame can start into the other half while the last bins of
+counts as empty only once the stream has taken and sent the frame before it.
+The readout writes a half only until the frame's end marks it full, and the
+stream reads it only while it is full, so the two never use one SRAM in the
+same cycle. The next frame can start into the other half while the last bins of
 the previous one are still in the readout's pipeline.
 
 The stream is an AXI4-Stream master with registered outputs and follows the
@@ -512,13 +527,13 @@ MBIST_CTRL. A start is refused while a channel is not IDLE or is locked, while
 the readout or stream is busy and while BIST runs. A TAP start is also dropped,
 like a refused one, while a command or a mask or sum access from AXI is at
 clk_core, from the cycle its request arrives until the register file has taken
-its answer, so that BIST never takes the SRAMs from an access (since
-functional ECO 1, release 1.2; before, only a command carried out in the same
-cycle dropped it). A run takes 2,572 clk_core cycles from its start to done
-(2,560 SRAM operations, the set-up and the tail). BIST destroys the masks and
-sums. From the cycle after a start is taken until BIST is done, the channels
-cannot be armed and the bus master refuses mask and sum accesses (since
-functional ECO 1; before, the cycle after a start was open to both).
+its answer, so that BIST never takes the SRAMs from an access. A run takes
+2,572 clk_core cycles from its start to done (2,560 SRAM operations, the
+set-up and the tail). The start is taken before the BIST_CTRL write's
+response, and the BIST-done interrupt follows 2,574 clk_core cycles after that
+response. BIST destroys the masks and sums. From the cycle after a start is
+taken until BIST is done, the channels cannot be armed and the bus master
+refuses mask and sum accesses.
 
 The partitions take part only when VDD_BA is ON at the start. Otherwise they
 are left out for the whole run and reported untested, and their untested flag
@@ -532,14 +547,14 @@ register on ``tck``, reset by ``trst_n``. The block has no pads and so no
 boundary-scan register. EXTEST and SAMPLE/PRELOAD are left to the chip's own
 boundary scan, and their opcodes select BYPASS like every unused opcode.
 
-============ ======== ====================================================
+============ ======== ======================================================
 instruction  opcode   data register
-============ ======== ====================================================
+============ ======== ======================================================
 IDCODE       0001     32 bits, ``0x1B9A0001``
-MBIST_CTRL   1000     1 bit. Update-DR with 1 starts a BIST run.
+MBIST_CTRL   1000     1 bit, captures 0. Update-DR with 1 starts a BIST run.
 MBIST_STATUS 1001     24 bits, captured from ``BIST_STATUS`` bits [23:0]
 BYPASS       1111     1 bit
-============ ======== ====================================================
+============ ======== ======================================================
 
 The instruction register captures ``0001`` in Capture-IR. ``tdo`` changes on
 the falling edge of ``tck`` and is driven low outside Shift-IR and Shift-DR,
