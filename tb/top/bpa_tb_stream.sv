@@ -46,6 +46,19 @@ module bpa_tb_stream (
   int          current_slot;
   int          last_tid = -1;
 
+  // Frame expected with status -1: the test judges its status and data
+  // words, and only the trailer's other fields are compared here
+  logic [63:0] judged_words [0:255];
+  int          judged_words_seen = 0;
+  int          judged_status = -1;
+  realtime     judged_time = -1;
+  realtime     judged_first_time = -1;
+
+  // Frame faults counted for a race test instead of failing the bench
+  bit          count_faults = 0;
+  int          faults = 0;
+  string       fault_text = "";
+
   // Results
   int          frames_received = 0;
   int          early_words [0:3];
@@ -70,12 +83,23 @@ module bpa_tb_stream (
     $display("ERROR %0t stream: %s", $realtime, text);
   endtask
 
+  task automatic frame_error(input string text);
+    if (!count_faults) begin
+      error(text);
+    end else begin
+      faults++;
+      if (fault_text == "")
+        fault_text = text;
+    end
+  endtask
+
   task automatic load(input string name);
     $readmemh(name, expected_words);
   endtask
 
   // A frame whose complete form is the data words from start on and a trailer
-  // after them. A status other than 0 lets it end early.
+  // after them. A status other than 0 lets it end early, and status -1 takes
+  // any status and keeps the frame for the test.
   task automatic expect_frame(input int channel, input int start, input int data, input int status = 0);
     if (tail[channel] - head[channel] >= QUEUE) begin
       error("expected frame queue full");
@@ -146,15 +170,15 @@ module bpa_tb_stream (
 
     if (!in_frame) begin
       if (tail[tid] == head[tid]) begin
-        error($sformatf("frame of channel %0d not expected (tdata 0x%016h tlast %b)", tid, data, last));
+        frame_error($sformatf("frame of channel %0d not expected (tdata 0x%016h tlast %b)", tid, data, last));
         in_frame = 1;
         current_tid = tid;
         current_index = 0;
         current_slot = -1;
       end else begin
         if (check_order && last_tid >= 0 && tid != (last_tid + 1) % 4)
-          error($sformatf("frame order: after channel %0d expected channel %0d seen %0d",
-                          last_tid, (last_tid + 1) % 4, tid));
+          frame_error($sformatf("frame order: after channel %0d expected channel %0d seen %0d",
+                                last_tid, (last_tid + 1) % 4, tid));
         in_frame = 1;
         current_tid = tid;
         current_index = 0;
@@ -162,7 +186,7 @@ module bpa_tb_stream (
         head[tid]++;
       end
     end else if (tid != current_tid) begin
-      error($sformatf("tid changed inside a frame: expected %0d seen %0d", current_tid, tid));
+      frame_error($sformatf("tid changed inside a frame: expected %0d seen %0d", current_tid, tid));
     end
 
     if (current_slot < 0) begin
@@ -175,43 +199,55 @@ module bpa_tb_stream (
     data_words = frame_data[current_tid][current_slot];
     status = frame_status[current_tid][current_slot];
     trailer = expected_words[start + data_words];
-    trailer[33:32] = status[1:0];
+    trailer[33:32] = status < 0 ? data[33:32] : status[1:0];
 
     if (last) begin
       if (data !== trailer)
-        error($sformatf("channel %0d trailer after %0d data words: expected 0x%016h seen 0x%016h",
-                        current_tid, current_index, trailer, data));
+        frame_error($sformatf("channel %0d trailer after %0d data words: expected 0x%016h seen 0x%016h",
+                              current_tid, current_index, trailer, data));
       if (status == 0 && current_index != data_words)
-        error($sformatf("channel %0d frame length: expected %0d data words seen %0d",
-                        current_tid, data_words, current_index));
+        frame_error($sformatf("channel %0d frame length: expected %0d data words seen %0d",
+                              current_tid, data_words, current_index));
       if (status != 0) begin
         if (current_index > data_words)
-          error($sformatf("channel %0d early frame too long: %0d data words, at most %0d",
-                          current_tid, current_index, data_words));
+          frame_error($sformatf("channel %0d early frame too long: %0d data words, at most %0d",
+                                current_tid, current_index, data_words));
         early_words[current_tid] = current_index;
       end
       if (status == 2)
         check_loss_frame(current_index);
+      if (status < 0) begin
+        if (current_index == 0)
+          judged_first_time = $realtime;
+        judged_words_seen = current_index;
+        judged_status = data[33:32];
+        judged_time = $realtime;
+      end
       in_frame = 0;
       last_tid = current_tid;
       frames_received++;
     end else begin
       if (current_index >= data_words) begin
-        error($sformatf("channel %0d word %0d: expected trailer 0x%016h with tlast, seen 0x%016h tlast %b",
-                        current_tid, current_index, trailer, data, last));
+        frame_error($sformatf("channel %0d word %0d: expected trailer 0x%016h with tlast, seen 0x%016h tlast %b",
+                              current_tid, current_index, trailer, data, last));
       end else begin
         expected = expected_words[start + current_index];
         if (status == 0) begin
           if (data !== expected)
-            error($sformatf("channel %0d word %0d: expected 0x%016h seen 0x%016h",
-                            current_tid, current_index, expected, data));
+            frame_error($sformatf("channel %0d word %0d: expected 0x%016h seen 0x%016h",
+                                  current_tid, current_index, expected, data));
         end else if (status == 2) begin
           // After a loss the last words may hold clamped sums
           if ($isunknown(data))
-            error($sformatf("channel %0d word %0d after loss: unknown 0x%016h", current_tid, current_index, data));
+            frame_error($sformatf("channel %0d word %0d after loss: unknown 0x%016h", current_tid, current_index, data));
+        end else if (status < 0) begin
+          if (current_index == 0)
+            judged_first_time = $realtime;
+          if (current_index < 256)
+            judged_words[current_index] = data;
         end else if (!lanes_match(data, expected, 1)) begin
-          error($sformatf("channel %0d word %0d of early frame: expected 0x%016h (or lanes 0x8000) seen 0x%016h",
-                          current_tid, current_index, expected, data));
+          frame_error($sformatf("channel %0d word %0d of early frame: expected 0x%016h (or lanes 0x8000) seen 0x%016h",
+                                current_tid, current_index, expected, data));
         end
         if (status == 2)
           check_loss_word(data, expected, current_index);
@@ -238,8 +274,8 @@ module bpa_tb_stream (
   task automatic check_loss_frame(input int words);
     for (int index = 0; index < words - 2 && index < 1024; index++)
       if (loss_seen[index] !== loss_expected[index])
-        error($sformatf("word %0d of frame cut by loss: expected 0x%016h seen 0x%016h",
-                        index, loss_expected[index], loss_seen[index]));
+        frame_error($sformatf("word %0d of frame cut by loss: expected 0x%016h seen 0x%016h",
+                              index, loss_expected[index], loss_seen[index]));
   endtask
 
   // Stream rules, checked before each clk_core edge

@@ -213,12 +213,19 @@ module bpa_top_tb;
     end
   end
 
-  // tck at 20 ns, at a phase unrelated to clk_core
+  // tck at 20 ns, at a phase unrelated to clk_core. A race test may hold one
+  // low phase longer, so that the next rising edge comes at tck_rise_at.
+  realtime     tck_rise_at = 0.0;
+
   initial begin
     tck = 1'b0;
     #(3.217);
     forever begin
-      #10.0;
+      if (tck_rise_at > $realtime + 10.0)
+        #(tck_rise_at - $realtime);
+      else
+        #10.0;
+      tck_rise_at = 0.0;
       tck = 1'b1;
       #10.0;
       tck = 1'b0;
@@ -689,6 +696,39 @@ module bpa_top_tb;
     trig_slot = 1'b0;
   endtask
 
+  // Samples at the full rate on the channels of full_rate: valid in every
+  // second cycle, sampled at the clk_cfg edges when full_rate_phase is 0
+  // and between them when it is 1. The data is noise or 0.
+  logic [3:0]  full_rate = '0;
+  logic [3:0]  full_rate_driven = '0;
+  bit          full_rate_phase = 0;
+  bit          full_rate_noise = 0;
+  logic [31:0] noise_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  always @(posedge clk_core)
+    if (full_rate != '0 || full_rate_driven != '0) begin
+      logic [31:0] word;
+      #(skew);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (full_rate[channel]) begin
+          word = full_rate_noise ? next_noise() : 32'h0;
+          smp_vld[channel] = clk_cfg == full_rate_phase;
+          smp_i[channel] = $signed(word[15:0]) >>> 1;
+          smp_q[channel] = $signed(word[31:16]) >>> 1;
+        end else if (full_rate_driven[channel]) begin
+          smp_vld[channel] = 1'b0;
+        end
+      end
+      full_rate_driven = full_rate;
+    end
+
   // One clock of the timeline. A pending extra valid goes in the first cycle
   // after its sample, and the design drops it as an overrun.
   task automatic drive_cycle(input logic [3:0] valid, input logic [127:0] data,
@@ -946,8 +986,214 @@ module bpa_top_tb;
   // ------------------------------------------------------------------
   // Workload: four channels of 1,024 bins read out with res_tready high
 
+  // Peak load: every channel takes noise at the full rate into runs of one
+  // burst of 1,024 one-sample bins and is armed again as soon as its frame
+  // is released. A run captures for 2,048 cycles and its frame takes 1,026
+  // to read, so the channels queue for the readout, which never waits, and
+  // each captures about half the time. Runs start 600 cycles apart, so that
+  // the channels stay in turn.
+  localparam int PEAK_RUNS = 12;
+  localparam int PEAK_FRAME = 7935;
+
+  // Frames of the peak phase at the stream's sample point
+  bit          peak_watch = 0;
+  bit          peak_span = 0;
+  longint      peak_span_cycles = 0;
+  longint      peak_span_words = 0;
+  int          peak_words = 0;
+  int          peak_trailers = 0;
+  realtime     peak_trailer_time [0:PEAK_RUNS-1];
+  int          peak_trailer_channel [0:PEAK_RUNS-1];
+
+  always @(negedge clk_core)
+    if (peak_watch) begin
+      if (peak_span) begin
+        peak_span_cycles++;
+        if (res_tvalid === 1'b1 && res_tready === 1'b1)
+          peak_span_words++;
+      end
+      if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+        if (res_tlast !== 1'b1) begin
+          if (res_tdata === 64'h8000_8000_8000_8000)
+            error($sformatf("peak frame of channel %0d, word %0d: every lane empty", res_tid, peak_words));
+          peak_words++;
+        end else begin
+          if (peak_words != 256 || res_tdata[33:32] !== 2'd0)
+            error($sformatf("peak frame of channel %0d: %0d data words and status %0d, expected 256 and 0",
+                            res_tid, peak_words, res_tdata[33:32]));
+          if (peak_trailers < PEAK_RUNS) begin
+            peak_trailer_time[peak_trailers] = $realtime;
+            peak_trailer_channel[peak_trailers] = res_tid;
+          end
+          peak_trailers++;
+          peak_words = 0;
+        end
+      end
+    end
+
+  // Readout rate from the trailers of back-to-back frames. A frame counts
+  // when its channel was seen DONE half a frame before the previous trailer,
+  // that is before the previous frame's last bin was read.
+  task automatic peak_readout_rate(input realtime done_first [0:3][0:7]);
+    int      frames_of [0:3];
+    int      channel;
+    int      spacing;
+    int      pairs;
+    int      shortest;
+    int      longest;
+    longint  total;
+    realtime seen;
+
+    pairs = 0;
+    total = 0;
+    shortest = 1 << 30;
+    longest = 0;
+    for (int c = 0; c < 4; c++)
+      frames_of[c] = 0;
+    frames_of[peak_trailer_channel[0]] = 1;
+    for (int k = 1; k < PEAK_RUNS; k++) begin
+      channel = peak_trailer_channel[k];
+      seen = done_first[channel][frames_of[channel]];
+      frames_of[channel]++;
+      if (seen < 0.0 || seen > peak_trailer_time[k - 1] - 512.0 * period_ns)
+        continue;
+      spacing = int'((peak_trailer_time[k] - peak_trailer_time[k - 1]) / period_ns + 0.5);
+      pairs++;
+      total += spacing;
+      if (spacing < shortest)
+        shortest = spacing;
+      if (spacing > longest)
+        longest = spacing;
+    end
+    $display("readout: %0d back-to-back frame pairs, trailers %0d to %0d cycles apart", pairs, shortest, longest);
+    if (pairs < 2)
+      error($sformatf("readout rate: %0d back-to-back frame pairs, at least 2 needed", pairs));
+    else
+      $display("FIGURE readout_cycles_per_bin %.4f", real'(total) / (1024.0 * pairs));
+  endtask
+
+  task automatic workload_peak;
+    logic [31:0] status;
+    realtime     start;
+    realtime     span_start;
+    realtime     span_end;
+    realtime     earliest [0:3];
+    realtime     done_first [0:3][0:7];
+    bit          triggered [0:3];
+    int          runs_of [0:3];
+    int          state_polls [0:3][0:3];
+    int          polls [0:3];
+    int          runs;
+    int          first_triggers;
+    int          readout_polls;
+    int          readout_busy;
+    int          overruns;
+    bit          span_over;
+    string       shares;
+
+    // Runs of one burst of 1,024 one-sample bins on the soft trigger
+    for (int channel = 0; channel < 4; channel++) begin
+      reg_write(ch_reg(channel, CH_CFG_RUN), 32'h0000_0800);
+      reg_write(ch_reg(channel, CH_CFG_SIZE), 32'h0000_03FF);
+      runs_of[channel] = 0;
+      triggered[channel] = 1;
+      polls[channel] = 0;
+      for (int state = 0; state < 4; state++)
+        state_polls[channel][state] = 0;
+      for (int run = 0; run < 8; run++)
+        done_first[channel][run] = -1.0;
+    end
+    u_stream.expected_words[PEAK_FRAME + 256] = 64'h0000_0000_0001_0400;
+    peak_watch = 1;
+    full_rate_noise = 1;
+    full_rate_phase = 0;
+    full_rate = 4'hF;
+    core_wait(40);
+
+    // Each channel polled in turn, then RD_STATUS
+    start = $realtime;
+    for (int channel = 0; channel < 4; channel++)
+      earliest[channel] = start + 600.0 * channel * period_ns;
+    runs = 0;
+    first_triggers = 0;
+    readout_polls = 0;
+    readout_busy = 0;
+    overruns = 0;
+    span_over = 0;
+    while (runs < PEAK_RUNS || u_stream.pending() != 0) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        reg_read(ch_reg(channel, CH_STATUS), status);
+        if (status[3] !== 1'b0)
+          overruns++;
+        if (peak_span) begin
+          polls[channel]++;
+          state_polls[channel][status[1:0]]++;
+        end
+        if (status[2:0] == 3'b000 && runs < PEAK_RUNS && $realtime >= earliest[channel]) begin
+          u_stream.expect_frame(channel, PEAK_FRAME, 256, -1);
+          arm(channel);
+          runs_of[channel]++;
+          runs++;
+          triggered[channel] = 0;
+          if (runs == PEAK_RUNS) begin
+            peak_span = 0;
+            span_over = 1;
+            span_end = $realtime;
+          end
+        end else if (status[1:0] == 2'd1 && !triggered[channel]) begin
+          reg_write(ch_reg(channel, CH_CTRL), 32'h4);
+          triggered[channel] = 1;
+          if (runs_of[channel] == 1)
+            first_triggers++;
+        end else if (status[1:0] == 2'd3 && runs_of[channel] > 0 && done_first[channel][runs_of[channel] - 1] < 0.0) begin
+          done_first[channel][runs_of[channel] - 1] = u_axi.r_time;
+        end
+      end
+      reg_read(REG_RD_STATUS, status);
+      if (peak_span) begin
+        readout_polls++;
+        if (status[0] === 1'b1)
+          readout_busy++;
+      end else if (!span_over && first_triggers == 4 && status[0] === 1'b1) begin
+        peak_span = 1;
+        span_start = $realtime;
+      end
+      if ($realtime > start + 40000.0 * period_ns) begin
+        error($sformatf("peak: %0d of %0d runs started, %0d frames still expected", runs, PEAK_RUNS, u_stream.pending()));
+        u_stream.flush();
+        break;
+      end
+    end
+    full_rate = '0;
+    peak_watch = 0;
+
+    // Results
+    if (overruns != 0)
+      error($sformatf("peak: overrun set in %0d STATUS reads", overruns));
+    if (peak_trailers != PEAK_RUNS)
+      error($sformatf("peak: %0d frames, expected %0d", peak_trailers, PEAK_RUNS));
+    for (int channel = 0; channel < 4; channel++) begin
+      reg_check(ch_reg(channel, CH_STATUS), 32'h0001_0000, 32'h01FF_000F, $sformatf("ch%0d STATUS after the peak", channel));
+      reg_check(ch_reg(channel, CH_IGNORED), 32'h0, 32'hFFFF_FFFF, $sformatf("ch%0d IGNORED after the peak", channel));
+    end
+    reg_check(REG_RD_STATUS, (4 + PEAK_RUNS) << 8, 32'h0000_FF01, "frames sent after the peak");
+    peak_readout_rate(done_first);
+
+    // Span and shares
+    shares = "";
+    for (int channel = 0; channel < 4; channel++)
+      shares = {shares, $sformatf(", ch%0d %0.0f%% CAPTURE %0.0f%% DONE %0.0f%% ARMED %0.0f%% IDLE", channel,
+                                  100.0 * state_polls[channel][2] / polls[channel],
+                                  100.0 * state_polls[channel][3] / polls[channel],
+                                  100.0 * state_polls[channel][1] / polls[channel],
+                                  100.0 * state_polls[channel][0] / polls[channel])};
+    $display("peak span of %0d cycles: readout busy in %0.0f%% of RD_STATUS reads, stream words in %0.1f%% of cycles%s",
+             peak_span_cycles, 100.0 * readout_busy / readout_polls, 100.0 * peak_span_words / peak_span_cycles, shares);
+    $display("FIGURE peak_start_ns %.3f", span_start);
+    $display("FIGURE peak_end_ns %.3f", span_end);
+  endtask
+
   task automatic test_workload;
-    real per_bin;
     group("workload: power-up");
     power_up();
 
@@ -966,17 +1212,16 @@ module bpa_top_tb;
 
     group("workload: readout");
     wait_frames(30000, "workload");
-    if (u_stream.bins_timed != 4096) begin
+    if (u_stream.bins_timed != 4096)
       error($sformatf("workload: %0d bins timed, expected 4096", u_stream.bins_timed));
-    end else begin
-      per_bin = real'(u_stream.last_bin_cycle - u_stream.first_bin_cycle) / 4095.0;
-      $display("FIGURE readout_cycles_per_bin %.4f", per_bin);
-    end
 
     group("workload: status");
     check_case_results();
     irq_check(10'h03F, 10'h03F, "after the workload");
     reg_check(REG_RD_STATUS, 32'h0000_0400, 32'h0000_FF01, "frames sent");
+
+    group("workload: peak load");
+    workload_peak();
   endtask
 
   // ------------------------------------------------------------------
@@ -1347,9 +1592,80 @@ module bpa_top_tb;
     u_axi.read(data, sum_addr(channel, 2), SLVERR);
   endtask
 
+  // Samples at the full rate while the clock of an idle channel is stopped
+  localparam int IDLE_FRAME = 8188;
+
+  // Run of one burst of four bins on zero samples, then accesses that turn
+  // the clock on. The run's status, overrun clear, stays until the next arm.
+  task automatic idle_clock_accesses(input int channel, input bit phase, inout int wrong, inout int accesses);
+    logic [31:0] status;
+    string       what;
+    string       access;
+    string       first;
+
+    if (phase)
+      what = $sformatf("ch%0d with valids between the clk_cfg edges", channel);
+    else
+      what = $sformatf("ch%0d with valids at the clk_cfg edges", channel);
+    full_rate = '0;
+    core_wait(4);
+    full_rate_noise = 0;
+    full_rate_phase = phase;
+    full_rate = 4'b0001 << channel;
+
+    // Run
+    reg_write(ch_reg(channel, CH_CFG_RUN), 32'h0000_0800);
+    reg_write(ch_reg(channel, CH_CFG_SIZE), 32'h0000_0003);
+    for (int bin = 0; bin < 4; bin++)
+      reg_write(mask_addr(channel, bin), 32'hFFFF_0000);
+    u_stream.expect_frame(channel, IDLE_FRAME, 1);
+    arm(channel);
+    core_wait(40);
+    reg_write(ch_reg(channel, CH_CTRL), 32'h4);
+    wait_frames(400, what);
+    wait_unlocked(channel, 40, what);
+    reg_check(ch_reg(channel, CH_STATUS), 32'h0001_0000, 32'hFFFF_FFFF, {what, ": STATUS after the run"});
+
+    // Accesses
+    first = "";
+    for (int round = 1; round <= 3; round++)
+      for (int kind = 0; kind < 4; kind++) begin
+        case (kind)
+          0: begin
+            access = "soft trigger";
+            reg_write(ch_reg(channel, CH_CTRL), 32'h4);
+          end
+          1: begin
+            access = "abort";
+            abort(channel);
+          end
+          2: begin
+            access = "mask read";
+            reg_check(mask_addr(channel, round), 32'hFFFF_0000, 32'hFFFF_FFFF, {what, ": mask lane"});
+          end
+          default: begin
+            access = "sum read";
+            reg_check(sum_addr(channel, round), 32'h0, 32'hFFFF_FFFF, {what, ": sum"});
+          end
+        endcase
+        reg_read(ch_reg(channel, CH_STATUS), status);
+        accesses++;
+        if (status !== 32'h0001_0000) begin
+          wrong++;
+          if (first == "")
+            first = $sformatf("STATUS 0x%08h after %s %0d", status, access, round);
+        end
+      end
+    if (first != "")
+      error($sformatf("%s: expected STATUS 0x00010000 after each access, first seen %s", what, first));
+    full_rate = '0;
+  endtask
+
   task automatic test_config;
     logic [31:0] data;
     int mask_start;
+    int wrong;
+    int accesses;
 
     group("config: power-up and writes in IDLE");
     power_up();
@@ -1463,6 +1779,19 @@ module bpa_top_tb;
     reg_check(REG_PWR_STATUS, 32'h0, 32'h0000_0007, "OFF after rst_core_n");
     arm(1, SLVERR);
     check_channel_state(1, 0, 0, "arm refused while off");
+
+    group("config: samples at the full rate while idle channels are clocked by accesses");
+    wait_signal(1, 1'b0, 400, "before the idle channels");
+    power_up("before the idle channels");
+    u_stream.expected_words[IDLE_FRAME] = 64'h8000_8000_8000_8000;
+    u_stream.expected_words[IDLE_FRAME + 1] = 64'h0000_0000_0001_0004;
+    wrong = 0;
+    accesses = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      idle_clock_accesses(channel, 0, wrong, accesses);
+      idle_clock_accesses(channel, 1, wrong, accesses);
+    end
+    $display("idle channels clocked by accesses: STATUS changed after %0d of %0d accesses", wrong, accesses);
   endtask
 
   // ------------------------------------------------------------------
@@ -1939,12 +2268,186 @@ module bpa_top_tb;
     play_wait();
   endtask
 
+  // rst_core_n against a command or a status read on its way to clk_core.
+  // Edges are counted from the clk_cfg edge that launches the valids, so
+  // even indices are clk_cfg edges. A time between two edges gets the later
+  // one: for the reset's fall that is the first edge at which it acts, and
+  // for a handshake sample the edge that takes it.
+  function automatic int edge_index(input realtime base, input realtime when);
+    return int'($ceil((when - base) / period_ns - 0.001));
+  endfunction
+
+  // Valids just after a clk_cfg edge, rst_core_n falling offset cycles and
+  // delay_ns after it and rising 16 cycles later. The response's ready is
+  // high throughout, so an answer's valid rose two edges before its handshake.
+  realtime     cut_launch;
+  realtime     cut_fall;
+  realtime     cut_rise;
+
+  task automatic cut_access_by_reset(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                     input int offset, input real delay_ns);
+    @(posedge clk_cfg);
+    cut_launch = $realtime + 2.0 * period_ns;
+    wait_until(cut_launch - 0.5 * period_ns);
+    if (write) begin
+      u_axi.write_request_start(addr, data);
+      u_axi.write_response_start();
+    end else begin
+      u_axi.read_request_start(addr);
+      u_axi.read_response_start();
+    end
+    wait_until(cut_launch + offset * period_ns + delay_ns);
+    rst_core_n = 1'b0;
+    cut_fall = $realtime;
+  endtask
+
+  task automatic cut_release;
+    wait_until(cut_fall + 16.0 * period_ns);
+    rst_core_n = 1'b1;
+    cut_rise = $realtime;
+  endtask
+
+  // An answer given before the reset ends carries what the access did
+  // before the reset, and goes out by the reset's second clk_cfg edge. A
+  // status read's answer leaves the register file one clk_cfg cycle after a
+  // command's.
+  function automatic bit cut_answer_early(input int answer_edge);
+    int acts;
+    acts = edge_index(cut_launch, cut_fall);
+    return answer_edge <= acts + acts % 2 + 2;
+  endfunction
+
+  // Power-up written from OFF with the rail discharged. Carried out before
+  // the reset, it is undone by it and answered before the reset ends. Else
+  // it is carried out once after the reset and answered after it.
+  task automatic cut_power_up(input int offset, input real delay_ns, inout int early, inout int late,
+                              inout int forbidden);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [1:0]  resp;
+    int          rises;
+    int          rises_before;
+    int          rises_after;
+    int          answer_edge;
+    int          rise_edge;
+    string       what;
+    string       outcome;
+
+    what = $sformatf("power-up with rst_core_n %0d cycles and %0.0f ps after the write", offset, delay_ns * 1000.0);
+    read_power(status);
+    if (status[2:0] != PWR_OFF)
+      power_down(what);
+    wait_signal(1, 1'b0, 400, what);
+    irq_clear(10'h3FF);
+
+    // Write and reset
+    rises = u_regulator.req_rises;
+    cut_access_by_reset(1, REG_PWR_CTRL, 32'h1, offset, delay_ns);
+    wait_until(cut_launch + edge_index(cut_launch, cut_fall) * period_ns + skew);
+    rises_before = u_regulator.req_rises - rises;
+    cut_release();
+    rises = u_regulator.req_rises;
+    u_axi.write_request_wait();
+    u_axi.write_response_wait(resp);
+    core_wait(60);
+    rises_after = u_regulator.req_rises - rises;
+    answer_edge = edge_index(cut_launch, u_axi.b_time) - 2;
+    rise_edge = edge_index(cut_launch, cut_rise);
+
+    // Outcome
+    outcome = "";
+    if (answer_edge > rise_edge) begin
+      if (resp !== OKAY || rises_after != 1) begin
+        outcome = "answered after the reset";
+      end else begin
+        wait_power_state(PWR_ON, 200, what);
+        reg_read(REG_IRQ_STATUS, irq);
+        if (irq[5] !== 1'b1)
+          outcome = "ON without the power-up-done interrupt";
+        else
+          late++;
+      end
+    end else if (cut_answer_early(answer_edge)) begin
+      read_power(status);
+      reg_read(REG_IRQ_STATUS, irq);
+      if (resp !== OKAY || rises_before == 0 || rises_after != 0 || status[2:0] != PWR_OFF || irq[5] !== 1'b0)
+        outcome = $sformatf("answered before the reset ended, PWR_STATUS 0x%03h IRQ_STATUS 0x%03h", status, irq);
+      else
+        early++;
+    end else begin
+      outcome = "answered inside the reset";
+    end
+    if (outcome != "") begin
+      forbidden++;
+      $display("%s: %s, %s with bvalid from edge %0d, rst_core_n acting from edge %0d to %0d, pwr_ba_req rising %0d times before and %0d after",
+               what, outcome, u_axi.resp_name(resp), answer_edge, edge_index(cut_launch, cut_fall), rise_edge,
+               rises_before, rises_after);
+    end
+  endtask
+
+  // Register read with VDD_BA ON and channel 1 armed: the value before the
+  // reset or, answered after it, the value after
+  task automatic cut_read(input logic [15:0] addr, input logic [31:0] value_before, input logic [31:0] value_after,
+                          input logic [31:0] mask_after, input int offset, input real delay_ns,
+                          inout int early, inout int late, inout int forbidden);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          answer_edge;
+    int          rise_edge;
+    string       what;
+    string       outcome;
+
+    what = $sformatf("read of 0x%04h with rst_core_n %0d cycles and %0.0f ps after it", addr, offset, delay_ns * 1000.0);
+    read_power(status);
+    if (status[2:0] != PWR_ON) begin
+      wait_signal(1, 1'b0, 400, what);
+      power_up(what);
+    end
+    reg_read(ch_reg(1, CH_STATUS), status);
+    if (status[1:0] == 2'd0)
+      arm(1);
+
+    // Read and reset
+    cut_access_by_reset(0, addr, 32'h0, offset, delay_ns);
+    cut_release();
+    u_axi.read_request_wait();
+    u_axi.read_response_wait(data, resp);
+    answer_edge = edge_index(cut_launch, u_axi.r_time) - 2;
+    rise_edge = edge_index(cut_launch, cut_rise);
+
+    // Outcome
+    outcome = "";
+    if (resp !== OKAY)
+      outcome = "refused";
+    else if (answer_edge > rise_edge && (data & mask_after) !== value_after)
+      outcome = $sformatf("answered after the reset, expected 0x%08h under mask 0x%08h", value_after, mask_after);
+    else if (answer_edge > rise_edge)
+      late++;
+    else if (!cut_answer_early(answer_edge))
+      outcome = "answered inside the reset";
+    else if (data !== value_before)
+      outcome = $sformatf("answered before the reset ended, expected 0x%08h", value_before);
+    else
+      early++;
+    if (outcome != "") begin
+      forbidden++;
+      $display("%s: %s, %s 0x%08h with rvalid from edge %0d, rst_core_n acting from edge %0d to %0d",
+               what, outcome, u_axi.resp_name(resp), data, answer_edge, edge_index(cut_launch, cut_fall), rise_edge);
+    end
+  endtask
+
   task automatic test_resets;
     logic [31:0] data;
     logic [1:0]  resp;
     logic [1:0]  resp_write;
     logic [3:0]  captured;
     realtime     released;
+    real         delays [0:2];
+    int          early;
+    int          late;
+    int          forbidden;
+    string       name;
 
     group("resets: start");
     u_regulator.down_delay = 8;
@@ -2078,6 +2581,47 @@ module bpa_top_tb;
     run_case();
     wait_frames(5000, "short after all resets");
     check_case_results();
+
+    // rst_core_n falls 100, 400 and 800 ps after each edge in turn, from
+    // long before the access reaches clk_core until long after its answer
+    group("resets: rst_core_n across a power-up write");
+    delays = '{0.1, 0.4, 0.8};
+    early = 0;
+    late = 0;
+    forbidden = 0;
+    for (int offset = 4; offset <= 14; offset++)
+      for (int k = 0; k < 3; k++)
+        cut_power_up(offset, delays[k], early, late, forbidden);
+    $display("power-up across rst_core_n: %0d carried out before the reset and undone, %0d carried out after it, %0d forbidden",
+             early, late, forbidden);
+    if (early == 0 || late == 0)
+      error("rst_core_n sweep did not cross the power-up write");
+    case_verdict("reset_power_up", forbidden, 33);
+
+    group("resets: rst_core_n across status and COEF reads");
+    for (int kind = 0; kind < 2; kind++) begin
+      early = 0;
+      late = 0;
+      forbidden = 0;
+      for (int offset = 4; offset <= 14; offset++)
+        for (int k = 0; k < 3; k++)
+          if (kind == 0) begin
+            cut_read(REG_PWR_STATUS, 32'h13, 32'h0, 32'h0000_0307, offset, delays[k], early, late, forbidden);
+            cut_read(ch_reg(1, CH_STATUS), 32'h5, 32'h0, 32'hFFFF_FFFF, offset, delays[k], early, late, forbidden);
+          end else begin
+            cut_read(ch_reg(1, CH_COEF), channel_word(1, W_COEF), channel_word(1, W_COEF), 32'hFFFF_FFFF,
+                     offset, delays[k], early, late, forbidden);
+          end
+      name = kind == 0 ? "reset_status_read" : "reset_coef_read";
+      $display("%s: %0d reads answered before the reset ended, %0d after it, %0d forbidden",
+               name, early, late, forbidden);
+      if (early == 0 || late == 0)
+        error("rst_core_n sweep did not cross the reads");
+      case_verdict(name, forbidden, kind == 0 ? 66 : 33);
+    end
+    wait_signal(1, 1'b0, 400, "after the reads");
+    power_up("after the reads");
+    reg_check(ch_reg(1, CH_STATUS), 32'h0, 32'hFFFF_FFFF, "STATUS after the reads");
   endtask
 
   // ------------------------------------------------------------------
@@ -2439,6 +2983,600 @@ module bpa_top_tb;
         check_sums(channel, 1);
   endtask
 
+  // ------------------------------------------------------------------
+  // Races between requests, swept in clk_core cycles
+
+  // The bench's own clk_core edges, for placing events and counting cycles
+  realtime     core_edge_first = 0.0;
+  realtime     core_edge_period = 1.0;
+
+  initial begin
+    @(posedge clk_core);
+    core_edge_first = $realtime;
+    @(posedge clk_core);
+    core_edge_period = $realtime - core_edge_first;
+  end
+
+  // clk_core rising edges up to a time
+  function automatic longint core_edges_to(input realtime when);
+    return longint'($floor((when - core_edge_first) / core_edge_period)) + 1;
+  endfunction
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // Leaves the TAP in Update-DR of MBIST_CTRL with a 1 shifted in, so that
+  // the next rising edge of tck requests the BIST start
+  task automatic tap_start_prepare;
+    logic unused;
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    u_tap.step(1'b0);
+    u_tap.clock(1'b1, 1'b1, unused);
+    u_tap.step(1'b1);
+  endtask
+
+  // Rising edge out of Update-DR, then Run-Test/Idle until the request and
+  // its acknowledge have crossed back
+  bit          tap_release_go = 0;
+  realtime     tap_start_time;
+
+  initial forever begin
+    wait (tap_release_go);
+    u_tap.step(1'b0);
+    tap_start_time = $realtime;
+    u_tap.idle(4);
+    tap_release_go = 0;
+  end
+
+  // Called at once after tap_start_prepare, while tck is still high. It
+  // places the start request offset clk_core cycles after the clk_cfg edge
+  // given as launch, and returns half a cycle before that edge, so that an
+  // access handed to u_axi then starts there. The request comes 0.4 of a
+  // cycle after a clk_core edge, so that the synchronizer takes it at the
+  // next edge, in RTL and netlists alike.
+  task automatic tap_start_place(input int offset, input realtime update_time, output realtime launch);
+    int cfg_edges;
+    @(posedge clk_cfg);
+    cfg_edges = 1;
+    while ($realtime + (2.0 * cfg_edges + offset + 0.4) * core_edge_period < update_time + 20.0)
+      cfg_edges++;
+    launch = $realtime + 2.0 * cfg_edges * core_edge_period;
+    tck_rise_at = launch + (offset + 0.4) * core_edge_period;
+    tap_release_go = 1;
+    wait_until(launch - 0.5 * core_edge_period);
+  endtask
+
+  // rst_core_n, then VDD_BA back on. A BIST run is stopped this way, as in
+  // the transfers test, so that the sweep need not wait for its 2,572 cycles.
+  task automatic restart_core(input string what);
+    pulse_core_reset(16);
+    wait_signal(1, 1'b0, 100, what);
+    power_up(what);
+  endtask
+
+  task automatic case_verdict(input string name, input int forbidden, input int offsets);
+    if (forbidden == 0) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL: %0d of %0d offsets gave a forbidden outcome", name, forbidden, offsets);
+      error($sformatf("race case %s failed", name));
+    end
+  endtask
+
+  // Case tap_bist_access: the TAP start request comes offset clk_core
+  // cycles after the valids of a mask access. Two synchronizer flops and
+  // the cycle that takes the start make three edges, and the core's answer
+  // needs two more to reach the AXI response, so a start requested six or
+  // more edges before the response sample was taken while the access waited.
+  task automatic race_bist_access(input bit write, input int first, input int last, inout int forbidden);
+    logic [15:0] addr;
+    logic [31:0] lane;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [1:0]  resp;
+    bit          taken;
+    bit          dropped_start;
+    realtime     update_time;
+    realtime     launch;
+    realtime     answer_time;
+    longint      edges;
+    int          refused;
+    int          dropped;
+    int          answered;
+    int          waiting;
+    int          wrong;
+    int          lost;
+    int          other;
+    string       kind;
+    string       what;
+    string       outcome;
+
+    kind = write ? "mask write" : "mask read";
+    addr = mask_addr(1, 9);
+    refused = 0;
+    dropped = 0;
+    answered = 0;
+    waiting = 0;
+    wrong = 0;
+    lost = 0;
+    other = 0;
+
+    for (int offset = first; offset <= last; offset++) begin
+      what = $sformatf("tap_bist_access %s, offset %0d", kind, offset);
+      lane = 32'h3C5A_0000 + 32'(offset + 64);
+      reg_write(addr, lane);
+      reg_read(REG_BIST_STATUS, status_before);
+
+      // Start and access
+      tap_start_prepare();
+      update_time = $realtime;
+      tap_start_place(offset, update_time, launch);
+      if (write) begin
+        u_axi.write_request_start(addr, ~lane);
+        u_axi.write_response_start();
+        u_axi.write_request_wait();
+        u_axi.write_response_wait(resp);
+        answer_time = u_axi.b_time;
+      end else begin
+        u_axi.read_request_start(addr);
+        u_axi.read_response_start();
+        u_axi.read_response_wait(data, resp);
+        answer_time = u_axi.r_time;
+      end
+      wait (!tap_release_go);
+      edges = core_edges_to(answer_time) - core_edges_to(tap_start_time);
+
+      // A start taken shows busy, and a start dropped leaves BIST_STATUS as it was
+      reg_read(REG_BIST_STATUS, status);
+      taken = status[23:22] == 2'b10;
+      dropped_start = status == status_before && status[23] == 1'b0;
+      outcome = "";
+      if (taken && resp === SLVERR) begin
+        refused++;
+      end else if (taken && resp === OKAY && !write && data !== lane) begin
+        outcome = $sformatf("OKAY with 0x%08h, stored 0x%08h", data, lane);
+        wrong++;
+      end else if (taken && resp === OKAY && edges >= 6) begin
+        outcome = $sformatf("OKAY, start taken while the access waited (requested %0d cycles before the response)", edges);
+        waiting++;
+      end else if (taken && resp === OKAY) begin
+        answered++;
+      end else if (dropped_start && resp === OKAY) begin
+        if (write)
+          reg_read(addr, data);
+        if (write && data !== ~lane) begin
+          outcome = $sformatf("OKAY, start dropped, lane reads 0x%08h, written 0x%08h", data, ~lane);
+          lost++;
+        end else if (!write && data !== lane) begin
+          outcome = $sformatf("OKAY with 0x%08h, stored 0x%08h", data, lane);
+          wrong++;
+        end else begin
+          dropped++;
+        end
+      end else begin
+        outcome = $sformatf("%s with BIST_STATUS 0x%08h, before 0x%08h", u_axi.resp_name(resp), status, status_before);
+        other++;
+      end
+      if (outcome != "") begin
+        forbidden++;
+        $display("tap_bist_access %s offset %0d: %s", kind, offset, outcome);
+      end
+
+      if (status[23] === 1'b1)
+        restart_core(what);
+    end
+    $display("tap_bist_access %s, start %0d to %0d cycles after the access: %0d refused, %0d start dropped, %0d answered first, %0d taken while waiting, %0d wrong data, %0d lost writes, %0d other",
+             kind, first, last, refused, dropped, answered, waiting, wrong, lost, other);
+  endtask
+
+  // Case arm_after_tap: the TAP start request comes offset clk_core cycles
+  // after the valids of an arming CTRL write to channel 0
+  task automatic race_arm_after_tap(input int first, input int last, inout int forbidden);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] state;
+    logic [1:0]  resp;
+    realtime     update_time;
+    realtime     launch;
+    int          armed;
+    int          refused;
+    int          during;
+    int          other;
+    string       what;
+    string       outcome;
+
+    armed = 0;
+    refused = 0;
+    during = 0;
+    other = 0;
+
+    for (int offset = first; offset <= last; offset++) begin
+      what = $sformatf("arm_after_tap offset %0d", offset);
+      reg_read(REG_BIST_STATUS, status_before);
+
+      // Start and arm
+      tap_start_prepare();
+      update_time = $realtime;
+      tap_start_place(offset, update_time, launch);
+      u_axi.write_request_start(ch_reg(0, CH_CTRL), 32'h1);
+      u_axi.write_response_start();
+      u_axi.write_request_wait();
+      u_axi.write_response_wait(resp);
+      wait (!tap_release_go);
+      reg_read(REG_BIST_STATUS, status);
+      reg_read(ch_reg(0, CH_STATUS), state);
+
+      // Armed and locked with the start dropped, or refused and BIST to done
+      outcome = "";
+      if (resp === OKAY && status == status_before && status[23] == 1'b0 && state[2:0] == 3'b101) begin
+        armed++;
+        abort(0);
+        check_channel_state(0, 0, 0, {what, ": abort"});
+      end else if (resp === SLVERR && status[23:22] == 2'b10 && state[2:0] == 3'b000) begin
+        wait_bist(2000, what, status);
+        if (status !== 32'h0040_0000)
+          outcome = $sformatf("arm refused, BIST ended with BIST_STATUS 0x%08h", status);
+        else
+          refused++;
+        check_channel_state(0, 0, 0, {what, ": after BIST"});
+      end else begin
+        if (resp === OKAY && status[23] === 1'b1) begin
+          outcome = $sformatf("arm answered OKAY while BIST runs, STATUS 0x%08h", state);
+          during++;
+        end else begin
+          outcome = $sformatf("arm %s, BIST_STATUS 0x%08h, STATUS 0x%08h", u_axi.resp_name(resp), status, state);
+          other++;
+        end
+        if (state[2:0] != 3'b000)
+          abort(0);
+        if (status[23] === 1'b1)
+          wait_bist(2000, what, status);
+        check_channel_state(0, 0, 0, {what, ": cleaned up"});
+      end
+      if (outcome != "") begin
+        forbidden++;
+        $display("arm_after_tap offset %0d: %s", offset, outcome);
+      end
+    end
+    $display("arm_after_tap, start %0d to %0d cycles after the arm: %0d armed with the start dropped, %0d refused with BIST done, %0d armed during BIST, %0d other",
+             first, last, armed, refused, during, other);
+  endtask
+
+  // Case loss_last_bin: pwr_ba_good falls offset clk_core cycles after the
+  // timeline entry that follows channel 3's last captured sample. Each frame
+  // gets a rank (0 none, 1 status 2 with bins cut, 2 status 2 with every bin,
+  // 3 status 0), and a later loss must never give a lower one. The stream
+  // sends only closed frames, so a loss after a frame's first word has left
+  // came after its trailer was recorded and must not give status 2.
+  task automatic race_loss_last_bin(input int first, input int last, inout int forbidden);
+    logic [31:0] status;
+    logic [63:0] seen;
+    logic [63:0] expected;
+    int          start;
+    int          words;
+    int          rank;
+    int          rank_before;
+    int          cut_lanes;
+    int          bad_lanes;
+    int          no_frame;
+    int          cut;
+    int          whole;
+    int          complete;
+    int          complete_cut;
+    int          other;
+    int          last_loss;
+    int          first_complete;
+    int          lead;
+    int          last_loss_lead;
+    int          first_complete_lead;
+    string       what;
+    string       outcome;
+
+    start = channel_word(3, W_FRAME);
+    words = channel_word(3, W_DATA_WORDS);
+    no_frame = 0;
+    cut = 0;
+    whole = 0;
+    complete = 0;
+    complete_cut = 0;
+    other = 0;
+    rank_before = 0;
+    last_loss = -1;
+    first_complete = -1;
+    last_loss_lead = 0;
+    first_complete_lead = 0;
+    u_stream.ready_mode = 0;
+
+    for (int offset = first; offset <= last; offset++) begin
+      what = $sformatf("loss_last_bin offset %0d", offset);
+      read_power(status);
+      if (status[2:0] != PWR_ON)
+        power_up(what);
+      write_mask(3);
+
+      // Run and loss
+      u_stream.expect_frame(3, start, words, -1);
+      run_case(4'b1000, end_entry(3) + 1);
+      core_wait(offset);
+      u_regulator.loss(10);
+      wait_power_state(PWR_OFF, 200, what);
+      core_wait(64);
+
+      // Frame against the case's words
+      outcome = "";
+      cut_lanes = 0;
+      bad_lanes = 0;
+      if (u_stream.pending() != 0) begin
+        u_stream.flush();
+        rank = 0;
+        no_frame++;
+      end else begin
+        for (int w = 0; w < u_stream.judged_words_seen; w++) begin
+          seen = u_stream.judged_words[w];
+          expected = u_stream.expected_words[start + w];
+          for (int lane = 0; lane < 4; lane++) begin
+            if (seen[16*lane +: 16] === expected[16*lane +: 16])
+              continue;
+            if (seen[16*lane +: 16] === 16'h8000)
+              cut_lanes++;
+            else
+              bad_lanes++;
+          end
+        end
+        if (u_stream.judged_words_seen < words)
+          cut_lanes++;
+        lead = core_edges_to(u_stream.judged_first_time) - core_edges_to(u_regulator.good_fall_time);
+        if (u_stream.judged_status == 0) begin
+          rank = 3;
+          if (first_complete < 0) begin
+            first_complete = offset;
+            first_complete_lead = lead;
+          end
+          if (cut_lanes != 0 || bad_lanes != 0) begin
+            outcome = $sformatf("status 0 with %0d of %0d data words, lanes read as 0x8000: %0d, other wrong lanes: %0d",
+                                u_stream.judged_words_seen, words, cut_lanes, bad_lanes);
+            complete_cut++;
+          end else begin
+            complete++;
+          end
+        end else if (u_stream.judged_status == 2) begin
+          rank = cut_lanes != 0 ? 1 : 2;
+          last_loss = offset;
+          last_loss_lead = lead;
+          if (bad_lanes != 0) begin
+            outcome = $sformatf("status 2, lanes neither the sum nor 0x8000: %0d", bad_lanes);
+            other++;
+          end else if (lead <= 0) begin
+            outcome = $sformatf("status 2 on a frame whose first word left %0d cycles before pwr_ba_good fell", -lead);
+            other++;
+          end else if (cut_lanes != 0) begin
+            cut++;
+          end else begin
+            whole++;
+          end
+        end else begin
+          rank = 0;
+          outcome = $sformatf("status %0d", u_stream.judged_status);
+          other++;
+        end
+      end
+      if (outcome == "" && rank < rank_before) begin
+        outcome = $sformatf("rank %0d after rank %0d at an earlier loss", rank, rank_before);
+        other++;
+      end
+      if (rank > rank_before)
+        rank_before = rank;
+      if (outcome != "") begin
+        forbidden++;
+        $display("loss_last_bin offset %0d: %s", offset, outcome);
+      end
+    end
+    power_up("after the loss sweep");
+    $display("loss_last_bin, loss %0d to %0d cycles after the last sample: %0d no frame, %0d status 2 with bins cut, %0d status 2 with every bin, %0d status 0 complete, %0d status 0 with bins cut, %0d other",
+             first, last, no_frame, cut, whole, complete, complete_cut, other);
+    $display("loss_last_bin: status 2 up to offset %0d, pwr_ba_good falling %0d cycles before the frame's first word; status 0 from offset %0d, %0d cycles before",
+             last_loss, last_loss_lead, first_complete, first_complete_lead);
+  endtask
+
+  // Case half_reuse: channel 3's last captured sample comes offset clk_core
+  // cycles late. With res_tready low the stream holds channel 0's frame and
+  // the first word of channel 1's, so channel 1's frame stays in its half
+  // and channel 2's frame takes the other; channel 3's frame then waits for
+  // channel 1's half. A start in the cycle after channel 1's frame closes,
+  // before the stream marks the half full, writes over that frame.
+  // res_tready rises once every frame has had time to close, and each
+  // channel must then get its own frame, exact.
+  //
+  // The stream counts frame faults here instead of failing the bench, so
+  // that the sweep runs to its end on an RTL that mixes frames.
+  task automatic race_half_reuse(input int first, input int last, inout int forbidden);
+    int          exact;
+    int          mixed;
+    int          lost;
+    int          missing;
+    string       what;
+
+    exact = 0;
+    mixed = 0;
+    lost = 0;
+    u_stream.count_faults = 1;
+
+    for (int offset = first; offset <= last; offset++) begin
+      what = $sformatf("half_reuse offset %0d", offset);
+      u_stream.faults = 0;
+      u_stream.fault_text = "";
+
+      // Run with channel 3's last sample held back
+      u_stream.ready_mode = 2;
+      expect_frames();
+      run_case(15, end_entry(3));
+      core_wait(offset);
+      play(case_cfg[0]);
+      core_wait(120);
+
+      // Stream released
+      u_stream.ready_mode = 0;
+      missing = 0;
+      for (int waited = 0; u_stream.pending() != 0; waited++) begin
+        if (waited == 400) begin
+          missing = u_stream.pending();
+          u_stream.flush();
+          break;
+        end
+        core_wait(1);
+      end
+      for (int channel = 0; channel < 4; channel++)
+        wait_unlocked(channel, 40, what);
+
+      if (u_stream.faults == 0 && missing == 0) begin
+        exact++;
+        continue;
+      end
+      if (u_stream.faults != 0)
+        mixed++;
+      else
+        lost++;
+      forbidden++;
+      $display("half_reuse offset %0d: %0d frame faults, %0d frames missing%s%s", offset, u_stream.faults, missing,
+               u_stream.fault_text == "" ? "" : ", first: ", u_stream.fault_text);
+
+      // Restart the core: frames mixed in a half leave the stream sending
+      // the halves out of turn, which would shift every later point
+      restart_core(what);
+      configure_case();
+    end
+    u_stream.count_faults = 0;
+    $display("half_reuse, channel 3's last sample %0d to %0d cycles late: %0d exact, %0d with frames mixed, %0d with frames lost",
+             first, last, exact, mixed, lost);
+  endtask
+
+  // Case sum_read_start: sum read of channel 3, bin 1, against the start of
+  // its readout. With res_tready low the stream's output register and skid
+  // queue take channel 0's two words and the first of channel 1, so channel
+  // 1's frame holds one half and channel 2's the other, and channel 3's
+  // frame starts only once three words have gone. res_tready rises offset
+  // clk_core cycles after the clk_cfg edge at which the read starts.
+  //
+  // The timeline stops until both halves are closed, before channel 3 ends
+  // its run, so that channel 3's frame never waits for a half still being
+  // written, the race of case half_reuse.
+  //
+  // Each offset prints its outcome at once, because on an RTL where the read
+  // meets the readout the partition's own assertion stops the simulation.
+  task automatic race_sum_read_start(input int first, input int last, inout int forbidden);
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [1:0]  resp;
+    realtime     launch;
+    realtime     ready_time;
+    int          refused;
+    int          okay;
+    int          other;
+    string       what;
+
+    stored = case_sum[channel_word(3, W_SUM) + 1];
+    refused = 0;
+    okay = 0;
+    other = 0;
+
+    for (int offset = first; offset <= last; offset++) begin
+      what = $sformatf("sum_read_start offset %0d", offset);
+
+      // Frames of channels 1 and 2 held, channel 3 DONE
+      u_stream.ready_mode = 2;
+      expect_frames();
+      run_case(15, end_entry(2) + 2);
+      wait_readout(2, 100, what);
+      core_wait(60);
+      reg_check(REG_RD_STATUS, 32'h0000_0004, 32'h0000_0007, {what, ": channel 2 closed"});
+      play(case_cfg[0]);
+      wait_channel_state(3, 3, 100, what);
+      core_wait(40);
+      reg_check(REG_RD_STATUS, 32'h0000_0004, 32'h0000_0007, {what, ": channel 3 waiting"});
+
+      // Read and res_tready, in time order
+      @(posedge clk_cfg);
+      launch = $realtime + 2.0 * (2 + (first < 0 ? -first : 0)) * core_edge_period;
+      ready_time = launch + (offset - 0.5) * core_edge_period;
+      if (ready_time < launch - 0.5 * core_edge_period) begin
+        wait_until(ready_time);
+        u_stream.ready_mode = 0;
+        wait_until(launch - 0.5 * core_edge_period);
+        u_axi.read_request_start(sum_addr(3, 1));
+      end else begin
+        wait_until(launch - 0.5 * core_edge_period);
+        u_axi.read_request_start(sum_addr(3, 1));
+        wait_until(ready_time);
+        u_stream.ready_mode = 0;
+      end
+      u_axi.read_response_start();
+      u_axi.read_response_wait(data, resp);
+
+      if (resp === SLVERR) begin
+        refused++;
+        $display("sum_read_start offset %0d: SLVERR", offset);
+      end else if (resp === OKAY && data === stored) begin
+        okay++;
+        $display("sum_read_start offset %0d: OKAY with the stored sum", offset);
+      end else begin
+        forbidden++;
+        other++;
+        $display("sum_read_start offset %0d: %s with 0x%08h, stored 0x%08h", offset, u_axi.resp_name(resp), data, stored);
+      end
+      wait_frames(2000, what);
+      wait_unlocked(3, 40, what);
+    end
+    $display("sum_read_start, res_tready %0d to %0d cycles after the read: %0d refused, %0d OKAY with the stored sum, %0d other",
+             first, last, refused, okay, other);
+  endtask
+
+  // The sum read case runs last, since on an RTL that lets the read meet
+  // the readout it ends the simulation
+  task automatic test_races;
+    logic [3:0] captured;
+    int         forbidden;
+
+    group("races: power-up, short case and MBIST_CTRL");
+    u_regulator.down_delay = 8;
+    power_up();
+    load_case("short");
+    configure_case();
+    u_tap.leave_reset();
+    u_tap.shift_ir(4'b1000, captured);
+
+    group("races: tap_bist_access");
+    forbidden = 0;
+    race_bist_access(1, -2, 26, forbidden);
+    race_bist_access(0, -2, 26, forbidden);
+    case_verdict("tap_bist_access", forbidden, 58);
+
+    group("races: arm_after_tap");
+    forbidden = 0;
+    race_arm_after_tap(2, 9, forbidden);
+    case_verdict("arm_after_tap", forbidden, 8);
+
+    group("races: loss_last_bin");
+    configure_case();
+    forbidden = 0;
+    race_loss_last_bin(20, 62, forbidden);
+    case_verdict("loss_last_bin", forbidden, 43);
+
+    group("races: half_reuse");
+    forbidden = 0;
+    race_half_reuse(0, 16, forbidden);
+    case_verdict("half_reuse", forbidden, 17);
+
+    group("races: sum_read_start");
+    forbidden = 0;
+    race_sum_read_start(-2, 10, forbidden);
+    case_verdict("sum_read_start", forbidden, 13);
+    u_stream.ready_mode = 0;
+  endtask
+
   // One process for each test, so that no generated function grows too large
   int test_id = 0;
   bit test_done = 0;
@@ -2509,6 +3647,12 @@ module bpa_top_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_id == 12);
+    test_races();
+    test_done = 1;
+  end
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2574,6 +3718,8 @@ module bpa_top_tb;
       test_id = 10;
     else if (test == "reset_together")
       test_id = 11;
+    else if (test == "races")
+      test_id = 12;
     else
       error($sformatf("unknown test %0s", test));
     if (test_id != 0)
