@@ -311,6 +311,69 @@ with its cases named after the colon.
        (plan, section 5).
      - top:races:half_reuse
 
+Release 1.3
+-----------
+
+Three defects of release 1.2's RTL, found by running concrete cases at its
+ports, and two sign-off figures that were measured where they could not
+show their targets. Each defect's case fails on release 1.2's RTL and passes
+on release 1.3's (run record Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - REL-1
+     - A PWR_CTRL power-up write carried out at clk_core in the last cycle
+       before ``rst_core_n`` falls was answered OKAY inside the reset, at the
+       clk_cfg edge at which the reset cleared the command logic, and never
+       carried out: PWR_STATUS read OFF after the reset.
+     - serious
+     - The register file takes ``core_ack`` only while the clk_core reset
+       is released, so the request stays and is carried out after it.
+     - top:resets:reset_power_up (33 placements of the reset)
+   * - REL-2
+     - A status or COEF read whose word the register file sampled one
+       clk_cfg edge after clk_core was ready, with the clk_core reset acting
+       in between, was answered with reset values (PWR_STATUS 0x0 or 0x3,
+       channel STATUS 0x1).
+     - moderate
+     - ``core_ready`` is taken only while the clk_core reset is released,
+       and a status read waits again at its sampling edge when clk_core is
+       no longer ready.
+     - top:resets:reset_status_read, top:resets:reset_coef_read
+   * - REL-3
+     - An IDLE channel whose clock the top had stopped with a valid in the
+       partition's input register set overrun when an access restarted its
+       clock under full-rate valids: STATUS 0x00010008 after a soft
+       trigger, abort, mask read or sum read.
+     - moderate
+     - The top registers a partition's sample valid only while that
+       partition's clock gate is enabled, so the first edge after the gate
+       opens sees no live valid behind the stale one.
+     - top:config:idle_clock_accesses (96 accesses over four channels and
+       both valid phases)
+   * - REL-4
+     - The top's power and IR were taken over the whole workload run, most of
+       it mask loading, so the figures were not at the peak load.
+     - moderate
+     - The power check reads the workload run's peak window alone: four
+       channels at the full rate with one-sample bins and the readout busy.
+     - top:workload, FIGUREs peak_start_ns and peak_end_ns; sign-off power
+       and ir
+   * - REL-5
+     - The readout figure divided the span from the first to the last bin
+       of four frames by 4,095 and left one frame's read out (0.8147).
+     - minor
+     - The figure is the trailer spacing of back-to-back full frames over
+       their bins.
+     - top:workload, FIGURE readout_cycles_per_bin
+
 Reset cases
 -----------
 
