@@ -68,6 +68,45 @@ bench-part:
 bench-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench --out build/signoff/bench_top
 
+# The top bench on release 1.2's RTL, a copy of rtl/ with release 1.3's
+# mends taken out. Exactly the runs resets and config must fail, on the
+# cases of those mends. The self-test reads a bench run of the current RTL,
+# where the same check must fail.
+.PHONY: bench-top-1.2 bench-top-1.2-selftest
+REL12_OUT = build/signoff/bench_top_rel12
+REL12_CURRENT ?= build/ci/signoff/bpa_top/bench
+
+# $(call rel12_cases_fail,BENCH_FOLDER): the mends' cases failed there
+define rel12_cases_fail
+for name in reset_power_up reset_status_read reset_coef_read; do \
+  grep -q "^CASE $$name FAIL" $(1)/run.test=resets.log \
+    || { echo "bench-top-1.2: $$name did not fail in $(1)"; exit 1; }; \
+  echo "bench-top-1.2: $$(grep -m1 "^CASE $$name FAIL" $(1)/run.test=resets.log)"; \
+done; \
+line=$$(grep -m1 '^idle channels clocked by accesses: STATUS changed after [1-9]' $(1)/run.test=config.log) \
+  || { echo "bench-top-1.2: no idle channel's STATUS changed in $(1)"; exit 1; }; \
+echo "bench-top-1.2: $$line"
+endef
+
+bench-top-1.2:
+	rm -rf build/rel12
+	mkdir -p build/rel12
+	cp -r rtl build/rel12/
+	patch -R -p1 -s -d build/rel12 < tests/release_1.3/rtl.patch
+	signoff run signoff/bpa_top.toml -D rtl=_rel12 --only bench --out $(REL12_OUT) > build/rel12/bench.log 2>&1 || true
+	grep -E '^(PASS|FAIL) +bench|^ +fail ' build/rel12/bench.log
+	test "$$(grep -c '^ *fail ' build/rel12/bench.log)" = 2 \
+	  && grep -q '^ *fail run/test=resets:' build/rel12/bench.log \
+	  && grep -q '^ *fail run/test=config:' build/rel12/bench.log \
+	  || { echo "bench-top-1.2: a run other than resets and config failed, or one of them passed"; exit 1; }
+	@$(call rel12_cases_fail,$(REL12_OUT)/bench)
+
+bench-top-1.2-selftest:
+	mkdir -p build/rel12
+	! ( $(call rel12_cases_fail,$(REL12_CURRENT)) ) > build/rel12/selftest.log 2>&1 \
+	  || { echo "selftest: the release 1.2 check passes the current RTL's runs"; exit 1; }
+	@echo "selftest: the release 1.2 check fails on the current RTL's runs ($$(tail -1 build/rel12/selftest.log))"
+
 include flow/part.mk
 include scripts/checks.mk
 include flow/top.mk

@@ -1,6 +1,10 @@
-# Top level bpa_top with four hardened partitions
+# Top level bpa_top with four hardened partitions. -D rtl=_rel12 runs the
+# bench on release 1.2's RTL (make bench-top-1.2).
 include = "signoff/bpa_top.limits.toml"
-design = "designs/bpa_top.json"
+design = "designs/bpa_top$rtl.json"
+
+[vars]
+rtl = ""
 
 [files]
 synth = "build/bpa_top/synth.v"
