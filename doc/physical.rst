@@ -1393,9 +1393,12 @@ them (run record Release 1.1, Builds in two folders).
 Functional ECO on the routed top
 --------------------------------
 
-Release 1.2 changes the top's function on release 1.1's routed database
-(``eco/take_over.tcl``, run records Functional ECO 1 and Release 1.2),
-with every old cell left where it is, on its master:
+Functional ECO 1 changed the top's function on release 1.1's routed
+database (``eco/take_over.tcl``, run records Functional ECO 1 and Release
+1.2), with every old cell left where it is, on its master. The RTL now holds
+the ECO and the top is laid out from it, so eco/ is outside the build and
+runs at commit c4fbe47. What the take-over needed, for the next functional
+ECO:
 
 - The new cells stand at the mean of their inputs' drivers and their
   output's loads, in five passes so that a chain of new cells follows its
