@@ -123,10 +123,17 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(ECO_SCRIPTS)
 $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb $(ECO_SCRIPTS)
 	$(call eco_round,eco,eco2,2)
 
-# The final stage reads the ECO's database, or with TOP_ECO=0 the routed one
-# (as T6's first final files did, before its ECO had routed).
+# The sample registers' tree behind their gate on RVT twins, a level at a
+# time, until the earliest is within the port-skew target of clk_core's mean
+# (flow/top/port_skew.tcl); no wire changes
+$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/eco2.odb flow/top/port_skew.tcl flow/top/clock.tcl
+	$(call top_stage,flow/top/port_skew.tcl,9_skew)
+
+# The final stage reads the ECO's database after the skew stage, or with
+# TOP_ECO=0 the routed one (as T6's first final files did, before its ECO
+# had routed).
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/eco2.odb,$(TOP_BUILD)/route.odb)
+TOP_FINAL_SOURCE = $(if $(filter 1,$(TOP_ECO)),$(TOP_BUILD)/skew.odb,$(TOP_BUILD)/route.odb)
 
 $(TOP_BUILD)/final.odb: $(TOP_FINAL_SOURCE) flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,9_final,FINAL_SOURCE=$(TOP_FINAL_SOURCE))
