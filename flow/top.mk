@@ -126,7 +126,8 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco.odb $(ECO_SCRIPTS)
 # The sample registers' tree behind their gate on RVT twins, a level at a
 # time, until the earliest is within the port-skew target of clk_core's mean
 # (flow/top/port_skew.tcl); no wire changes
-$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/eco2.odb flow/top/port_skew.tcl flow/top/clock.tcl
+$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/eco2.odb flow/top/port_skew.tcl flow/top/clock.tcl flow/top/eco_extract.tcl
+	$(call top_stage,flow/top/eco_extract.tcl,9_skew_extract,ECO_SOURCE=eco2 ECO_NAME=skew)
 	$(call top_stage,flow/top/port_skew.tcl,9_skew)
 
 # The final stage reads the ECO's database after the skew stage, or with

@@ -18,10 +18,9 @@ read_db $::env(TOP_DIR)/eco2.odb
 source $::env(TOP_FLOW)/libs.tcl
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, which the swaps keep
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_DIR)/skew.spef
+# Parasitics of the routed wires, which the swaps keep. They are extracted
+# in a session of their own (eco_extract.tcl), because extraction drops the
+# router's patches from the database that this stage writes.
 read_spef $::env(TOP_DIR)/skew.spef
 read_built_sdc bpa_top slow
 
