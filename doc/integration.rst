@@ -9,35 +9,37 @@ interface specification, and the function behind them is in the
 specification. These notes give what the chip needs to place, supply, clock,
 constrain and test the macro.
 
-Release 1.2: what changed
+Release 1.3: what changed
 -------------------------
 
-Release 1.2 (run record Release 1.2) is release 1.1 with functional ECO 1 on
-its routed top. For the chip:
+Release 1.3 (run record Release 1.3) lays the top out anew from RTL that
+holds functional ECO 1 and three mends of release 1.2. For the chip:
 
-- **Behaviour.** Five outcomes at the AXI and TAP ports change, each stated
-  with its revision in the interface specification (section Where requests
-  meet) and the specification: a TAP BIST start is dropped while a command
-  or a mask or sum access waits, and an access or an arm in the cycle after
-  a taken TAP start is refused with SLVERR; a sum read taken in the cycle
-  its channel's readout starts is refused with SLVERR, one cycle later than
-  a refusal at acceptance; a frame that sees a loss of VDD_BA before its
-  trailer ends with status 2; a frame never starts into a half in the cycle
-  after the frame there closed. Software that retries a refused TAP start
-  or a refused sum read needs nothing new.
-- **Views.** The top's netlist, SPEF, GDS, abstract, Liberty and SDC come
-  from the ECO's files, so the chip takes all of the top's views again;
-  ``make eco-handoff`` writes them into build/eco1/handoff/ with the same
-  names and manifest as ``make handoff``. The partition's views are
-  release 1.1's, byte for byte.
+- **Behaviour.** Three outcomes at the AXI ports change, each stated in the
+  specification (Clocks and resets, Partition clock gates) and the
+  interface specification (Resets). A command or partition bus access that
+  clk_core carried out just before ``rst_core_n`` fell, and whose answer
+  clk_cfg had not yet taken, is carried out again after the reset and
+  answered then; release 1.2 answered it OKAY inside the reset and dropped
+  it. A status or COEF read across the reset returns its value from before
+  the reset, or waits and is answered after it, never with reset values.
+  An access that restarts an IDLE channel's clock no longer sets the
+  channel's overrun flag. Software that reads STATUS after a sum read now
+  sees overrun only for samples that were lost.
+- **Views.** Every view of the top is new, since the top was placed and
+  routed again: netlist, SPEF, GDS, abstract, Liberty, SDC. ``make
+  handoff`` writes them. The partition's views are release 1.1's and 1.2's,
+  byte for byte.
 - **Unchanged:** die, outline, pins and their order, bumps, the M8 and M9
-  grid, the partitions, the UPF, clocks, port budgets, modes, scan chains
-  (lengths and ends), MBIST and the power sequence. The top's cells outside
-  the ECO's cones keep their masters and places (sign-off's frozen check).
-- **Timing and power:** setup +11.5 ps at SS, hold +4.5 ps at FF in func
-  and baoff and +3.5 ps in shift (release 1.1: +13.5, +4.1 and +4.1); IR
-  drop and power as in release 1.1 (1.83% worst, 161.3 mW).
-- **Not signed off** as in release 1.1: the top's drc and lvs rows below.
+  grid, the partitions, the UPF, clocks, port budgets, modes, MBIST and the
+  power sequence.
+- **Timing and power:** setup +11.5 ps at SS, hold +3.0 ps at FF in func
+  and baoff and +2.5 ps at SS in shift. A stage after the top's ECO puts
+  three clock buffers behind the sample registers' gate on RVT, so the
+  sample registers meet the port-skew limit at SS. Power and IR drop are
+  now measured at the peak load (165.6 mW, 1.94% worst; table under
+  Power).
+- **Not signed off** as in release 1.2: the top's drc and lvs rows below.
 
 Views
 -----
@@ -241,20 +243,21 @@ bump map.
 Static IR drop is budgeted at 3% of 0.7 V at 1.25 times the peak load, which
 is 2.4% at the peak load. It is shared as 0.3% inside a partition (from its
 M6 pins to its cells) and 2.1% at the top (from the bumps to the partition
-pins and to the top's cells). Each level's figures come from its sign-off
-run on the workload test of its own testbench. The figures below come from
-release 1.1's run (run record Release 1.1), whose top draws 161.3 mW in its
-sign-off's power run (each partition 35.48 mW); release 1.0 and T8 read the
-same.
+pins and to the top's cells). The top's figures are taken at the peak load:
+its sign-off reads power over the peak window of the top testbench's
+workload run, with four channels at the full rate, one-sample bins and the
+readout streaming, and each partition at the 35.48 mW of its own run. The
+figures below come from release 1.3 (run record Release 1.3), whose top
+draws 165.6 mW there.
 
-========== ========== ========== ================================
-level      net        budget     static drop
-========== ========== ========== ================================
-bpa_top    VDD_AON    2.1%       1.83% (12.8 mV, west ping-pong SRAM)
-bpa_top    VDD_BA     2.1%       1.42%
-bpa_top    VSS        2.1%       1.60%
+========== ========== ========== ======================================
+level      net        budget     static drop at the peak load
+========== ========== ========== ======================================
+bpa_top    VDD_AON    2.1%       1.94% (13.6 mV, west ping-pong SRAM)
+bpa_top    VSS        2.1%       1.64% (11.5 mV, east ping-pong SRAM)
+bpa_top    VDD_BA     2.1%       1.42% (9.9 mV)
 bpa_part   VDD, VSS   0.3%       0.234% (worst of the two)
-========== ========== ========== ================================
+========== ========== ========== ======================================
 
 Sequencing and clamps
 ---------------------
@@ -397,11 +400,10 @@ written again before the next run.
 Not signed off
 --------------
 
-Release 1.2's top (run record Release 1.2, signoff/bpa_top_eco1.toml) is
-SIGNOFF OPEN on the same two rows as release 1.1's below, with the same
-figures (9,412 M4.W.3 markers, 996 wells), and ``--release`` fails on
-them alone; every other check passes. The rest of this section is
-release 1.1's and holds for release 1.2.
+Release 1.3's top (run record Release 1.3) is SIGNOFF OPEN on the two rows
+below alone, with 8,575 M4.W.3 markers and 996 wells, and every other
+check passes. The rest of this section is release 1.1's and holds for
+release 1.3 with those figures.
 
 Release 1.1 (``make release`` at 57be181 from a clean clone in another
 folder, run record Release 1.1; its files are byte for byte those of the

@@ -1179,6 +1179,18 @@ stage on (run record Release 1.1). We keep it because taking it out would
 change the signed-off partition, which the top and its ECOs place as it
 is; it goes with the partition's next implementation.
 
+The sample registers' own gate gets its delay chain from placement
+estimates, and the routed tree can leave them early against the port-skew
+limit (5% of the period from clk_core's mean at every corner). In release
+1.3's first run they led the mean by 52.1 ps at SS. A stage after the
+ECO's second round (``flow/top/port_skew.tcl``) therefore puts the tree
+buffers behind that gate on their RVT twins, a level at a time from the
+gate, until the earliest sample register leads by at most 40 ps. The twins
+keep footprint and pins, so no wire changes. A pin's arrival there is the
+mean of its early and late arrival, which is how the sign-off reads it.
+Hold into the sample registers' scan inputs bounds the added delay (22 ps).
+In release 1.3 three cells on two levels took the lead to 32.9 ps.
+
 Shift-mode hold
 ~~~~~~~~~~~~~~~
 

@@ -495,3 +495,25 @@ was not measured in that run.
      - 0
      - 3,249.6
      - release-1.2
+   * - 1.3
+     - bpa_top
+     - release 1.3: RTL with functional ECO 1 and three mends, laid out anew (``make release`` in a clean clone), sign-off FAIL on port skew at SS besides the 'tool:' rows
+     - 25,141
+     - +11.5
+     - 0
+     - +17.0 (+3.0 FF)
+     - 0
+     - 0
+     - 3,281.5
+     - release-1.3
+   * - 1.3 skew
+     - bpa_top
+     - skew stage on 1.3's ECO database: three tree buffers behind the sample clock gate on RVT, final files, sign-off OPEN on the 'tool:' rows only
+     - 25,141
+     - +11.5
+     - 0
+     - +9.8 (+3.0 FF)
+     - -
+     - 0
+     - 3,281.5
+     - release-1.3

@@ -12,32 +12,19 @@ bpa_part,setup_slack_ns,0.009796
 bpa_part,synth_cells,25375
 bpa_part,timed_endpoints,9968
 bpa_part,wire_length_um,139848
-bpa_top,bench_readout_cycles_per_bin,0.8147
-bpa_top,cell_area_um2,3236.85
+bpa_top,bench_peak_end_ns,114389
+bpa_top,bench_peak_start_ns,107079
+bpa_top,bench_readout_cycles_per_bin,1.002
+bpa_top,cell_area_um2,3281.51
 bpa_top,core_area_um2,67239.6
 bpa_top,die_area_um2,67259.4
 bpa_top,excepted_endpoints,248
 bpa_top,exceptions,20
-bpa_top,hold_slack_ns,0.004087
-bpa_top,max_delays_ns,32.1811
+bpa_top,hold_slack_ns,0.002457
+bpa_top,max_delays_ns,32.1846
 bpa_top,period_ns,0.8889
-bpa_top,power_mw,161.331
-bpa_top,setup_slack_ns,0.013506
-bpa_top,synth_cells,19017
+bpa_top,power_mw,165.635
+bpa_top,setup_slack_ns,0.011525
+bpa_top,synth_cells,19282
 bpa_top,timed_endpoints,25233
-bpa_top,wire_length_um,289500
-bpa_top_eco1,bench_readout_cycles_per_bin,0.8147
-bpa_top_eco1,cell_area_um2,3249.63
-bpa_top_eco1,cells_changed,285
-bpa_top_eco1,core_area_um2,67239.6
-bpa_top_eco1,die_area_um2,67259.4
-bpa_top_eco1,excepted_endpoints,248
-bpa_top_eco1,exceptions,20
-bpa_top_eco1,hold_slack_ns,0.003493
-bpa_top_eco1,max_delays_ns,32.1813
-bpa_top_eco1,period_ns,0.8889
-bpa_top_eco1,power_mw,161.336
-bpa_top_eco1,setup_slack_ns,0.011514
-bpa_top_eco1,synth_cells,19082
-bpa_top_eco1,timed_endpoints,25233
-bpa_top_eco1,wire_length_um,292658
+bpa_top,wire_length_um,287523
