@@ -316,8 +316,8 @@ SS, +2.5 at SS in shift; no pin over the slew limit), ``make sim-scan``
 and over the TAP), ``make sim-poweroff-netlist``, ``make wells`` and
 ``make nested-drc`` on the stage's sign-off markers ("M4.W.3: 8575 markers
 on supply pins of the 4 SRAMs in each of 4 partitions, 0 elsewhere").
-``make handoff`` wrote every view from them. The self-tests were not run
-again on these files.
+``make handoff`` wrote every view from them, and the eight self-tests pass
+on them, each failing its bad input.
 
 Checksums of the clone's run (build/checksums.txt; the partition's lines
 equal release 1.1's)::
@@ -353,8 +353,7 @@ Open items
 - **The skew stage ran outside the clean clone**, on a copy of its build
   in the working checkout. ``make release`` at 4a667c3 runs it after ECO
   round 2 and should give the same files, which was not shown in this
-  session; ``--release`` and the self-tests were not run on the stage's
-  files.
+  session; ``--release`` was not run on the stage's files.
 - **ECO size:** round 1 routed 1,555 nets again (aim under 1,000), and
   round 2 still ran, for shift-mode hold at 25 ports
   (``eco_size`` in signoff/pending).

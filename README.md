@@ -83,9 +83,9 @@ end in this session.
   bench-top-1.2` in CI: reset_power_up 3 of 33 placements forbidden,
   reset_status_read 18 of 66, reset_coef_read 9 of 33, an idle channel's
   STATUS changed after 44 of 96 accesses; all 0 now).
-- All own checks and netlist simulations pass on the stage's files, and
-  `make handoff` built every view from them; the eight self-tests passed
-  inside the clone's run, on its files (run record, Own checks).
+- All own checks and netlist simulations pass on the stage's files, `make
+  handoff` built every view from them, and the eight self-tests pass on
+  them, as they did inside the clone's run (run record, Own checks).
 
 Functional ECO 1's scripts and patches (eco/) stay in the tree outside the
 build and CI. They run at commit c4fbe47, where `make release-1.2-base` and
