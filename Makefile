@@ -93,7 +93,9 @@ bench-top-1.2:
 	mkdir -p build/rel12
 	cp -r rtl build/rel12/
 	patch -R -p1 -s -d build/rel12 < tests/release_1.3/rtl.patch
-	signoff run signoff/bpa_top.toml -D rtl=_rel12 --only bench --out $(REL12_OUT) > build/rel12/bench.log 2>&1 || true
+	sed 's#"rtl/#"build/rel12/rtl/#' designs/bpa_top.json > build/rel12/bpa_top.json
+	signoff run signoff/bpa_top.toml -D design=build/rel12/bpa_top.json --only bench --out $(REL12_OUT) \
+	  > build/rel12/bench.log 2>&1 || true
 	grep -E '^(PASS|FAIL) +bench|^ +fail ' build/rel12/bench.log
 	test "$$(grep -c '^ *fail ' build/rel12/bench.log)" = 2 \
 	  && grep -q '^ *fail run/test=resets:' build/rel12/bench.log \

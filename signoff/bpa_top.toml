@@ -1,10 +1,10 @@
-# Top level bpa_top with four hardened partitions. -D rtl=_rel12 runs the
-# bench on release 1.2's RTL (make bench-top-1.2).
+# Top level bpa_top with four hardened partitions. make bench-top-1.2 gives
+# another design file, which names release 1.2's RTL.
 include = "signoff/bpa_top.limits.toml"
-design = "designs/bpa_top$rtl.json"
+design = "$design"
 
 [vars]
-rtl = ""
+design = "designs/bpa_top.json"
 
 [files]
 synth = "build/bpa_top/synth.v"
