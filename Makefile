@@ -68,8 +68,8 @@ bench-part:
 bench-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench --out build/signoff/bench_top
 
-# The top bench on release 1.2's RTL, a copy of rtl/ with release 1.3's
-# mends taken out. Exactly the runs resets and config must fail, on the
+# The top bench on release 1.2's RTL, a copy of rtl/ with release 1.4's and
+# release 1.3's mends taken out. Exactly the runs resets and config must fail, on the
 # cases of those mends. The self-test reads a bench run of the current RTL,
 # where the same check must fail.
 .PHONY: bench-top-1.2 bench-top-1.2-selftest
@@ -92,6 +92,7 @@ bench-top-1.2:
 	rm -rf build/rel12
 	mkdir -p build/rel12
 	cp -r rtl build/rel12/
+	patch -R -p1 -s -d build/rel12 < tests/release_1.4/rtl.patch
 	patch -R -p1 -s -d build/rel12 < tests/release_1.3/rtl.patch
 	sed 's#"rtl/#"build/rel12/rtl/#' designs/bpa_top.json > build/rel12/bpa_top.json
 	signoff run signoff/bpa_top.toml -D design=build/rel12/bpa_top.json --only bench --out $(REL12_OUT) \

@@ -143,8 +143,10 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports pwr_ba_good]
 set_false_path -hold -from [get_ports pwr_ba_good]
 
-# Resets assert asynchronously and release through a synchronizer of their own
-# domain. Each gets one period of that clock and no hold check.
+# rst_cfg_n and trst_n assert asynchronously and release through a
+# synchronizer of their own domain; rst_core_n enters its synchronizer's first
+# flop as data, in both directions. Each gets one period of that clock and no
+# hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]

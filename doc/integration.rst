@@ -319,8 +319,11 @@ reset          domain      minimum length      what it does alone
                                                Test-Logic-Reset, and BIST goes on.
 ============== =========== =================== ====================================
 
-All three resets are asynchronous and active low, and each is released
-synchronously inside. The registers they clear are mostly synchronous-reset
+All three resets are asynchronous and active low. ``rst_cfg_n`` and
+``trst_n`` act at once and are released synchronously inside. ``rst_core_n``
+is taken through a two-flop synchronizer in both directions, so the clk_core
+logic takes it at the third rising clk_core edge after it falls and leaves
+it at the third after it rises. The registers they clear are mostly synchronous-reset
 flops, so the clocks must run during a reset. The macro has no power-on
 reset, so each reset must be applied once after power-up. After
 ``rst_core_n`` alone the host powers VDD_BA up again through PWR_CTRL once

@@ -321,8 +321,18 @@ Paths between clk_core and clk_cfg are synchronous. ``tck`` is asynchronous
 to both, and the TAP reaches the BIST controller through synchronizers. In
 test mode (``test_mode`` = 1) clock muxes select ``tck`` for every register.
 
-Each reset is asserted asynchronously and released synchronously by a
-synchronizer of its own domain. Registers that the reset clears are mostly
+``rst_cfg_n`` and ``trst_n`` are asserted asynchronously and released
+synchronously by a synchronizer of their own domain. ``rst_core_n`` is both
+asserted and released through a two-flop synchronizer on clk_core, so that
+the clk_core logic and the register file, which reads the clk_core logic's
+answers on clk_cfg, see the reset at the same clk_core edge, from one
+register. The clk_core logic therefore takes the reset at the third rising
+clk_core edge after ``rst_core_n`` falls (the fourth, where the fall comes
+within the synchronizer's setup or hold window), and runs again from the
+third rising edge after it rises; ``pwr_ba_req`` falls and ``res_tvalid`` is
+low from that third edge on. Where this section says that the
+``rst_core_n`` reset begins or ends, it means those edges. Registers that the
+resets clear are mostly
 synchronous-reset flops, because no ASAP7 scan flop has an asynchronous
 reset, so the clock must run during a reset.
 
@@ -357,7 +367,7 @@ partition      16 clk_core     Driven by the sequencer. Clears every state and
                                valid have no reset.
 ============== =============== ===================================================
 
-The minimum lengths cover the two-flop release synchronizers and the
+The minimum lengths cover the two-flop synchronizers and the
 synchronous reset of the slowest pipeline. A transfer in the first cycle after
 a reset ends is accepted normally.
 
@@ -368,7 +378,7 @@ Each partition clock has one gate. While VDD_BA is on (ON and DRAIN) the gate
 is on when the channel is locked, is not IDLE, is being read out or has a
 command on its way, during a partition bus access to it and during a BIST
 run. It is also on in UP_RESET, where the partitions are clocked in reset,
-and while ``rst_core_n`` is asserted. In OFF and DOWN_WAIT the clocks are
+and while the clk_core reset acts. In OFF and DOWN_WAIT the clocks are
 gated. The bus master, the readout and the command logic turn the gate on at
 least two cycles before their first request and keep it on until the last
 response.

@@ -402,12 +402,13 @@ from = ["g_channel[*].u_clamps.data_q", "u_mbist.busy", "u_mbist.done", "u_mbist
 to = ["u_tap.g_status_sync[*].u_sync.meta"]
 reason = "BIST status bits read through the TAP; each is static once the BIST run is done, which the TAP reads first"
 
-# Resets assert asynchronously and release through their own synchronizers
+# rst_core_n is asserted and released through its two-flop synchronizer; the
+# other resets assert asynchronously and release through their own
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_clk_rst.u_core_rst.meta", "u_clk_rst.u_core_rst.rst_out_n"]
-reason = "reset of the clk_core domain"
+to = ["u_clk_rst.u_core_rst.meta"]
+reason = "reset of the clk_core domain, taken only by the first flop of its synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -185,8 +185,10 @@ puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3
   [expr {($die_height - $part_height) * $um}] $rows]
 
 # Scan flops for the top's own two chains, stitched after global placement.
-# The TAP stays out: it runs the chains' test on tck's own tree.
+# The TAP stays out: it runs the chains' test on tck's own tree. So does the
+# clk_core reset synchronizer, whose flops have no reset and would otherwise
+# be swapped: in test mode it still carries rst_core_n to the clk_core logic.
 source flow/common/scan.tcl
-swap_scan_flops scan_en {u_tap.*}
+swap_scan_flops scan_en {u_tap.* u_clk_rst.u_core_rst.*}
 
 write_db $::env(TOP_DIR)/floorplan.odb

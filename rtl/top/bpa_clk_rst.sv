@@ -33,11 +33,15 @@ module bpa_clk_rst (
     .clk_out   (cfg_clk)
   );
 
-  // Reset synchronizers
-  bpa_reset_sync u_core_rst (
-    .clk       (core_clk),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_n)
+  // Reset synchronizers. The clk_core reset is asserted as well as released
+  // through its two flops, so core_rst_n is a clk_core register: the clk_core
+  // logic and the register file, which takes it as data on clk_cfg, see the
+  // reset at the same clk_core edge. Its flops have no reset of their own.
+  bpa_sync2 u_core_rst (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_rst_n)
   );
 
   bpa_reset_sync u_cfg_rst (

@@ -634,7 +634,8 @@ module bpa_top (
   // The register file takes no answer or ready at a clk_cfg edge at which
   // the clk_core reset acts, since that edge clears the command and bus
   // logic behind them. The request then stays and is carried out after the
-  // reset.
+  // reset. core_rst_n is a clk_core register, so the register file and the
+  // clk_core logic see the reset at the same edge.
   assign core_ack = (cmd_ack || pb_ack_host) && core_rst_n;
   assign core_ready = cmd_ready && core_rst_n;
   assign core_err = cmd_err || pb_err_host;

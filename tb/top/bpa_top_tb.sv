@@ -2271,8 +2271,7 @@ module bpa_top_tb;
   // rst_core_n against a command or a status read on its way to clk_core.
   // Edges are counted from the clk_cfg edge that launches the valids, so
   // even indices are clk_cfg edges. A time between two edges gets the later
-  // one: for the reset's fall that is the first edge at which it acts, and
-  // for a handshake sample the edge that takes it.
+  // one, which for a handshake sample is the edge that takes it.
   function automatic int edge_index(input realtime base, input realtime when);
     return int'($ceil((when - base) / period_ns - 0.001));
   endfunction
@@ -2307,13 +2306,25 @@ module bpa_top_tb;
     cut_rise = $realtime;
   endtask
 
+  // rst_core_n passes a two-flop synchronizer both ways, so the clk_core
+  // logic takes the reset at the third edge after the fall and runs again
+  // from the third edge after the rise. The bench keeps both well clear of an
+  // edge, so the fourth edge of a late fall never applies.
+  function automatic int cut_reset_begin();
+    return edge_index(cut_launch, cut_fall) + 2;
+  endfunction
+
+  function automatic int cut_reset_end();
+    return edge_index(cut_launch, cut_rise) + 2;
+  endfunction
+
   // An answer given before the reset ends carries what the access did
   // before the reset, and goes out by the reset's second clk_cfg edge. A
   // status read's answer leaves the register file one clk_cfg cycle after a
   // command's.
   function automatic bit cut_answer_early(input int answer_edge);
     int acts;
-    acts = edge_index(cut_launch, cut_fall);
+    acts = cut_reset_begin();
     return answer_edge <= acts + acts % 2 + 2;
   endfunction
 
@@ -2329,7 +2340,7 @@ module bpa_top_tb;
     int          rises_before;
     int          rises_after;
     int          answer_edge;
-    int          rise_edge;
+    int          end_edge;
     string       what;
     string       outcome;
 
@@ -2343,7 +2354,7 @@ module bpa_top_tb;
     // Write and reset
     rises = u_regulator.req_rises;
     cut_access_by_reset(1, REG_PWR_CTRL, 32'h1, offset, delay_ns);
-    wait_until(cut_launch + edge_index(cut_launch, cut_fall) * period_ns + skew);
+    wait_until(cut_launch + cut_reset_begin() * period_ns + skew);
     rises_before = u_regulator.req_rises - rises;
     cut_release();
     rises = u_regulator.req_rises;
@@ -2352,11 +2363,11 @@ module bpa_top_tb;
     core_wait(60);
     rises_after = u_regulator.req_rises - rises;
     answer_edge = edge_index(cut_launch, u_axi.b_time) - 2;
-    rise_edge = edge_index(cut_launch, cut_rise);
+    end_edge = cut_reset_end();
 
     // Outcome
     outcome = "";
-    if (answer_edge > rise_edge) begin
+    if (answer_edge >= end_edge) begin
       if (resp !== OKAY || rises_after != 1) begin
         outcome = "answered after the reset";
       end else begin
@@ -2380,7 +2391,7 @@ module bpa_top_tb;
     if (outcome != "") begin
       forbidden++;
       $display("%s: %s, %s with bvalid from edge %0d, rst_core_n acting from edge %0d to %0d, pwr_ba_req rising %0d times before and %0d after",
-               what, outcome, u_axi.resp_name(resp), answer_edge, edge_index(cut_launch, cut_fall), rise_edge,
+               what, outcome, u_axi.resp_name(resp), answer_edge, cut_reset_begin(), end_edge - 1,
                rises_before, rises_after);
     end
   endtask
@@ -2394,7 +2405,7 @@ module bpa_top_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     int          answer_edge;
-    int          rise_edge;
+    int          end_edge;
     string       what;
     string       outcome;
 
@@ -2414,15 +2425,15 @@ module bpa_top_tb;
     u_axi.read_request_wait();
     u_axi.read_response_wait(data, resp);
     answer_edge = edge_index(cut_launch, u_axi.r_time) - 2;
-    rise_edge = edge_index(cut_launch, cut_rise);
+    end_edge = cut_reset_end();
 
     // Outcome
     outcome = "";
     if (resp !== OKAY)
       outcome = "refused";
-    else if (answer_edge > rise_edge && (data & mask_after) !== value_after)
+    else if (answer_edge >= end_edge && (data & mask_after) !== value_after)
       outcome = $sformatf("answered after the reset, expected 0x%08h under mask 0x%08h", value_after, mask_after);
-    else if (answer_edge > rise_edge)
+    else if (answer_edge >= end_edge)
       late++;
     else if (!cut_answer_early(answer_edge))
       outcome = "answered inside the reset";
@@ -2433,7 +2444,7 @@ module bpa_top_tb;
     if (outcome != "") begin
       forbidden++;
       $display("%s: %s, %s 0x%08h with rvalid from edge %0d, rst_core_n acting from edge %0d to %0d",
-               what, outcome, u_axi.resp_name(resp), data, answer_edge, edge_index(cut_launch, cut_fall), rise_edge);
+               what, outcome, u_axi.resp_name(resp), data, answer_edge, cut_reset_begin(), end_edge - 1);
     end
   endtask
 
@@ -2582,28 +2593,29 @@ module bpa_top_tb;
     wait_frames(5000, "short after all resets");
     check_case_results();
 
-    // rst_core_n falls 100, 400 and 800 ps after each edge in turn, from
-    // long before the access reaches clk_core until long after its answer
+    // rst_core_n falls 100, 400 and 800 ps after each edge in turn, so that
+    // the reset begins at every edge from 5 to 17. That runs from long before
+    // the access reaches clk_core until long after its answer.
     group("resets: rst_core_n across a power-up write");
     delays = '{0.1, 0.4, 0.8};
     early = 0;
     late = 0;
     forbidden = 0;
-    for (int offset = 4; offset <= 14; offset++)
+    for (int offset = 2; offset <= 14; offset++)
       for (int k = 0; k < 3; k++)
         cut_power_up(offset, delays[k], early, late, forbidden);
     $display("power-up across rst_core_n: %0d carried out before the reset and undone, %0d carried out after it, %0d forbidden",
              early, late, forbidden);
     if (early == 0 || late == 0)
       error("rst_core_n sweep did not cross the power-up write");
-    case_verdict("reset_power_up", forbidden, 33);
+    case_verdict("reset_power_up", forbidden, 39);
 
     group("resets: rst_core_n across status and COEF reads");
     for (int kind = 0; kind < 2; kind++) begin
       early = 0;
       late = 0;
       forbidden = 0;
-      for (int offset = 4; offset <= 14; offset++)
+      for (int offset = 2; offset <= 14; offset++)
         for (int k = 0; k < 3; k++)
           if (kind == 0) begin
             cut_read(REG_PWR_STATUS, 32'h13, 32'h0, 32'h0000_0307, offset, delays[k], early, late, forbidden);
@@ -2617,7 +2629,7 @@ module bpa_top_tb;
                name, early, late, forbidden);
       if (early == 0 || late == 0)
         error("rst_core_n sweep did not cross the reads");
-      case_verdict(name, forbidden, kind == 0 ? 66 : 33);
+      case_verdict(name, forbidden, kind == 0 ? 78 : 39);
     end
     wait_signal(1, 1'b0, 400, "after the reads");
     power_up("after the reads");
@@ -2837,12 +2849,20 @@ module bpa_top_tb;
   // ------------------------------------------------------------------
   // Resets at their minimum lengths from a random start
 
-  // The stream and the regulator request stay low from the first edge of
-  // rst_core_n until the next power-up
+  // The stream and the regulator request stay low from the third clk_core
+  // edge after rst_core_n falls until the next power-up. The watch is set at
+  // the fall, which lies well clear of an edge.
   bit          core_reset_watch = 0;
+  int          core_reset_edges = 0;
+
+  always @(posedge clk_core)
+    if (core_reset_watch)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
 
   always @(negedge clk_core)
-    if (core_reset_watch && (res_tvalid !== 1'b0 || pwr_ba_req !== 1'b0))
+    if (core_reset_watch && core_reset_edges >= 3 && (res_tvalid !== 1'b0 || pwr_ba_req !== 1'b0))
       error($sformatf("res_tvalid %b pwr_ba_req %b after rst_core_n", res_tvalid, pwr_ba_req));
 
   // Registers of clk_cfg, read without the clk_core logic
@@ -2898,8 +2918,6 @@ module bpa_top_tb;
     rst_cfg_n = 1'b0;
     u_tap.set_trst(1'b0);
     u_axi.monitor_on = 1;
-    @(posedge clk_core);
-    #(skew);
     core_reset_watch = 1;
     repeat (8) @(posedge clk_cfg);
     #(period_ns * 0.3);
@@ -2948,8 +2966,6 @@ module bpa_top_tb;
       side_read_start(REG_PWR_STATUS, 2);
       core_reset_start(16);
       wait (rst_core_n === 1'b0);
-      @(posedge clk_core);
-      #(skew);
       core_reset_watch = 1;
       core_reset_wait();
       released = $realtime;
