@@ -336,7 +336,7 @@ on release 1.3's (run record Release 1.3).
      - serious
      - The register file takes ``core_ack`` only while the clk_core reset
        is released, so the request stays and is carried out after it.
-     - top:resets:reset_power_up (33 placements of the reset)
+     - top:resets:reset_power_up (39 placements of the reset)
    * - REL-2
      - A status or COEF read whose word the register file sampled one
        clk_cfg edge after clk_core was ready, with the clk_core reset acting
@@ -373,6 +373,44 @@ on release 1.3's (run record Release 1.3).
      - The figure is the trailer spacing of back-to-back full frames over
        their bins.
      - top:workload, FIGURE readout_cycles_per_bin
+
+Release 1.4
+-----------
+
+One defect of release 1.3's RTL that only a difference in delay between two
+branches of a net shows, so RTL simulation cannot fail on it. A gate netlist
+with one branch delayed was used to find it (run record Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - REL-6
+     - The clk_core reset's synchronizer output ``core_rst_n`` fell
+       asynchronously with ``rst_core_n`` and reached the register file's
+       clk_cfg flops through the ``core_ack`` and ``core_ready`` gating.
+       Where the fall reached the register file after the first clk_cfg
+       edge and the command logic before it, a PWR_CTRL power-up carried
+       out just before the reset was answered OKAY inside it and lost.
+       Where it reached the register file's own flops at different edges,
+       the register file stayed in DONE and the AXI4-Lite slave
+       answered nothing until ``rst_cfg_n``.
+     - serious
+     - ``rst_core_n`` is asserted as well as released through its two-flop
+       synchronizer, so ``core_rst_n`` is a clk_core register. The register
+       file and the clk_core logic see the reset at the same clk_core edge,
+       on paths that sign-off times, and no clk_cfg register takes a signal
+       that ``rst_core_n`` changes asynchronously. The clk_core logic now
+       takes the reset two clk_core cycles later after the pin falls.
+     - final-checks: reset domains (fails on release 1.3's layout and on a
+       netlist with the synchronizer's output flop cleared by
+       ``rst_core_n``); top:resets with the reset acting at the third edge
+       after the fall; sign-off crossings and timing
 
 Reset cases
 -----------

@@ -16,7 +16,16 @@ final-checks: | $(CHECKS_BUILD)
 	cat $(CHECKS_BUILD)/vt_share.log; \
 	CHECK_DB=$(FINAL_TOP_DB) $(CHECKS_OPENROAD) scripts/check_clamps.tcl > $(CHECKS_BUILD)/clamps.log 2>&1 || status=1; \
 	cat $(CHECKS_BUILD)/clamps.log; \
+	$(RESET_DOMAINS_ENV) CHECK_DB=$(FINAL_TOP_DB) $(CHECKS_OPENROAD) scripts/check_reset_domains.tcl \
+	  > $(CHECKS_BUILD)/reset_domains.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL) |endpoints beyond|^reset domains' $(CHECKS_BUILD)/reset_domains.log; \
+	grep -q '^reset domains: 9 checks, 0 failed' $(CHECKS_BUILD)/reset_domains.log || status=1; \
 	exit $$status
+
+# The reset-domain check reads the partition's slow view for the clocks at
+# its pins
+RESET_DOMAINS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PART_LEF=build/bpa_part/views/bpa_part.lef \
+  PART_LIB_SLOW=build/bpa_part/views/bpa_part_slow.lib
 
 $(CHECKS_BUILD):
 	mkdir -p $@
@@ -122,6 +131,16 @@ final-checks-selftest: | $(CHECKS_BUILD)
 	$(call new_failure,clamps,u_part1 clamps on VDD_AON)
 	$(call new_failure,clamps,u_part2 clamps in the spine)
 	$(call new_failure,clamps,u_part3 clamp enables from VDD_AON)
+	sed -E "s/^( *)DFFHQNx[123]_ASAP7_75t_(L|R|SL) (\\\\u_clk_rst\\.u_core_rst\\.q[^ ]*) +\\(/\\1DFFASRHQNx1_ASAP7_75t_L \\3 (.RESETN(rst_core_n), .SETN(1'b1), /" \
+	  $(FINAL_TOP_NETLIST) > $(CHECKS_BUILD)/reset_domains_bad.v
+	grep -q '^ *DFFASRHQNx1_ASAP7_75t_L .u_clk_rst.u_core_rst.q' $(CHECKS_BUILD)/reset_domains_bad.v \
+	  || { echo "selftest: no clk_core reset synchronizer flop to clear in $(FINAL_TOP_NETLIST)"; exit 1; }
+	$(RESET_DOMAINS_ENV) CHECK_DB=$(FINAL_TOP_DB) $(CHECKS_OPENROAD) scripts/check_reset_domains.tcl \
+	  > $(CHECKS_BUILD)/reset_domains_good.log 2>&1 || true
+	! $(RESET_DOMAINS_ENV) CHECK_NETLIST=$(CHECKS_BUILD)/reset_domains_bad.v $(CHECKS_OPENROAD) scripts/check_reset_domains.tcl \
+	  > $(CHECKS_BUILD)/reset_domains_bad.log 2>&1 \
+	  || { echo "selftest: the reset-domain check passes the bad netlist"; exit 1; }
+	$(call new_failure,reset_domains,rst_core_n changes no register of another clock asynchronously)
 	@echo "selftest: every bad input fails its check"
 
 # Where the top sign-off's M4.W.3 markers lie (a stand-in for that item,
