@@ -321,10 +321,9 @@ reset          domain      minimum length      what it does alone
 
 All three resets are asynchronous and active low. ``rst_cfg_n`` and
 ``trst_n`` act at once and are released synchronously inside. ``rst_core_n``
-is taken through a two-flop synchronizer in both directions, so the clk_core
-logic takes it at the third rising clk_core edge after it falls and leaves
-it at the third after it rises. The registers they clear are mostly synchronous-reset
-flops, so the clocks must run during a reset. The macro has no power-on
+is taken through a two-flop synchronizer in both directions; the clk_core
+edges at which it begins and ends are given in the specification, "Clocks
+and resets". The registers they clear are mostly synchronous-reset flops, so the clocks must run during a reset. The macro has no power-on
 reset, so each reset must be applied once after power-up. After
 ``rst_core_n`` alone the host powers VDD_BA up again through PWR_CTRL once
 ``pwr_ba_good`` has fallen.

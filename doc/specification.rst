@@ -327,12 +327,12 @@ asserted and released through a two-flop synchronizer on clk_core, so that
 the clk_core logic and the register file, which reads the clk_core logic's
 answers on clk_cfg, see the reset at the same clk_core edge, from one
 register. The clk_core logic therefore takes the reset at the third rising
-clk_core edge after ``rst_core_n`` falls (the fourth, where the fall comes
-within the synchronizer's setup or hold window), and runs again from the
-third rising edge after it rises; ``pwr_ba_req`` falls and ``res_tvalid`` is
-low from that third edge on. Where this section says that the
-``rst_core_n`` reset begins or ends, it means those edges. Registers that the
-resets clear are mostly
+clk_core edge after ``rst_core_n`` falls (one edge earlier or later, where
+the fall comes within the synchronizer's hold or setup window), and runs
+again from the third rising edge after it rises; ``pwr_ba_req`` falls and
+``res_tvalid`` is low from that third edge on. Where the specification or
+the interface specification says that the ``rst_core_n`` reset begins or
+ends, it means those edges. Registers that the resets clear are mostly
 synchronous-reset flops, because no ASAP7 scan flop has an asynchronous
 reset, so the clock must run during a reset.
 

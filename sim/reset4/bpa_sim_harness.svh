@@ -406,11 +406,23 @@
   bit check_parts = 1'b0;
 
   // All three resets from an unknown start, together, then the checks of the
-  // three clock domains' ports on
+  // three clock domains' ports on. In a netlist run with random flop start
+  // values (BPA_START_TOP), the reset pins start at levels drawn from the same
+  // seed instead of X: a synchronizer's flops would carry an X from the pin
+  // into the reset nets at the first clk_core edges, and gates that reconverge
+  // on a known value in silicon keep it through the reset (u_readout.bin[4]
+  // takes QN AND NOT QN in reset).
   task automatic reset_from_unknown;
+`ifdef BPA_START_TOP
+    int pin_seed;
+    pin_seed = 1;
+    void'($value$plusargs("seed=%d", pin_seed));
+    {rst_core_n, rst_cfg_n, trst_n} = 3'($random(pin_seed));
+`else
     rst_core_n = 1'bx;
     rst_cfg_n = 1'bx;
     trst_n = 1'bx;
+`endif
     #0.5;
     fork
       core_reset();
