@@ -378,8 +378,10 @@ Release 1.4
 -----------
 
 One defect of release 1.3's RTL that only a difference in delay between two
-branches of a net shows, so RTL simulation cannot fail on it. A gate netlist
-with one branch delayed was used to find it (run record Release 1.4).
+branches of a net shows, so RTL simulation cannot fail on it. It was shown
+on a zero-delay gate netlist of release 1.3's top with the register file's
+branch of the reset delayed by 40 ps, a simulation that the project does not
+keep. How the mend was checked on the netlist is in run record Release 1.4.
 
 .. list-table::
    :header-rows: 1

@@ -9,37 +9,32 @@ interface specification, and the function behind them is in the
 specification. These notes give what the chip needs to place, supply, clock,
 constrain and test the macro.
 
-Release 1.3: what changed
+Release 1.4: what changed
 -------------------------
 
-Release 1.3 (run record Release 1.3) lays the top out anew from RTL that
-holds functional ECO 1 and three mends of release 1.2. For the chip:
+Release 1.4 (run record Release 1.4) lays the top out anew from RTL whose
+clk_core reset is asserted as well as released through its synchronizer.
+For the chip:
 
-- **Behaviour.** Three outcomes at the AXI ports change, each stated in the
-  specification (Clocks and resets, Partition clock gates) and the
-  interface specification (Resets). A command or partition bus access that
-  clk_core carried out just before ``rst_core_n`` fell, and whose answer
-  clk_cfg had not yet taken, is carried out again after the reset and
-  answered then; release 1.2 answered it OKAY inside the reset and dropped
-  it. A status or COEF read across the reset returns its value from before
-  the reset, or waits and is answered after it, never with reset values.
-  An access that restarts an IDLE channel's clock no longer sets the
-  channel's overrun flag. Software that reads STATUS after a sum read now
-  sees overrun only for samples that were lost.
+- **Behaviour.** After ``rst_core_n`` falls, the clk_core logic takes the
+  reset two clk_core cycles later than in release 1.3: ``pwr_ba_req``
+  falls and ``res_tvalid`` goes low at the edges that the specification
+  gives (Clocks and resets), and the reset ends at the same distance after
+  the pin rises. The pin's minimum length of 16 clk_core cycles is
+  unchanged. Accesses across the reset are answered as the interface
+  specification's Resets table states, whatever the delays inside the
+  macro.
 - **Views.** Every view of the top is new, since the top was placed and
   routed again: netlist, SPEF, GDS, abstract, Liberty, SDC. ``make
-  handoff`` writes them. The partition's views are release 1.1's and 1.2's,
+  handoff`` writes them. The partition's views are release 1.1's to 1.3's,
   byte for byte.
 - **Unchanged:** die, outline, pins and their order, bumps, the M8 and M9
-  grid, the partitions, the UPF, clocks, port budgets, modes, MBIST and the
-  power sequence.
-- **Timing and power:** setup +11.5 ps at SS, hold +3.0 ps at FF in func
-  and baoff and +2.5 ps at SS in shift. A stage after the top's ECO puts
-  three clock buffers behind the sample registers' gate on RVT, so the
-  sample registers meet the port-skew limit at SS. Power and IR drop are
-  now measured at the peak load (165.6 mW, 1.94% worst; table under
-  Power).
-- **Not signed off** as in release 1.2: the top's drc and lvs rows below.
+  grid, the partitions, the UPF, clocks, port budgets and the bound of
+  ``rst_core_n``, modes, MBIST and the power sequence.
+- **Timing and power:** setup +12.3 ps at SS, hold +4.1 ps at FF in func
+  and baoff and +2.7 ps at FF in shift; 165.6 mW at the peak load, IR drop
+  1.94% worst (table under Power).
+- **Not signed off** as in release 1.3: the top's drc and lvs rows below.
 
 Views
 -----
@@ -247,7 +242,7 @@ pins and to the top's cells). The top's figures are taken at the peak load:
 its sign-off reads power over the peak window of the top testbench's
 workload run, with four channels at the full rate, one-sample bins and the
 readout streaming, and each partition at the 35.48 mW of its own run. The
-figures below come from release 1.3 (run record Release 1.3), whose top
+figures below come from release 1.4 (run record Release 1.4), whose top
 draws 165.6 mW there.
 
 ========== ========== ========== ======================================
@@ -402,10 +397,10 @@ written again before the next run.
 Not signed off
 --------------
 
-Release 1.3's top (run record Release 1.3) is SIGNOFF OPEN on the two rows
-below alone, with 8,575 M4.W.3 markers and 996 wells, and every other
+Release 1.4's top (run record Release 1.4) is SIGNOFF OPEN on the two rows
+below alone, with 9,412 M4.W.3 markers and 996 wells, and every other
 check passes. The rest of this section is release 1.1's and holds for
-release 1.3 with those figures.
+release 1.4 with those figures.
 
 Release 1.1 (``make release`` at 57be181 from a clean clone in another
 folder, run record Release 1.1; its files are byte for byte those of the

@@ -1189,7 +1189,9 @@ gate, until the earliest sample register leads by at most 40 ps. The twins
 keep footprint and pins, so no wire changes. A pin's arrival there is the
 mean of its early and late arrival, which is how the sign-off reads it.
 Hold into the sample registers' scan inputs bounds the added delay (22 ps).
-In release 1.3 three cells on two levels took the lead to 32.9 ps.
+In release 1.3 three cells on two levels took the lead to 32.9 ps; in
+release 1.4 the routed tree left it at 30.1 ps and the stage changed
+nothing.
 
 Shift-mode hold
 ~~~~~~~~~~~~~~~

@@ -517,3 +517,14 @@ was not measured in that run.
      - 0
      - 3,281.5
      - release-1.3
+   * - 1.4
+     - bpa_top
+     - release 1.4: the clk_core reset asserted through its synchronizer (REL-6), laid out anew (``make release`` in a clean clone at 30ab195; a clone at d28da82 gave the same files and failed only the power-off netlist run, on X at the reset pins), sign-off OPEN on the 'tool:' rows only
+     - 25,101
+     - +12.3
+     - 0
+     - +22.6 (+4.1 FF)
+     - 0
+     - 0
+     - 3,282.0
+     - release-1.4
