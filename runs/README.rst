@@ -519,7 +519,7 @@ was not measured in that run.
      - release-1.3
    * - 1.4
      - bpa_top
-     - release 1.4: the clk_core reset asserted through its synchronizer (REL-6), laid out anew (``make release`` in a clean clone at 30ab195; a clone at d28da82 gave the same files and failed only the power-off netlist run, on X at the reset pins), sign-off OPEN on the 'tool:' rows only
+     - release 1.4: the clk_core reset asserted through its synchronizer (REL-6), laid out anew (``make release`` in a clean clone at a9cbeea; a clone at d28da82 failed only the power-off netlist run, on X at the reset pins, and one at 30ab195 was lost with the machine), sign-off OPEN on the 'tool:' rows only
      - 25,101
      - +12.3
      - 0

@@ -15,16 +15,16 @@ bpa_part,wire_length_um,139848
 bpa_top,bench_peak_end_ns,114389
 bpa_top,bench_peak_start_ns,107079
 bpa_top,bench_readout_cycles_per_bin,1.002
-bpa_top,cell_area_um2,3281.51
+bpa_top,cell_area_um2,3282.03
 bpa_top,core_area_um2,67239.6
 bpa_top,die_area_um2,67259.4
-bpa_top,excepted_endpoints,248
+bpa_top,excepted_endpoints,238
 bpa_top,exceptions,20
-bpa_top,hold_slack_ns,0.002457
-bpa_top,max_delays_ns,32.1846
+bpa_top,hold_slack_ns,0.002662
+bpa_top,max_delays_ns,32.1889
 bpa_top,period_ns,0.8889
-bpa_top,power_mw,165.635
-bpa_top,setup_slack_ns,0.011525
+bpa_top,power_mw,165.645
+bpa_top,setup_slack_ns,0.012255
 bpa_top,synth_cells,19282
-bpa_top,timed_endpoints,25233
-bpa_top,wire_length_um,287523
+bpa_top,timed_endpoints,25230
+bpa_top,wire_length_um,287159

@@ -37,12 +37,15 @@ third after it rises (specification, Clocks and resets). The top is laid
 out anew; the partition's RTL is unchanged and its files are release 1.1's
 byte for byte.
 
-Its run of record is `make release` at 30ab195 in one clean clone,
-/var/cache/bongo-bpa/r14b, with an empty build folder (run record "Release
+Its run of record is `make release` at a9cbeea in one clean clone,
+/var/cache/bongo-bpa/r15, with an empty build folder (run record "Release
 1.4"). It ran every stage of both levels, both sign-offs with `--record`
 and `--release`, the own checks, netlist simulations, hand-off views and
 self-tests, and ended with exit status 2 only because `--release` takes
-nothing as open and so fails the top on the two 'tool:' rows.
+nothing as open and so fails the top on the two 'tool:' rows. The
+partition's two sign-offs, which ran in it before the locked limits were
+beside the clone, were repeated with them on the same files (run record,
+Sign-off).
 
 - **The top is SIGNOFF OPEN, not signed off:** 27 checks pass and only drc
   and lvs are open, on the two 'tool:' rows below, as in releases 1.0 to
@@ -60,7 +63,7 @@ nothing as open and so fails the top on the two 'tool:' rows.
   `rst_core_n` now reaches only the synchronizer's first flop (on release
   1.3's layout it reached 42 clk_cfg endpoints in the register file, and
   the check fails there). The path from `core_rst_n` into the register file
-  is timed: setup +164.5 ps at SS, hold +72.4 ps at FF.
+  is timed: setup +230.2 ps at SS, hold +72.4 ps at FF (run record Release 1.4).
 - **The reset cases pass** on the RTL (0 forbidden outcomes in 39, 78 and
   39 placements of the reset), and still fail on release 1.2's RTL (`make
   bench-top-1.2` in CI: reset_power_up 3 of 39, reset_status_read 15 of
@@ -126,13 +129,13 @@ signoff 1.6d, with the same result:
 ## Targets and results
 
 Figures come from release 1.4's run of record ("1.4": `make release` at
-30ab195 in the clone /var/cache/bongo-bpa/r14b, run record "Release 1.4")
+a9cbeea in the clone /var/cache/bongo-bpa/r15, run record "Release 1.4")
 unless another run is named. Its partition files are byte for byte those
 of release 1.1's run at 57be181. Runs are described in runs/.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) open, on the two 'tool:' rows; `--release` fails those two | 1.4, 30ab195 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; only drc (M4.W.3, 9,412 markers) and lvs (wells, 996) open, on the two 'tool:' rows; `--release` fails those two | 1.4, a9cbeea |
 | top port skew at SS | 44.4 ps (5% of the period) | passes: clk_core 40.0 ps (`u_stream.queue[121]`); the earliest sample register 30.1 ps ahead of the mean, so the skew stage changed nothing | 1.4 |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; `--release` also PASS, 29 checks | 1.4 |
 | partition setup at SS, 0.63 V, 100 C | 888.9 ps, 27 ps uncertainty, 5% OCV | +9.8 ps slack, routed and extracted | 1.4 |
