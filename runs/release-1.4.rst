@@ -19,9 +19,10 @@ repository, /var/cache/bongo-bpa/r15, with an empty build folder, from
 GB at most). The locked limits were put beside it at 00:13, during the
 top's ECO round 1, so the partition's sign-off in it ran without the lock
 check and was repeated with it (section Sign-off). a9cbeea differs from
-30ab195 in documents only. The run built both levels from RTL to GDS, ran each level's sign-off with ``--record`` and then
-``--release``, the own checks, the netlist simulations, the hand-off views
-and the eight self-tests. It ended with exit status 2, because ``signoff
+30ab195 in documents only. The run built both levels from RTL to GDS, ran
+each level's sign-off with ``--record`` and then ``--release``, the own
+checks, the netlist simulations, the hand-off views and the eight
+self-tests. It ended with exit status 2, because ``signoff
 run --release`` on the top takes nothing as open and so fails on the two
 'tool:' rows; every other step passed (sections Sign-off and Own checks).
 
@@ -38,8 +39,9 @@ Two earlier clean clones ran the same ``make release``:
   at the clk_core edges at 1,343 and 2,232 ps, and ``u_readout.bin[4]``,
   whose D in reset is QN AND NOT QN (OA21 of QN with the OAI21 that
   inverts it), kept the X through the whole reset into ``rd_addr`` and the
-  stream. With either level on QN the gate gives 0. The netlist runs already start
-  every flop from a seeded random value for this reason; 30ab195 starts
+  stream. With either level on QN the gate gives 0. The netlist runs
+  already start every flop from a seeded random value for this reason;
+  30ab195 starts
   the reset pins at seeded levels too in those runs, while RTL runs keep X
   on the pins. On r14's netlists the run then passed (2,829 cycles, 0 port
   failures, 0 always-on flops never known), and so did its self-test,
@@ -108,13 +110,13 @@ is checked for the structure that makes it possible.
    stage.
 2. **Timing of the new path.** With ``flow/top/timing.tcl``'s reads of the
    final files (func mode, one corner a session) and ``report_checks -from
-   [get_pins u_clk_rst.u_core_rst.q*/CLK]``, run on this run's files: into the
-   register file, setup +230.2 ps at SS (``u_regfile.acc_done``) and hold
+   [get_pins u_clk_rst.u_core_rst.q*/CLK]``, run on this run's files:
+   into the register file, setup +230.2 ps at SS (``u_regfile.acc_done``) and hold
    +72.4 ps at FF (``u_regfile.core_req``; +164.5 ps at SS); from
    ``core_rst_n`` anywhere, setup +154.0 ps at SS (``u_seq.part_clk_en[1]``).
    The reading was made with an ad-hoc script that the repository does
-   not keep. An earlier text gave +164.5 ps as the setup slack into the register
-   file; that is the hold slack at SS. The sign-off's slack check
+   not keep. An earlier text gave +164.5 ps as the setup slack into the
+   register file; that is the hold slack at SS. The sign-off's slack check
    covers these endpoints with the rest (below).
 3. **Crossings.** The sign-off's crossings check passed (14 of 14) with the
    ``rst_core_n`` crossing ending at ``u_clk_rst.u_core_rst.meta``.
@@ -311,8 +313,8 @@ top pins                                        23:09
 top placement                                   23:11
 top clock tree                                  23:18
 partition sign-off, ``--record``                23:18
-top global route                                23:30
 partition sign-off, ``--release``               23:29
+top global route                                23:30
 top detailed route                              23:55
 top ECO round 1                                 00:15
 top ECO round 2                                 00:38
