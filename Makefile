@@ -68,6 +68,19 @@ bench-part:
 bench-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench --out build/signoff/bench_top
 
+# $(call patched_top_bench,FOLDER,OUT,RUNS): the top bench through signoff on
+# the copy of rtl/ in FOLDER, where exactly the named runs must fail (names
+# in sorted order, any other failed item counted too)
+define patched_top_bench
+sed 's#"rtl/#"$(1)/rtl/#' designs/bpa_top.json > $(1)/bpa_top.json
+signoff run signoff/bpa_top.toml -D design=$(1)/bpa_top.json --only bench --out $(2) \
+  > $(1)/bench.log 2>&1 || true
+grep -E '^(PASS|FAIL) +bench|^ +fail ' $(1)/bench.log
+failed="$$(sed -En 's#^ *fail (run/test=)?([^:]*):.*#\2#p' $(1)/bench.log | sort | xargs)"; \
+  test "$$failed" = "$(3)" \
+  || { echo "$@: the runs that failed are '$$failed', not '$(3)'"; exit 1; }
+endef
+
 # The top bench on release 1.2's RTL, a copy of rtl/ with release 1.4's and
 # release 1.3's mends taken out. Exactly the runs resets and config must fail, on the
 # cases of those mends. The self-test reads a bench run of the current RTL,
@@ -94,14 +107,7 @@ bench-top-1.2:
 	cp -r rtl build/rel12/
 	patch -R -p1 -s -d build/rel12 < tests/release_1.4/rtl.patch
 	patch -R -p1 -s -d build/rel12 < tests/release_1.3/rtl.patch
-	sed 's#"rtl/#"build/rel12/rtl/#' designs/bpa_top.json > build/rel12/bpa_top.json
-	signoff run signoff/bpa_top.toml -D design=build/rel12/bpa_top.json --only bench --out $(REL12_OUT) \
-	  > build/rel12/bench.log 2>&1 || true
-	grep -E '^(PASS|FAIL) +bench|^ +fail ' build/rel12/bench.log
-	test "$$(grep -c '^ *fail ' build/rel12/bench.log)" = 2 \
-	  && grep -q '^ *fail run/test=resets:' build/rel12/bench.log \
-	  && grep -q '^ *fail run/test=config:' build/rel12/bench.log \
-	  || { echo "bench-top-1.2: a run other than resets and config failed, or one of them passed"; exit 1; }
+	$(call patched_top_bench,build/rel12,$(REL12_OUT),config resets)
 	@$(call rel12_cases_fail,$(REL12_OUT)/bench)
 
 bench-top-1.2-selftest:
@@ -109,6 +115,35 @@ bench-top-1.2-selftest:
 	! ( $(call rel12_cases_fail,$(REL12_CURRENT)) ) > build/rel12/selftest.log 2>&1 \
 	  || { echo "selftest: the release 1.2 check passes the current RTL's runs"; exit 1; }
 	@echo "selftest: the release 1.2 check fails on the current RTL's runs ($$(tail -1 build/rel12/selftest.log))"
+
+# The top bench on a copy of rtl/ with a one-line fault from tests/faults,
+# where the bist run alone must fail, on the untested flags after a power
+# cycle. The self-test reads a bench run of the current RTL, where the same
+# check must fail.
+.PHONY: bench-top-faults bench-top-faults-selftest
+FAULTS_OUT = build/signoff/bench_top_faults
+FAULTS_CURRENT ?= build/ci/signoff/bpa_top/bench
+
+# $(call untested_fault_caught,BENCH_FOLDER): the bist run failed there on the flags
+define untested_fault_caught
+line=$$(grep -m1 '^ERROR .*BIST_STATUS in OFF after a run with VDD_BA on' $(1)/run.test=bist.log) \
+  || { echo "bench-top-faults: the bist run did not fail on the untested flags in $(1)"; exit 1; }; \
+echo "bench-top-faults: $$line"
+endef
+
+bench-top-faults:
+	rm -rf build/faults
+	mkdir -p build/faults
+	cp -r rtl build/faults/
+	patch -p1 -s -d build/faults < tests/faults/mbist_untested_start.patch
+	$(call patched_top_bench,build/faults,$(FAULTS_OUT),bist)
+	@$(call untested_fault_caught,$(FAULTS_OUT)/bench)
+
+bench-top-faults-selftest:
+	mkdir -p build/faults
+	! ( $(call untested_fault_caught,$(FAULTS_CURRENT)) ) > build/faults/selftest.log 2>&1 \
+	  || { echo "selftest: the fault check passes the current RTL's runs"; exit 1; }
+	@echo "selftest: the fault check fails on the current RTL's runs ($$(tail -1 build/faults/selftest.log))"
 
 include flow/part.mk
 include scripts/checks.mk

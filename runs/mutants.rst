@@ -51,3 +51,31 @@ Top survivors:
 Four earlier top survivors got tests: a trigger source per channel that no
 other case gives it (stream run), bus refusal on every channel (config run), a
 refused BIST start over the TAP and BIST in test mode (tap run).
+
+Filed fault
+-----------
+
+A one-line fault in ``bpa_mbist`` inverts the start condition of the
+untested flag (``else if (start)`` becomes ``else if (!(start))``, kept as
+tests/faults/mbist_untested_start.patch). The flag then follows the
+registered ``include_parts`` in every cycle without a start, so it is
+cleared after a BIST run with VDD_BA on and is never set again by a
+power-down. BIST_STATUS[21:18] shows it at the ports only when such a run is
+followed by a power cycle.
+
+The top bench's bist run powers down after its second run with VDD_BA on,
+reads BIST_STATUS in OFF and again in ON before a new run, and expects
+0x7C0000 both times (specification, Memory BIST, and interface
+specification, Where requests meet). A third run with VDD_BA on must then
+clear the flags. ``make bench-top-faults`` applies the fault to a copy of
+rtl/ and requires the bist run alone to fail. Run on 31 December 2026 on the
+tree of the commit that added this section:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed, 28 s
+           fail run/test=bist: BENCH FAIL
+   ERROR 9289035 axi: read 0x001c BIST_STATUS in OFF after a run with VDD_BA on: expected 0x007c0000 seen 0x00400000 (mask 0x00ffffff)
+   ERROR 9367179 axi: read 0x001c BIST_STATUS in ON before a new run: expected 0x007c0000 seen 0x00400000 (mask 0x00ffffff)
+
+On the same tree ``make bench-top`` passed 17 of 17 items.

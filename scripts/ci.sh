@@ -36,6 +36,7 @@ step model python3 model/test_model.py
 step part-bench signoff_step part-bench signoff/bpa_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bpa_part
 step top-bench signoff_step top-bench signoff/bpa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bpa_top
 step bench-top-1.2 make bench-top-1.2 bench-top-1.2-selftest
+step bench-top-faults make bench-top-faults bench-top-faults-selftest
 step chain-entry make chain-entry chain-entry-selftest
 step sim-reset4 make sim-reset4
 step sim-poweroff make sim-poweroff

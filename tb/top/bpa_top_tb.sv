@@ -1898,6 +1898,18 @@ module bpa_top_tb;
     if (status !== 32'h0040_0000)
       error($sformatf("second BIST: expected 0x00400000 seen 0x%08h", status));
 
+    // A power cycle sets the untested flags, and only a run with VDD_BA on clears them
+    group("bist: untested flags across a power cycle");
+    power_down("power-down after BIST");
+    reg_check(REG_BIST_STATUS, 32'h007C_0000, 32'h00FF_FFFF, "BIST_STATUS in OFF after a run with VDD_BA on");
+    power_up("power-up after BIST");
+    reg_check(REG_BIST_STATUS, 32'h007C_0000, 32'h00FF_FFFF, "BIST_STATUS in ON before a new run");
+    start_bist("after a power cycle");
+    wait_bist(2000, "after a power cycle", status);
+    if (status !== 32'h0040_0000)
+      error($sformatf("BIST after a power cycle: expected 0x00400000 seen 0x%08h", status));
+    irq_clear(10'h060);
+
     group("bist: rst_core_n alone with every channel idle");
     u_regulator.down_delay = 300;
     pulse_core_reset(16);

@@ -174,9 +174,10 @@ c4fbe47) also needs z3 (the Debian package z3).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: everything CI runs (lock, model, benches with coverage and mutants, own simulations, the partition through global placement, early constraint checks of both levels) |
+| `make ci` | the test command: everything CI runs (lock, model, benches with coverage and mutants, the top bench on older RTL and on a one-line fault, own simulations, the partition through global placement, early constraint checks of both levels) |
 | `make bench-part`, `make bench-top` | the testbenches on the RTL through `signoff` |
 | `make bench-top-1.2` | the top bench on release 1.2's RTL (rtl/ with tests/release_1.4/rtl.patch and tests/release_1.3/rtl.patch taken out), where exactly the runs resets and config must fail, on the reset and idle-clock cases (in CI, with its self-test) |
+| `make bench-top-faults` | the top bench on rtl/ with tests/faults/mbist_untested_start.patch (the start condition of BIST's untested flag inverted), where the bist run alone must fail, at its check of BIST_STATUS after a power cycle (in CI, with its self-test) |
 | `make sim-reset4`, `make sim-poweroff` | the four-state reset and power-off simulations on the RTL |
 | `make sim-poweroff-netlist`, `make sim-mbist` | the power-off simulation and memory BIST (March C- over all 18 SRAMs, VDD_BA on and off) on the final netlists |
 | `make handoff HANDOFF_RUN=...` | the hand-off views of both levels into build/handoff/, with the UPF checked against the final netlist (integration notes, Views) |
@@ -203,6 +204,7 @@ c4fbe47) also needs z3 (the Debian package z3).
 | tb/ | the partition and top testbenches |
 | tests/cases/ | vectors written by the generators in model/ and sim/ |
 | tests/release_1.3/, tests/release_1.4/ | each release's RTL mends as a patch against the release before, for `make bench-top-1.2` |
+| tests/faults/ | a one-line RTL fault as a patch, for `make bench-top-faults` |
 | eco/ | functional ECO 1's patches and stages, outside the build and CI since release 1.3; they run at commit c4fbe47 |
 | sim/ | SRAM and cell models for simulation, own four-state and power-off simulations |
 | constraints/ | SDC of both levels, modes selected by `SIGNOFF_MODE` |
