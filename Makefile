@@ -68,6 +68,9 @@ bench-part:
 bench-top:
 	signoff run signoff/bpa_top.toml --only lock,design,bench --out build/signoff/bench_top
 
+# The current RTL's top bench run, which the self-tests below read
+BENCH_TOP_CURRENT ?= build/ci/signoff/bpa_top/bench
+
 # $(call patched_top_bench,FOLDER,OUT,RUNS): the top bench through signoff on
 # the copy of rtl/ in FOLDER, where exactly the named runs must fail (names
 # in sorted order, any other failed item counted too)
@@ -76,7 +79,7 @@ sed 's#"rtl/#"$(1)/rtl/#' designs/bpa_top.json > $(1)/bpa_top.json
 signoff run signoff/bpa_top.toml -D design=$(1)/bpa_top.json --only bench --out $(2) \
   > $(1)/bench.log 2>&1 || true
 grep -E '^(PASS|FAIL) +bench|^ +fail ' $(1)/bench.log
-failed="$$(sed -En 's#^ *fail (run/test=)?([^:]*):.*#\2#p' $(1)/bench.log | sort | xargs)"; \
+failed="$$(sed -En 's#^ *fail (run/test=)?([^: ]*).*#\2#p' $(1)/bench.log | sort | xargs)"; \
   test "$$failed" = "$(3)" \
   || { echo "$@: the runs that failed are '$$failed', not '$(3)'"; exit 1; }
 endef
@@ -87,7 +90,6 @@ endef
 # where the same check must fail.
 .PHONY: bench-top-1.2 bench-top-1.2-selftest
 REL12_OUT = build/signoff/bench_top_rel12
-REL12_CURRENT ?= build/ci/signoff/bpa_top/bench
 
 # $(call rel12_cases_fail,BENCH_FOLDER): the mends' cases failed there
 define rel12_cases_fail
@@ -112,7 +114,7 @@ bench-top-1.2:
 
 bench-top-1.2-selftest:
 	mkdir -p build/rel12
-	! ( $(call rel12_cases_fail,$(REL12_CURRENT)) ) > build/rel12/selftest.log 2>&1 \
+	! ( $(call rel12_cases_fail,$(BENCH_TOP_CURRENT)) ) > build/rel12/selftest.log 2>&1 \
 	  || { echo "selftest: the release 1.2 check passes the current RTL's runs"; exit 1; }
 	@echo "selftest: the release 1.2 check fails on the current RTL's runs ($$(tail -1 build/rel12/selftest.log))"
 
@@ -122,7 +124,6 @@ bench-top-1.2-selftest:
 # check must fail.
 .PHONY: bench-top-faults bench-top-faults-selftest
 FAULTS_OUT = build/signoff/bench_top_faults
-FAULTS_CURRENT ?= build/ci/signoff/bpa_top/bench
 
 # $(call untested_fault_caught,BENCH_FOLDER): the bist run failed there on the flags
 define untested_fault_caught
@@ -141,7 +142,7 @@ bench-top-faults:
 
 bench-top-faults-selftest:
 	mkdir -p build/faults
-	! ( $(call untested_fault_caught,$(FAULTS_CURRENT)) ) > build/faults/selftest.log 2>&1 \
+	! ( $(call untested_fault_caught,$(BENCH_TOP_CURRENT)) ) > build/faults/selftest.log 2>&1 \
 	  || { echo "selftest: the fault check passes the current RTL's runs"; exit 1; }
 	@echo "selftest: the fault check fails on the current RTL's runs ($$(tail -1 build/faults/selftest.log))"
 
